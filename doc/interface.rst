@@ -198,7 +198,8 @@ Head position port (south edge)
 
 ``head_valid`` marks a new head position on ``head_data[33:0]`` =
 {angle[9:0], head[3:0], cyl[19:0]}. It starts a new pricing pass and
-withdraws the current offer. Head updates must be at least
+withdraws the current offer from the second cycle after ``head_valid``. A
+transfer in the cycle right after ``head_valid`` still takes the old offer. Head updates must be at least
 ``QUEUE_DEPTH``/4 + 5 cycles apart. A closer update restarts the pass, so the
 re-rank bound then counts from the last update.
 

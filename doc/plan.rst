@@ -1,0 +1,727 @@
+Miyazaki-MCS plan
+=================
+
+Miyazaki-MCS is the media cache scheduler of the SMR drive controller. It
+accepts host reads and writes and firmware destage moves, resolves each one
+against the media cache through an extent map, holds up to ``QUEUE_DEPTH`` of
+them as candidates and issues the one with the shortest access time to the
+formatter. It is one flat hard block (level ``mcs``) on sky130hd at 75 MHz
+with eight SRAM macros. A second revision (``mcs_eco``) is built from the
+routed database of the first.
+
+What you see at the ports and registers is specified in the Miyazaki-MCS
+interface. This page describes how the block produces it, and how the block
+is clocked, sized and placed.
+
+Units
+-----
+
+=========================== ==================================================
+Module                      Job
+=========================== ==================================================
+``mcs``                     Top. Head position register, lane wiring and the
+                            reset synchronizers.
+``mcs_pkg``                 ``QUEUE_DEPTH``, field widths, opcodes, status
+                            codes and register offsets.
+``mcs_intake``              Command port register, credits, overlap and
+                            allocation request, table lookups, resolution,
+                            extent writes and the append point.
+``mcs_extent_map``          Four 512x32 macros as two ways of 64 bits, with
+                            write-to-read forwarding.
+``mcs_band_table``          Two 512x32 macros holding 1,024 band write
+                            pointers, with forwarding and the pointer
+                            broadcast.
+``mcs_queue``               Candidate entries in flops, allocation, age rank,
+                            overlap comparators and eligibility.
+``mcs_dependency``          ``QUEUE_DEPTH`` by ``QUEUE_DEPTH`` dependency
+                            matrix.
+``mcs_lane`` (four)         Prices one candidate a cycle from the latest head
+                            position.
+``mcs_seek_table``          Two 256x32 macros, each serving two lanes.
+``mcs_select``              Pass control, running minimum, offer loading and
+                            the single-candidate bypass.
+``mcs_issue``               Offer register, two-beat moves, completion queue.
+``mcs_axi``                 AXI4-Lite slave in the ``axi_clk`` domain.
+``mcs_crossing``            Request and acknowledge crossing between
+                            ``axi_clk`` and ``clk``.
+``mcs_registers``           Control, status, counters and table access in the
+                            ``clk`` domain.
+``mcs_sram_512x32``,        Wrappers around the PDK macros, the integrated
+``mcs_sram_256x32``,        clock gate cell and the synchronizer flops.
+``mcs_clock_gate``,
+``mcs_synchronizer``,
+``mcs_reset_synchronizer``
+=========================== ==================================================
+
+Command flow
+------------
+
+A command is accepted in the cycle in which ``cmd_valid`` and ``cmd_ready``
+are both high (cycle 0). ``cmd_ready`` is a register. It is computed one cycle
+ahead from the valid entries and the credits in use, counting the commands in
+cycles 1 and 2 and the one that may be accepted in the current cycle, so an
+accepted command always finds an entry and a credit.
+
+======= ======================================================================
+Cycle   Work
+======= ======================================================================
+0       The command is accepted and the port register captures ``cmd_data``.
+        The lookup chip selects are registered.
+1       The fields are decoded, and the end offset (``lba[11:0]`` + length)
+        and the ``RANGE`` check are computed. The extent map and band table
+        read addresses are presented on port 1.
+2       The macros are read, and the data is registered at the macro pins.
+        The command is compared for overlap against every valid entry, and a
+        move also against the ends of the queued moves to its band. An entry
+        is allocated and its dependency row is written.
+3       The ways are compared, with forwarding, and the status and the cache
+        space are decided. The new extent, or the invalidated source of a
+        destage move, is registered for port 0. The band pointer check of a
+        move is written into its entry.
+4       The extent write is on the port 0 pins, and the append point
+        advances. The cache address is mapped to a location through the
+        geometry register. An accepted command has its target written into
+        its entry and is a candidate from cycle 5. A rejected command frees
+        its entry and clears its dependency column as an issue does, and its
+        completion record is written.
+======= ======================================================================
+
+A command is issuable within 5 cycles of acceptance. When the queue holds no
+other eligible entry and no offer stands, the command is loaded into the
+offer register from intake in cycle 4 without waiting for a price, and it is
+on ``iss_valid`` in cycle 5. When other entries are valid it is priced in the
+next pass.
+
+A rejected command holds its entry from cycle 2 to cycle 4. During that time
+it is counted in ``STATUS`` and later overlapping arrivals depend on it, and
+the rejection clears those dependencies.
+
+Dependencies and eligibility
+----------------------------
+
+Two commands overlap when their LBA ranges share a block and at least one of
+them is a write or a destage move. Entry i depends on entry j when j was
+accepted earlier and the two overlap. The dependency matrix holds one row for
+each entry, and an entry can be issued only when its row is clear.
+
+The block keeps two loops within a single cycle:
+
+* The overlap check. An entry allocated in cycle 2 is a valid entry for the
+  next arrival's cycle 2, so back-to-back arrivals see each other.
+* The issue. ``iss_ready`` frees the issued entry and clears its column in
+  the transfer cycle, so the next cycle sees its dependents clear. An arrival
+  that overlaps the entry being issued in the same cycle gets no dependency
+  on it.
+
+The matrix takes an issue clear and a rejection clear in the same cycle,
+including the row being written in that cycle.
+
+An entry is eligible when its row is clear and its target is located. A
+destage move must also start at its band's write pointer. When the last beat
+of a move is taken, the band's pointer becomes the move's end (start plus
+length, carried into the next region when the move ends on a region
+boundary). The new pointer is written to the band table and broadcast with
+the band number to every entry, so a waiting move to the same band is
+eligible in the next cycle. A firmware write to a band pointer is broadcast
+in the same way.
+
+Entries also carry an age rank, renumbered when an entry is freed, which
+breaks ties in pricing and orders candidates while the head position is
+unknown.
+
+Extent map
+----------
+
+The set index is ``lba[20:12]``, so a command must lie within one
+4,096-block region. Intake rejects anything else with ``RANGE`` and the host
+interface splits commands at region boundaries. Each of the two ways holds
+valid, the LBA bits outside the index, the length and a 26-bit linear cache
+block address in 64 bits. The word layout and the resolution rules are given
+in the Miyazaki-MCS interface, section Command port. The pipeline adds these
+rules:
+
+* A write replaces an extent of the same start and length, or else takes a
+  free way, way 0 first. Its new extent is registered in cycle 3 with the
+  append point as cache address. The append point register advances in
+  cycle 4, and a write one cycle behind takes the new value straight from
+  the cycle 3 result.
+* A destage move takes the extent of exactly its start and length as its
+  source. Intake keeps the source cache address in the entry and writes the
+  extent back invalid in cycle 3. Later overlapping commands then resolve to
+  the home band and depend on the move, so the drive still sees them in a
+  correct order.
+* A move is accepted only when its start equals its band's pointer or the
+  end of a move to the same band that is already in the queue. Every accepted
+  move is therefore one link of a chain that starts at the pointer, and
+  waiting moves can never fill the queue with no move eligible.
+* A rejected command writes nothing to the tables or the registers.
+
+The append point runs from ``CACHE_START`` to ``CACHE_END`` and wraps to
+``CACHE_START`` when a write would cross the end. An append point equal to
+the tail means an empty cache. A write whose used and skipped blocks would
+make the append point reach or pass the tail is rejected with
+``CACHE_FULL``, so a full cache can never look empty. The exact count is in
+the Miyazaki-MCS interface, section Media cache space.
+
+Firmware moves the tail past a replaced or moved extent only after the
+completion record of the command that replaced or moved it. That command is
+issued after every earlier reader of the old blocks, because each such reader
+overlaps it and was accepted before it. No queued read or move can therefore
+lose its data to a new write at the append point.
+
+A firmware access to the extent map takes port 0 in a cycle that no
+command's cycle 3 write uses. ``cmd_ready`` drops for one cycle, and the
+access is placed on port 0 four cycles later, in the slot that the missing
+command would have used. The read data returns three cycles after that.
+
+Pricing
+-------
+
+A pass prices every valid, located entry at its target, which for a destage
+move is its source in the media cache. The four lanes take entries 4g to
+4g+3 in the cycle in which group g enters L1. A head-position update starts a
+new pass at once and withdraws the current offer, so nothing is issued on
+stale prices. A transfer on the issue port also starts a new pass, unless the
+pass under way started in the transfer's own cycle. Passes run back to back
+while any entry is valid, and the lanes are clock gated while none is.
+
+===== ========================================================================
+Stage Work
+===== ========================================================================
+L1    Entry location, snapshotted through a ``QUEUE_DEPTH``/4-to-1
+      multiplexer a cycle ahead, except for group 0, which starts every pass
+      and is read straight from its entries. Absolute cylinder distance,
+      7-bit distance class, head-switch bit and angle gap (target angle minus
+      head angle). The seek-table address is presented.
+L2    Seek-table read. The read half of the word is registered straight from
+      the macro ``dout`` pins.
+L3    Price = seek + ((angle gap - seek) mod 1,024), which is the smallest
+      value not below the seek time that is congruent to the gap modulo 1,024.
+      It is formed as the upper bits of seek + 1,023 - gap above the gap
+      itself.
+L4    Minimum of the four lanes and the running minimum, over entries that are
+      eligible and still hold the allocation that L1 saw. Equal prices go to
+      reads, then to the oldest entry.
+===== ========================================================================
+
+The lane carries the entry index, the kind and the entry's allocation count
+from L1 to L4. L4 drops a result whose entry is no longer valid or whose
+allocation count has changed. Each pass carries a sequence number, and L4
+drops the results of a pass that has been restarted.
+
+The re-rank bound follows from these stages. ``head_valid`` is sampled at the
+end of cycle 0. Group g enters L1 in cycle g + 1, so the last of the
+``QUEUE_DEPTH``/4 groups enters L1 in cycle ``QUEUE_DEPTH``/4. It reaches L4
+in cycle ``QUEUE_DEPTH``/4 + 3, where the pass result is registered. In the
+next cycle the result is checked against the current sequence number and the
+winner's eligibility and loaded into the offer register, so the winner is on
+``iss_valid`` in cycle ``QUEUE_DEPTH``/4 + 5. At a depth of 32 that is 13
+cycles.
+
+Head updates must be at least ``QUEUE_DEPTH``/4 + 5 cycles apart. A closer
+update restarts the pass, and the bound then counts from the last update.
+The head update withdraws the offer at the end of cycle 1, so ``iss_valid``
+is low from cycle 2 and no later issue can fall inside the re-rank. The old
+offer can still be taken in cycle 1, the cycle in which the re-rank pass
+starts. That pass counts as started in the cycle of the transfer, and L4
+drops the issued entry because it is no longer valid, so the transfer needs
+no second restart and the bound holds from every head update. Until the
+first head update after ``rst_n`` the head position is unknown, every price
+is 0 and candidates are offered oldest first.
+
+Issue offer
+-----------
+
+``iss_valid`` and ``iss_data`` are registers. The offer is loaded from three
+sources:
+
+* the result of a completed pass whose sequence number is current, which
+  replaces the standing offer,
+* the only eligible entry, two cycles after it becomes the only one, when
+  there is no offer,
+* a command leaving intake in cycle 4, when there is no offer and no
+  eligible entry.
+
+The offer loads only from a pass that started in or after the cycle of the
+last transfer. A pass that started earlier is dropped, so it can never offer
+the command just issued. An offer whose entry is no longer eligible is
+withdrawn.
+
+``iss_ready`` is not registered. It acts in its own cycle on the hold and
+clear of the offer register, on the free of the issued entry and on the clear
+of its dependency column, and it steers only the last multiplexer level of
+each. A formatter that holds ``iss_ready`` high therefore takes each command
+once, and the next cycle sees its dependents clear.
+
+A destage move is issued in two beats on consecutive transfers. The first
+beat carries the source (the cache location kept from the intake lookup) and
+the second carries the destination (the home location). Once the first beat
+is taken, the offer register is locked and holds the second beat until it is
+taken, whatever happens on ``head_*``. The move cannot be separated or
+withdrawn, because the formatter must copy exactly the data that the move
+resolved at intake and not a newer write to the same blocks. The source beat
+counts as the move's transfer for the pass rules, and from that cycle the
+entry can no longer be offered. The entry is freed, its column is cleared and
+the band pointer is written at the transfer of the second beat.
+
+Because a transfer restarts the pass, a queue with many candidates issues
+one command every ``QUEUE_DEPTH``/4 + 5 cycles. The single-entry and
+intake offers are faster. The base revision prices every candidate with the
+read half of the seek word.
+
+Completions and credits
+-----------------------
+
+Every accepted command gets exactly one completion record, either when its
+final beat is issued or when it is rejected at intake. A command takes a
+completion credit when it is accepted and returns it when its record has
+left on ``cpl_*``.
+
+The completion queue holds ``QUEUE_DEPTH`` + 4 records and has two write
+ports. An issue record is written from the registered transfer one cycle
+after it, with the cache address kept in the entry. A move's record carries
+its source address with the cache bit set. An intake rejection record is
+written in cycle 4 of the rejected command. When both fall in one
+cycle, the rejection is written first. Because every waiting record holds a
+credit, the queue cannot overflow and an issue never waits for it.
+``cpl_ready`` acts in its own cycle on the output register, as ``iss_ready``
+does.
+
+Memories
+--------
+
+=========== ===================================== ======================= ======================================== ========================
+Instance    Macro                                 Contents                Port 0 (read and write)                  Port 1 (read)
+=========== ===================================== ======================= ======================================== ========================
+EM0, EM1    ``sky130_sram_2kbyte_1rw1r_32x512_8`` Extent map way 0, low   Intake extent writes, firmware access    Intake lookup
+            (two instances)                       and high half           in the intake gap
+EM2, EM3    ``sky130_sram_2kbyte_1rw1r_32x512_8`` Extent map way 1, low   As EM0                                   Intake lookup
+            (two instances)                       and high half
+BT0, BT1    ``sky130_sram_2kbyte_1rw1r_32x512_8`` Band pointers, band b   Pointer writes of issued moves,          Intake read
+            (two instances)                       in BT0 or BT1 by b[9]   firmware access
+SP0, SP1    ``sky130_sram_1kbyte_1rw1r_32x256_8`` Seek profile, two       Lane 0 (SP0) and lane 2 (SP1), firmware  Lane 1 (SP0) and lane 3
+            (two instances)                       identical copies        access to both                           (SP1)
+=========== ===================================== ======================= ======================================== ========================
+
+Every macro is behind a wrapper. On the band table an issue's pointer write
+wins port 0 and a firmware access waits. A firmware write to a band pointer
+is a read, a byte merge and a write, because every entry of the band compares
+against the whole pointer. On the seek table a firmware access takes port 0
+of both copies for one cycle and holds the pass for that cycle. The rate and
+re-rank bounds hold for periods without table access.
+
+A port 0 write is on the pins in cycle 4 of its command and reaches the
+array at the end of that cycle, while a lookup's address is taken at the end
+of its cycle 1. The read therefore misses any write on the pins in the
+lookup's cycles 1 to 3. The extent map keeps the last two port 0 writes
+beside the one on the pins and forwards all three, byte by byte and newest
+first, to the way compare in cycle 3. That covers the writes of the three
+commands ahead and any firmware write in the same window. The band table
+forwards its pointer writes to the lookup in the same way.
+
+Read data is registered right at the macro pins. It follows the falling edge
+of ``clk``, so the path from ``dout`` to its register has less than half a
+period. The macro Liberty views
+are typical only, so every path through a macro carries a 10% derate and
+every macro timing figure in this page is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+^^^^^^
+
+=========== ============ ====================================================
+Clock       Period       Domain
+=========== ============ ====================================================
+``clk``     13.333 ns    Everything but the AXI4-Lite slave, all eight macros
+``axi_clk`` 26.667 ns    ``mcs_axi`` and the AXI side of ``mcs_crossing``,
+                         asynchronous to ``clk``
+=========== ============ ====================================================
+
+Each AXI4-Lite transaction crosses as a level request into ``clk`` and a
+level acknowledge back, each through a two-stage synchronizer. The request
+fields are loaded at least one ``axi_clk`` cycle before the request rises,
+and the response is loaded one ``clk`` cycle before the acknowledge rises.
+The ``clk`` domain's reset state reaches ``axi_clk`` through a third
+synchronizer. Every crossing path is bounded by ``set_max_delay
+-ignore_clock_latency`` of 10 ns with the hold check cut.
+
+Resets
+^^^^^^
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk``
+domain. Each asserts asynchronously and releases through a two-stage reset
+synchronizer. With ``test_mode`` high, the resets are taken straight from
+the ports. Only control state is reset.
+
+The registers that drive macro chip selects and write enables, and the pass
+and head registers that steer the seek-table address, are reset
+synchronously from a copy of the synchronized reset that is retimed by one
+more ``clk`` flop. That copy asserts and releases on ``clk`` edges. An
+asynchronous assertion during a macro write could move a chip select, write
+enable or address inside the macro's setup window and write an unrelated
+word, which static timing cannot see. Address and data registers at the macro
+pins have no reset, because a deselected macro ignores them.
+
+What each reset clears and what survives it is listed in the Miyazaki-MCS
+interface, section Clocks and resets. ``rst_n`` alone clears the queue, the
+matrix, the pricing pipeline, the offer, the completion queue and credits,
+the head-valid bit and the register bank including the intake-enable bit,
+while the three tables survive. ``axi_rst_n`` alone clears the AXI4-Lite
+slave and its side of the crossing, and the ``clk`` domain carries on.
+
+After ``rst_n``, firmware rebuilds the extent map from its log of completion
+records before it sets the intake-enable bit, because a command discarded by
+the reset may already have written or invalidated an extent. Each record
+carries the cache address, so the log alone is enough. The procedure is given
+in the Miyazaki-MCS interface, section Firmware recovery after ``rst_n``.
+
+Each reset must be held low for at least 4 ``axi_clk`` periods (106.7 ns, 8
+``clk`` periods) with both clocks running. For ``rst_n`` the figure is built
+up as follows:
+
+1. The ``clk`` domain's flops with an asynchronous reset clear as soon as
+   ``rst_n`` falls. The retimed copy asserts on the first ``clk`` edge after
+   that, and the synchronously reset registers take it on the second, so the
+   macro pins are idle within 2 ``clk`` periods (26.7 ns).
+2. The slave learns of ``rst_n`` through the two-stage synchronizer of the
+   ``clk`` domain's reset state. Its ready registers fall within 3
+   ``axi_clk`` periods, and within 4 (106.7 ns) when the first sample is
+   metastable. A transfer taken before then is answered ``SLVERR`` and has
+   no effect. The slave raises no new request after 3 ``axi_clk`` periods
+   (80 ns).
+3. The ``clk`` domain leaves reset 2 ``clk`` edges after ``rst_n`` rises and
+   then samples the request level again. It must not see a request that the
+   slave raised before it learned of the reset, so ``rst_n`` must be low for
+   more than 80 - 26.7 = 53.3 ns, plus a flop's setup time and clock-to-output
+   delay.
+4. The request that was in flight when ``rst_n`` fell is answered by the
+   slave with ``SLVERR`` once it sees the reset state. The ``clk`` side
+   ignores the request level until the slave has dropped it, because the
+   request synchronizer resets to the requesting state.
+
+With 4 ``axi_clk`` periods the slave's readies are low before ``rst_n``
+rises (step 2), and step 3 holds with about 53 ns of margin. ``axi_rst_n``
+alone needs only one clean ``axi_clk`` edge, because the slave's acknowledge
+synchronizer resets to the busy state and the ``clk`` side drops a request
+whose level falls. The same 4-period minimum is stated for both resets.
+
+Scan and clock gating
+^^^^^^^^^^^^^^^^^^^^^
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
+``mcs_clock_gate``, with the test enable on ``scan_en``. They gate the
+arrival and location writes of each queue entry, the four lanes while no
+entry is valid and no group is in flight, each configuration register and
+each event counter. Full scan replaces every flop but the synchronizer
+stages. There are eight chains, seven on ``clk`` and one on ``axi_clk``,
+balanced within each domain and stitched by placement.
+
+Modes
+^^^^^
+
+========= ============================================== ===============================
+Mode      Clocks                                         Held by case analysis
+========= ============================================== ===============================
+``func``  ``clk`` 13.333 ns, ``axi_clk`` 26.667 ns,      ``test_mode`` = 0,
+          asynchronous                                   ``scan_en`` = 0
+``shift`` ``clk`` and ``axi_clk`` at 40 ns, asynchronous ``test_mode`` = 1
+========= ============================================== ===============================
+
+In ``shift`` mode ``scan_en`` is left free, so the capture paths are timed at
+the test clock as well.
+
+Sizes and margins
+-----------------
+
+Field widths
+^^^^^^^^^^^^
+
+===================== ====== =================================================
+Field                 Bits   Reason
+===================== ====== =================================================
+LBA                   32     Command format
+Length                12     1 to 4,095 blocks within one region
+End offset            13     ``lba[11:0]`` + length reaches 4,096
+Set index             9      512 sets, ``lba[20:12]``
+Stored LBA            23     ``lba[31:21]`` and ``lba[11:0]``
+Cache address         26     What is left of the 64-bit way after valid, the
+                             stored LBA, the length and two reserved bits
+Band                  10     1,024 bands, ``band[9]`` selects the macro
+Location              34     Angle 10 (1,024 units a revolution), head 4,
+                             cylinder 20
+Distance class        7      The largest class is 64 + 4 x (19 - 6) + 3 = 119
+                             for a 20-bit distance
+Seek address          8      Head-switch bit and distance class, 256 words
+Seek time             16     Half of the 32-bit seek word
+Price                 17     Seek up to 65,535 plus wait up to 1,023
+Entry index           5      32 entries
+Pass sequence number  2      At most three restarts can occur while a group
+                             is between L1 and L4
+Allocation count      2      Compared between L1 and L4
+Credits               6      0 to ``QUEUE_DEPTH`` + 4
+Tag                   6      Command format
+===================== ====== =================================================
+
+Queue depth
+^^^^^^^^^^^
+
+``QUEUE_DEPTH`` is the sizing parameter, a multiple of 4 from 24 to 48.
+Cells grow by about 600 for each entry plus the matrix, which grows with the
+square of the depth. The depth is set to the one whose cell count comes
+nearest the 36,000-cell estimate. The first synthesis of the flow at 32 gave
+57,041 cells and 0.453 mm2 of cell area, with placement timing still open,
+so the depth stays at 32 until the timing fixes have settled the count.
+
+Completion queue
+^^^^^^^^^^^^^^^^
+
+The credits bound the records that can be waiting, so the queue cannot
+overflow while it has one place for each credit. The four places beyond
+``QUEUE_DEPTH`` let intake run on a full queue while the credits of issued
+commands are still on their way back. An issue frees its entry in the
+transfer cycle T, which ``cmd_ready`` reflects from T + 2. Its record is
+written in T + 1, reaches the output register in T + 3 and leaves there with
+``cpl_ready`` high, and its credit is returned in T + 4, which ``cmd_ready``
+reflects from T + 6. Each credit therefore comes back 4 cycles after its
+entry, and at one issue a cycle there are at most 4 such credits, so credits
+never close intake before the entries run out.
+
+Crossing bound
+^^^^^^^^^^^^^^
+
+The data of a crossing is loaded at least one source period before its
+qualifier changes, and the shortest source period is 13.333 ns. With both
+paths bounded to 10 ns, the data is settled at the destination at least
+3.3 ns before the qualifier leaves its source register. The qualifier is used
+only after the second synchronizer stage, at least one destination period
+(13.333 ns or more) later. The margin against the destination's setup time is
+therefore at least 16.7 ns in ``func`` mode, and larger at the 40 ns test
+clocks. The same 10 ns bound applies to the reset inputs, which release
+through their own synchronizers.
+
+Ready-input budgets
+^^^^^^^^^^^^^^^^^^^
+
+The ready inputs of the block's own valid/ready sources act within their
+arrival cycle, so their paths get what the period leaves after the external
+input delay and the setup uncertainty.
+
+============================== ========= =========== ============ ==========
+Inputs                         Period    Input delay Uncertainty  Budget
+============================== ========= =========== ============ ==========
+``iss_ready`` (south)          13.333 ns 6.7 ns      0.40 ns      6.23 ns
+``cpl_ready`` (north)          13.333 ns 5.3 ns      0.40 ns      7.63 ns
+``axi_bready``, ``axi_rready`` 26.667 ns 12 ns       0.40 ns      14.27 ns
+============================== ========= =========== ============ ==========
+
+The budgets include the input buffer, the logic and the register setup
+time. Every other input is registered at the block edge.
+
+Outline and utilization
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Utilization is the synthesized cell area plus the macro area over the core
+area, counted before scan replacement, taps and buffering.
+
+================================= ==============================================
+Item                              Area
+================================= ==============================================
+Extent map and band table macros  6 x 683.1 x 416.54 um = 1.707 mm2
+Seek table macros                 2 x 479.78 x 397.5 um = 0.381 mm2
+Logic at 36,000 cells             about 0.40 mm2 (estimate)
+Core at 46% utilization           2.489 mm2 / 0.46 = 5.41 mm2
+Logic, first synthesis at 32      57,041 cells, 0.453 mm2
+Core from the first synthesis     2.542 mm2 / 0.46 = 5.53 mm2
+================================= ==============================================
+
+A 3:1 strip of 5.41 mm2 is about 4,030 um by 1,345 um. The first synthesis
+gives a core of 4,071.5 um by 1,357.3 um. The height holds the
+two macro rows and the three logic bands (110 + 416.5 + 290 + 416.5 + 110 um
+= 1,343 um). The floorplan script sizes the core from the synthesized cell
+area at 46% and 3:1, and the outline is to be fixed at RTL freeze.
+
+Both macro rows fit the width with room to spare. The extent map row needs
+4 x 683.1 um of macros, two 40 um row-end gaps, two 80 um pair channels and
+at least 60 um between the pairs, 3,032 um in all. The south row needs
+2 x 683.1 + 2 x 479.78 um of macros, the 150 um lane channel, two 40 um
+row-end gaps and two channels of at least 60 um, 2,676 um in all.
+
+Channels
+^^^^^^^^
+
+The macros block met1 to met4, so every north-south signal crosses a macro
+row through a channel, on met2 (0.46 um pitch) and met4 (0.92 um pitch). That
+is 3.26 vertical tracks for each micrometre of channel width. Half of them
+are counted for signals that cross the row, and the rest are left to the
+met4 straps, pin access and local wiring, so a channel carries about 1.6
+crossing signals for each micrometre.
+
+The counts below are the unit interfaces in the RTL that join logic on the
+two sides of each row.
+
+=================== =============================================== ======== ============== ===============
+Row                 Signals that cross it                           Count    Width needed   Width available
+=================== =============================================== ======== ============== ===============
+Extent map row      Command register (98), completion output (41),  about    about 320 um   1,099 um central
+                    extent map port 0 write (75), configuration     510                     channel, 2 x 80 um
+                    and status (175), band and seek table access                            pair channels
+                    (123)
+South row           Issue and head ports (101), lanes 0 and 2       about    about 220 um   150 um lane
+                    (92), seek table firmware access (75), band     350                     channel, about
+                    table port 0 (80)                                                       2 x 758 um beside
+                                                                                            the band table
+=================== =============================================== ======== ============== ===============
+
+The central channel alone carries the whole north crossing. The lane channel
+takes the issue, head and lane signals (about 195) next to the south pins,
+and the band table traffic uses the wide channels at the row ends.
+
+IR drop
+^^^^^^^
+
+The block's share of the static IR drop is 3% of each rail, measured from the
+feed points where the SoC's met5 straps continue through the west and east
+edges. At the slow corner's 1.60 V that is 48 mV on ``VDD`` and 48 mV on
+``VSS``. The drop of the SoC grid up to those feed points is the SoC's own
+share.
+
+The macros draw 6 x 6 mW + 2 x 4 mW = 44 mW, which is 27.5 mA at 1.60 V.
+The met5 straps are 3.2 um wide at a 55.2 um pitch for each net, so 24
+straps of each net span the core height, 77 um of metal in all. At
+0.0285 ohm per square, their end-to-end resistance over the 4,072 um of the
+first synthesis outline is 0.0285 x 4,072 / 77 = 1.51 ohm. Fed at both ends,
+the worst drop for a current I drawn at the middle of the strip is
+I x 1.51 / 4 ohm. The macros alone give 10 mV that way. The 48 mV budget
+allows 127 mA, or 203 mW in all,
+before the local drop in the met4 straps, vias and rails is counted. The
+logic power comes from the power run on the workload, and the macro figures
+are assumptions, so this margin is an estimate.
+
+Floorplan
+---------
+
+The core is five bands from north to south:
+
+1. North band, about 110 um. Port registers, the AXI4-Lite slave, the
+   crossing and the register bank.
+2. Extent map row. EM0 and EM1 to the west and EM2 and EM3 to the east of
+   the central channel, 80 um apart within each pair.
+3. Center band, about 290 um. Intake back end, queue, dependency matrix,
+   select and the completion queue.
+4. South row. BT0 at the west end, SP0 and SP1 on either side of the 150 um
+   lane channel at the middle, BT1 at the east end.
+5. South band, about 110 um. Issue and head registers and the port 0 side of
+   the lanes.
+
+A macro has its port 0 data pins along one long face and its port 1 data
+pins along the other. The address, clock and select pins of each port are on
+met3 on the short faces, port 0 on one end and port 1 on the other.
+
+=========== ============ ======================================================
+Macro       Orientation  Reason
+=========== ============ ======================================================
+EM0, EM1    MX           Read face (``dout1``) south toward the intake compare,
+                         EM1's port 1 end toward the central channel
+EM2, EM3    R180         Read face south, EM2's port 1 end toward the central
+                         channel
+BT0         R0           Read face north toward intake
+BT1         MY           Read face north toward intake
+SP0         R0           Port 1 end toward the lane channel
+SP1         MY           Port 1 end toward the lane channel
+=========== ============ ======================================================
+
+Lanes 1 and 3 read the north faces of the seek copies and lanes 0 and 2 the
+south faces. Each lane's L2 register stands right in front of the ``dout``
+pins that it reads, within the 27.6 fF that a ``dout`` pin may drive. The
+queue is one compact cluster in the center band above the lane channel, so
+the overlap broadcast and the lane multiplexers stay short.
+
+Every macro has a 10 um placement halo, also covered by a hard placement
+blockage because global placement ignores halos. The mouths of the channels
+beside each macro carry soft blockages 20 um deep. Because both short faces
+of every macro carry met3 pins, no macro is placed against the core edge, and
+the macros at the row ends keep 40 um from it (at least 20 um is required).
+
+Pins are placed by edge, on met2, grouped by interface. The north edge holds
+the AXI4-Lite, clock, reset and test, command and completion groups, centred
+on the central channel. The south edge holds the issue and head groups,
+centred on the lane channel. The short edges carry no signals.
+
+The power grid uses met1 rails, met4 straps (1.6 um at a 55.2 um pitch) in
+the logic bands and channels, and met5 straps (3.2 um at a 55.2 um pitch)
+over the whole strip, including the macros, connected to the macros' met4
+supply pins. The supply nets are ``VDD`` and ``VSS``, and power enters from
+the west and east edges.
+
+The ECO room is a pair of strips 40 um deep along the north and south faces
+of both seek copies, in front of ``dout[31:0]`` where the L2 registers stand.
+Placement density there is held to 55%. An ungated ``clk`` leaf and a ``clk``
+scan chain run through it.
+
+The floorplan script finds the macros by instance name and master, checks
+that both rows fit, and places macros, halos, blockages and pins from these
+settings.
+
+Ordering models
+---------------
+
+The ordering of overlapping commands and the agreement of the extent map
+with the home band are a main job of this block, so both are model-checked in
+Murphi (``model/``) at the smallest size at which requests collide. ``make
+model`` runs both outside CI.
+
+The command model (``mcs_command.m``) takes each intake, issue and record
+delivery as one atomic step. It covers two blocks of one extent-map set with
+two ways, one band, three queue entries, a media cache of three blocks, seven
+commands with at most four writes, and one ``rst_n`` followed by the firmware
+recovery. It checks these properties:
+
+* No command is issued ahead of an earlier overlapping command.
+* Every read returns the data of the last write accepted before it, from the
+  cache or from the home band.
+* A move copies the data that it resolved at intake, its two beats are
+  consecutive, and it is written at its band's pointer.
+* No write is given a cache block that the map, the firmware log or a queued
+  command still uses, and the completion queue never overflows.
+* After recovery, every extent rebuilt from the log still holds its data.
+* Each way holds one extent, each entry one command, and every dependency
+  points at an older valid entry.
+* The queue drains when the formatter takes every offer.
+
+It leaves out pricing (any eligible entry may be issued), the intake
+pipeline, the forwarding and the offer register. ``MAP_FULL`` cannot occur
+at this size.
+
+The pipeline model (``mcs_pipeline.m``) follows intake and issue cycle by
+cycle, with the forwarding, the intake gap, firmware pointer writes and the
+offer register as described on this page. The lane registers are reduced to
+how long each entry has been located and how long since the last transfer or
+head update, which is exact for one lane group. It covers two blocks, one set,
+one band, three queue entries priced as one lane group, a media cache of three
+blocks, four commands, one firmware extent write and firmware pointer writes.
+Every intake decision is compared with a reference copy of the tables that
+takes each command whole at acceptance. It also checks that the offer never
+holds a freed, reallocated or ineligible entry, that every accepted command
+gets one record and that the queue drains. It leaves out ``rst_n``, the
+credits and ``cpl_ready``, the seek prices (any lane may win at L4), the
+running minimum across lane groups, the head-valid bit and the data contents.
+
+The ECO
+-------
+
+After netlist freeze, write candidates are priced with the write half of
+their seek word when a new enable bit in ``CONTROL`` is set. The change is a
+16-bit 2-to-1 multiplexer in front of each lane's L2 register, steered by the
+kind that the lane already carries, and one new flop for the enable bit. It
+adds about 80 instances, within the limits of 150 added and 300 moved.
+
+Macros, the clock tree and the existing placement are frozen. The lanes run
+on a gated clock, so the new flop joins the ungated ``clk`` leaf and the
+``clk`` scan chain in the ECO room instead, and takes a register write even
+while the queue is empty. The RTL and testbench changes are patches in
+``eco/``, the ECO itself is a script on the routed ``mcs`` database, and
+``mcs_eco`` has its own sign-off configuration with the same limits and a
+frozen table. The base revision ships without the change, and both revisions
+are delivered.
