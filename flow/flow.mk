@@ -1,0 +1,106 @@
+# Miyazaki-MCS implementation flow
+
+include flow/mcs/config.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+OPENROAD ?= taskset -c $(FLOW_CPUS) openroad -exit -no_init -no_splash
+OPENROAD_PY ?= taskset -c $(FLOW_CPUS) openroad -python -exit -no_init -no_splash
+YOSYS ?= yosys
+OUT ?= build/$(DESIGN)
+STAMP := $(PYTHON) scripts/stamp.py
+ECHO := --echo synth: floorplan: scan: global: repair: detail: check:
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LIB_TCL := flow/lib/util.tcl $(FLOW_SETUP)
+KIT_VIEWS := $(OUT)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(OUT)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	$(OUT)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(OUT)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+
+export FLOW_SETUP
+export FLOW_DIR := flow
+export FUNC_SDC
+
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place ci-flow \
+	check-sdc check-floorplan check-place check-floorplan-bad early
+
+# Run-time copies of the SRAM views
+kit:
+	@$(STAMP) $(OUT)/kit/stamp --name kit --inputs scripts/kit_views.py --outputs $(KIT_VIEWS) \
+		-- $(PYTHON) scripts/kit_views.py $(OUT)/kit
+
+# Synthesis
+synth: kit
+	@$(STAMP) $(OUT)/synth/stamp --name synth --log $(OUT)/synth/yosys.log $(ECHO) \
+		--inputs $(RTL_FILES) flow/lib/synth.tcl $(FLOW_SETUP) $(KIT_VIEWS) --outputs $(OUT)/synth/$(DESIGN).v \
+		-- env STAGE_OUT=$(OUT)/synth RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/lib/synth.tcl
+
+# Floorplan, pins, grid and taps
+floorplan: synth
+	@$(STAMP) $(OUT)/floorplan/stamp --name floorplan $(ECHO) \
+		--inputs $(OUT)/synth/$(DESIGN).v $(FLOORPLAN_TCL) $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/floorplan/$(DESIGN).odb \
+		-- env STAGE_OUT=$(OUT)/floorplan NETLIST=$(OUT)/synth/$(DESIGN).v $(OPENROAD) -log $(OUT)/floorplan/floorplan.log $(FLOORPLAN_TCL)
+
+# Scan replacement
+scan: floorplan
+	@$(STAMP) $(OUT)/scan/stamp --name scan $(ECHO) \
+		--inputs $(OUT)/floorplan/$(DESIGN).odb flow/lib/scan.tcl $(LIB_TCL) $(KIT_VIEWS) \
+		--outputs $(OUT)/scan/$(DESIGN).odb \
+		-- env STAGE_IN=$(OUT)/floorplan/$(DESIGN).odb STAGE_OUT=$(OUT)/scan $(OPENROAD) -log $(OUT)/scan/scan.log flow/lib/scan.tcl
+
+# Global placement and chain stitching
+place_global: scan
+	@$(STAMP) $(OUT)/place/global.stamp --name place_global $(ECHO) \
+		--inputs $(OUT)/scan/$(DESIGN).odb flow/lib/place_global.tcl flow/lib/scan_stitch.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/place/$(DESIGN)_global.odb \
+		-- env STAGE_IN=$(OUT)/scan/$(DESIGN).odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/global.log flow/lib/place_global.tcl
+
+# Port buffers and electrical repair
+place_repair: place_global
+	@$(STAMP) $(OUT)/place/repair.stamp --name place_repair $(ECHO) \
+		--inputs $(OUT)/place/$(DESIGN)_global.odb flow/lib/place_repair.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/place/$(DESIGN)_repair.odb \
+		-- env STAGE_IN=$(OUT)/place/$(DESIGN)_global.odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/repair.log flow/lib/place_repair.tcl
+
+# Legalization
+place_detail: place_repair
+	@$(STAMP) $(OUT)/place/detail.stamp --name place_detail $(ECHO) \
+		--inputs $(OUT)/place/$(DESIGN)_repair.odb flow/lib/place_detail.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/place/$(DESIGN).odb \
+		-- env STAGE_IN=$(OUT)/place/$(DESIGN)_repair.odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/detail.log flow/lib/place_detail.tcl
+
+place: place_detail
+
+# Constraint checks in both modes
+check-sdc: place_global
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+		env STAGE_IN=$(OUT)/place/$(DESIGN)_global.odb MODE_SDC=$$sdc $(OPENROAD) flow/lib/check_sdc.tcl || exit 1; \
+	done
+
+# Floorplan, supply and scan targets on the placed design
+check-floorplan: place_global
+	$(OPENROAD_PY) scripts/check_floorplan.py --odb $(OUT)/place/$(DESIGN)_global.odb --stage global \
+		--settings $(FLOW_SETUP) --synth-stat $(OUT)/synth/stat.json
+
+# The same targets on the legalized design
+check-place: place_detail
+	$(OPENROAD_PY) scripts/check_floorplan.py --odb $(OUT)/place/$(DESIGN).odb --stage detail \
+		--settings $(FLOW_SETUP) --synth-stat $(OUT)/synth/stat.json
+
+# Demonstrate the floorplan check on a macro moved to the core edge (expected to fail)
+BAD := build/flow/bad
+check-floorplan-bad: synth
+	@mkdir -p $(BAD)
+	sed 's/^set row_end_gap .*/set row_end_gap 4.6/' $(FLOW_SETUP) > $(BAD)/setup.tcl
+	env FLOW_SETUP=$(BAD)/setup.tcl STAGE_OUT=$(BAD) NETLIST=$(OUT)/synth/$(DESIGN).v \
+		$(OPENROAD) -log $(BAD)/floorplan.log $(FLOORPLAN_TCL) > /dev/null
+	$(OPENROAD_PY) scripts/check_floorplan.py --odb $(BAD)/$(DESIGN).odb --stage floorplan \
+		--settings $(BAD)/setup.tcl --synth-stat $(OUT)/synth/stat.json
+
+# Early sign-off on the globally placed database
+early: place_global
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/place/$(DESIGN)_global.odb --out $(OUT)/early
+
+# Continuous integration through global placement
+ci-flow: place_global
+	$(MAKE) --no-print-directory check-sdc check-floorplan early

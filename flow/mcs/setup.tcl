@@ -1,0 +1,95 @@
+# Miyazaki-MCS flow settings
+
+# Block
+set design mcs
+set build_dir build/mcs
+set kit_dir $build_dir/kit
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set big_sram sky130_sram_2kbyte_1rw1r_32x512_8
+set small_sram sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lefs [list $kit_dir/$big_sram.lef $kit_dir/$small_sram.lef]
+set macro_libs [list $kit_dir/$big_sram.lib $kit_dir/$small_sram.lib]
+set flow_corners [dict create slow $slow_lib fast $fast_lib]
+set site unithd
+
+# Synthesis
+set clock_period_ps 13333
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+}
+set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set assign_buffer {sky130_fd_sc_hd__buf_2 A X}
+
+# Floorplan
+set core_utilization 0.46
+set core_aspect 3.0
+set core_margin {13.8 16.32}
+set band_share {north 110 center 290 south 110}
+
+# Put macro top edges 0.8 um above a multiple of 6.9 um, where they routed on this kit
+set macro_grid_pitch 6.9
+set macro_top_offset 0.8
+set macro_halo 10.0
+
+# Channels across the macro rows
+# About 590 signals cross the extent map row (cmd 98, cpl 40, register bus 90, settings and status 156,
+# port-0 write side of the four macros 188, clocks, resets and scan 20). met2 and met4 give 3.26 vertical
+# tracks per um, about 1.6 after pin access and adjustment, so they need some 370 um of channel. The central
+# channel takes them with room to spare, and each pair channel (80 um, 128 tracks) serves the 16 met3 pins on
+# the two short faces beside it. About 140 lane signals cross the south row between the queue and lanes 0
+# and 2, which needs 88 um, so the lane channel is 150 um to leave room for the seek copies' port-1 pins.
+set row_end_gap 40.0
+set pair_channel 80.0
+set lane_channel 150.0
+set min_channel 60.0
+set min_edge_gap 20.0
+set mouth_depth 20.0
+set eco_room_depth 40.0
+set eco_room_density 55
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Macro roles by instance name
+set macro_role {
+  EM0 *u_extent_map*u_way0_low*
+  EM1 *u_extent_map*u_way0_high*
+  EM2 *u_extent_map*u_way1_low*
+  EM3 *u_extent_map*u_way1_high*
+  BT0 *u_band_table*u_bank0*
+  BT1 *u_band_table*u_bank1*
+  SP0 *u_seek_table*u_copy0*
+  SP1 *u_seek_table*u_copy1*
+}
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 55.2
+set strap5_width 3.2
+set strap5_pitch 55.2
+
+# Placement
+set thread_count 8
+set place_density 0.60
+set min_routing_layer met1
+set max_routing_layer met5
+set min_clock_layer met3
+set port_buffer sky130_fd_sc_hd__buf_4
+set slew_margin 10
+set cap_margin 10
+
+# Scan
+set scan_skip_names {stage1_q stage2_q}
+set scan_chains {clk 7 axi_clk 1}
