@@ -114,9 +114,9 @@ Bench runs are named by their plusargs, as the sign-off tool names them.
      - Moderate
      - An ungated ``clk`` leaf and a ``clk`` scan chain run through the ECO
        room.
-     - ECO testbench run ``test=eco,seed=10``: write the bit with an empty
-       queue, read it back, then check that writes are priced with the write
-       half.
+     - ECO testbench run ``test=eco,seed=10``, which writes the bit with an
+       empty queue, reads it back and checks that writes are priced with the
+       write half.
    * - R10
      - Both short faces of each macro carry met3 pins (clock, select and
        address), so a macro placed against the core edge loses a port.

@@ -109,12 +109,15 @@ the command gets one completion record and never enters the queue.
 4. ``ORDER`` (destage move): a move is accepted only if its ``lba`` equals
    its band's write pointer, or equals the end (``lba + length``) of a
    destage move to the same band that is queued or in the intake pipeline
-   ahead of it. A move that could never become eligible is refused, so
-   moves cannot fill the queue and hang intake.
+   ahead of it, and it overlaps no such move. A move that could never
+   become eligible is refused, so moves cannot fill the queue and hang
+   intake. To move the same blocks again, firmware waits for the first
+   move's record and rewinds the band pointer.
 
 An accepted write records its new extent (valid, its ``lba``, length and the
 append point as cache address) in the way chosen, and the append point
-advances. An accepted move invalidates its source extent at intake, so later
+advances. An accepted move clears the valid bit of its source extent at
+intake and leaves the other fields as they were, so later
 overlapping commands resolve to the home band and wait for the move. A
 rejected command changes no table and no register.
 
@@ -171,8 +174,8 @@ geometry register: with ``A`` angle bits and ``H`` head bits,
 Pricing and the offer
 ^^^^^^^^^^^^^^^^^^^^^
 
-Every valid, eligible entry is priced from the latest head position. The
-price is ``seek + wait``, where ``seek`` is the read half of the seek-profile
+Every valid, eligible entry is priced from the latest head position, a
+destage move at its source location. The price is ``seek + wait``, where ``seek`` is the read half of the seek-profile
 word at address {head switch, distance class}, and ``wait`` is
 ``(target angle - (head angle + seek)) mod 1024``. The head switch bit is 1
 when the target head differs from the current head. The distance class of the
@@ -329,7 +332,10 @@ Firmware recovery after ``rst_n``
 what intake wrote for them. Before setting the intake-enable bit again,
 firmware rewrites the extent map from its log of completion records: the
 extents of completed writes (address from the record), none for completed
-moves, and no extent for a write or move that has no record. It then loads
+moves, and no extent for a write or move that has no record. Where that
+leaves more than two extents in a set (a move discarded after a write took
+its way), firmware restores two, opens intake to its own moves only,
+destages one of them and then restores the rest. It then loads
 the band pointers, the geometry, the cache registers and the append point.
 Commands offered before the bit is set are not accepted.
 

@@ -215,7 +215,7 @@ end of cycle 0. Group g enters L1 in cycle g + 1, so the last of the
 in cycle ``QUEUE_DEPTH``/4 + 3, where the pass result is registered. In the
 next cycle the result is checked against the current sequence number and the
 winner's eligibility and loaded into the offer register, so the winner is on
-``iss_valid`` in cycle ``QUEUE_DEPTH``/4 + 5. At a depth of 32 that is 13
+``iss_valid`` in cycle ``QUEUE_DEPTH``/4 + 5. At a depth of 24 that is 11
 cycles.
 
 Head updates must be at least ``QUEUE_DEPTH``/4 + 5 cycles apart. A closer
@@ -414,8 +414,9 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
 ``mcs_clock_gate``, with the test enable on ``scan_en``. They gate the
 arrival and location writes of each queue entry, the four lanes while no
 entry is valid and no group is in flight, each configuration register and
-each event counter. Full scan replaces every flop but the synchronizer
-stages. There are eight chains, seven on ``clk`` and one on ``axi_clk``,
+each event counter. Full scan replaces every flop except the seven
+synchronizer flops (both stages of each reset synchronizer and the first
+stage of each crossing synchronizer). There are eight chains, seven on ``clk`` and one on ``axi_clk``,
 balanced within each domain and stitched by placement.
 
 Modes
@@ -456,23 +457,33 @@ Distance class        7      The largest class is 64 + 4 x (19 - 6) + 3 = 119
 Seek address          8      Head-switch bit and distance class, 256 words
 Seek time             16     Half of the 32-bit seek word
 Price                 17     Seek up to 65,535 plus wait up to 1,023
-Entry index           5      32 entries
+Entry index           5      24 entries
 Pass sequence number  2      At most three restarts can occur while a group
                              is between L1 and L4
 Allocation count      2      Compared between L1 and L4
-Credits               6      0 to ``QUEUE_DEPTH`` + 4
+Credits               5      0 to ``QUEUE_DEPTH`` + 4 = 28
 Tag                   6      Command format
 ===================== ====== =================================================
 
 Queue depth
 ^^^^^^^^^^^
 
-``QUEUE_DEPTH`` is the sizing parameter, a multiple of 4 from 24 to 48.
-Cells grow by about 600 for each entry plus the matrix, which grows with the
-square of the depth. The depth is set to the one whose cell count comes
-nearest the 36,000-cell estimate. The first synthesis of the flow at 32 gave
-57,041 cells and 0.453 mm2 of cell area, with placement timing still open,
-so the depth stays at 32 until the timing fixes have settled the count.
+``QUEUE_DEPTH`` is the sizing parameter, a multiple of 4 from 24 to 48, and
+it is set to the depth whose cell count comes nearest the 36,000-cell
+estimate. The flow's synthesis script gave these counts on one revision of
+the RTL:
+
+=========== ==========
+Depth       Cells
+=========== ==========
+32          61,813
+28          54,712
+24          49,049
+=========== ==========
+
+Each entry costs about 1,600 cells, far more than the planned 600. No
+allowed depth reaches 36,000, so ``QUEUE_DEPTH`` is 24, the smallest
+allowed. All cycle counts on this page are given for that depth.
 
 Completion queue
 ^^^^^^^^^^^^^^^^
@@ -532,15 +543,15 @@ Extent map and band table macros  6 x 683.1 x 416.54 um = 1.707 mm2
 Seek table macros                 2 x 479.78 x 397.5 um = 0.381 mm2
 Logic at 36,000 cells             about 0.40 mm2 (estimate)
 Core at 46% utilization           2.489 mm2 / 0.46 = 5.41 mm2
-Logic, first synthesis at 32      57,041 cells, 0.453 mm2
-Core from the first synthesis     2.542 mm2 / 0.46 = 5.53 mm2
 ================================= ==============================================
 
-A 3:1 strip of 5.41 mm2 is about 4,030 um by 1,345 um. The first synthesis
-gives a core of 4,071.5 um by 1,357.3 um. The height holds the
+A 3:1 strip of 5.41 mm2 is about 4,030 um by 1,345 um. The height holds the
 two macro rows and the three logic bands (110 + 416.5 + 290 + 416.5 + 110 um
-= 1,343 um). The floorplan script sizes the core from the synthesized cell
-area at 46% and 3:1, and the outline is to be fixed at RTL freeze.
+= 1,343 um). The logic at a depth of 24 is larger than the estimate (the
+first synthesis at 32 gave 0.453 mm2), so the core grows with it. The
+floorplan script sizes the core from the synthesized cell area at 46% and
+3:1, and the outline is to be fixed at RTL freeze. The figures below use the
+planned outline.
 
 Both macro rows fit the width with room to spare. The extent map row needs
 4 x 683.1 um of macros, two 40 um row-end gaps, two 80 um pair channels and
@@ -564,13 +575,13 @@ two sides of each row.
 =================== =============================================== ======== ============== ===============
 Row                 Signals that cross it                           Count    Width needed   Width available
 =================== =============================================== ======== ============== ===============
-Extent map row      Command register (98), completion output (41),  about    about 320 um   1,099 um central
+Extent map row      Command register (98), completion output (41),  about    about 320 um   1,058 um central
                     extent map port 0 write (75), configuration     510                     channel, 2 x 80 um
                     and status (175), band and seek table access                            pair channels
                     (123)
 South row           Issue and head ports (101), lanes 0 and 2       about    about 220 um   150 um lane
                     (92), seek table firmware access (75), band     350                     channel, about
-                    table port 0 (80)                                                       2 x 758 um beside
+                    table port 0 (80)                                                       2 x 737 um beside
                                                                                             the band table
 =================== =============================================== ======== ============== ===============
 
@@ -590,11 +601,10 @@ share.
 The macros draw 6 x 6 mW + 2 x 4 mW = 44 mW, which is 27.5 mA at 1.60 V.
 The met5 straps are 3.2 um wide at a 55.2 um pitch for each net, so 24
 straps of each net span the core height, 77 um of metal in all. At
-0.0285 ohm per square, their end-to-end resistance over the 4,072 um of the
-first synthesis outline is 0.0285 x 4,072 / 77 = 1.51 ohm. Fed at both ends,
-the worst drop for a current I drawn at the middle of the strip is
-I x 1.51 / 4 ohm. The macros alone give 10 mV that way. The 48 mV budget
-allows 127 mA, or 203 mW in all,
+0.0285 ohm per square, their end-to-end resistance over 4,030 um is
+0.0285 x 4,030 / 77 = 1.49 ohm. Fed at both ends, the worst drop for a
+current I drawn at the middle of the strip is I x 1.49 / 4 ohm. The macros
+alone give 10 mV that way. The 48 mV budget allows 128 mA, or 205 mW in all,
 before the local drop in the met4 straps, vias and rails is counted. The
 logic power comes from the power run on the workload, and the macro figures
 are assumptions, so this margin is an estimate.

@@ -3,7 +3,7 @@
 package mcs_pkg;
 
   // Queue size
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 24;
   localparam int ENTRY_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int GROUPS = QUEUE_DEPTH / 4;
