@@ -227,6 +227,7 @@ module mcs_tb;
   logic [31:0] band_pointer[1024];
   logic [31:0] band_pointer_next[1024];
   bit band_window[1024];
+  bit band_moved_in_window[1024];
   bit band_known[1024];
   logic [31:0] seek_table[256];
 
@@ -432,6 +433,7 @@ module mcs_tb;
     logic [25:0] stop;
     logic [25:0] tail;
     bit queued_end;
+    bit queued_overlap;
 
     c = r.command;
     set = int'(c.lba[20:12]);
@@ -531,16 +533,19 @@ module mcs_tb;
         if (!band_known[c.band])
           fail($sformatf("bench: move to band %0d, whose pointer was never loaded", c.band));
         queued_end = 1'b0;
+        queued_overlap = 1'b0;
         foreach (pending[i]) begin
           command_record p;
           p = records[pending[i]];
           if (p.command.opcode == OP_MOVE && p.command.band == c.band && p.end_lba() == {1'b0, c.lba})
             queued_end = 1'b1;
+          if (p.command.opcode == OP_MOVE && p.command.band == c.band && ranges_meet(p.command, c))
+            queued_overlap = 1'b1;
         end
         if (band_window[c.band] && !queued_end
             && ((c.lba == band_pointer[c.band]) != (c.lba == band_pointer_next[c.band])))
           fail($sformatf("bench: move to band %0d sent during a write of its pointer", c.band));
-        if (!queued_end && c.lba != band_pointer[c.band]) begin
+        if ((!queued_end && c.lba != band_pointer[c.band]) || queued_overlap) begin
           r.status = ST_ORDER;
           return;
         end
@@ -549,8 +554,7 @@ module mcs_tb;
         r.address = word[way][25:0];
         r.location = location_of(r.address);
         r.replaced_creator = map_creator[set * 2 + way];
-        // Only the valid bit of a retired extent is defined
-        log_map_write(set * 2 + way, {1'b0, word[way][62:0]}, 64'h8000_0000_0000_0000);
+        log_map_write(set * 2 + way, {1'b0, word[way][62:0]}, '1);
         map_creator[set * 2 + way] = -1;
       end
 
@@ -604,6 +608,7 @@ module mcs_tb;
     done_order.push_back(r.id);
     issued_count++;
     if (r.command.opcode == OP_MOVE) begin
+      if (band_window[r.command.band]) band_moved_in_window[r.command.band] = 1'b1;
       band_pointer[r.command.band] = r.end_lba()[31:0];
       log_band(int'(r.command.band), r.end_lba()[31:0]);
       move_count++;
@@ -802,18 +807,18 @@ module mcs_tb;
   function automatic void check_stable_offer();
     command_record best;
     int best_price;
-    bit move_eligible;
     if (stable_checked || cycle - last_event < STABLE_CYCLES) return;
+
+    // Eligibility is open to either pointer while a firmware write is on its way
+    if (firmware_requests.size() > 0 || table_busy != 0) return;
     stable_checked = 1'b1;
     best = null;
     best_price = 0;
-    move_eligible = 1'b0;
     foreach (pending[i]) begin
       command_record p;
       int price;
       p = records[pending[i]];
       if (!eligible(p)) continue;
-      if (p.command.opcode == OP_MOVE) move_eligible = 1'b1;
       if (!head_known) begin
         if (best == null) best = p;
         continue;
@@ -832,7 +837,6 @@ module mcs_tb;
                      best.command.tag));
       return;
     end
-    if (head_known && move_eligible) return;
     choice_count++;
     if (iss_data[5:0] != best.command.tag) begin
       command_record offered;
@@ -841,9 +845,12 @@ module mcs_tb;
         fail($sformatf("offer of tag %0d, expected the oldest eligible, tag %0d (head unknown)", iss_data[5:0],
                        best.command.tag));
       else
-        fail($sformatf("offer of tag %0d (opcode %0d, price %0d), expected tag %0d (opcode %0d, price %0d)",
-                       iss_data[5:0], offered.command.opcode, price_of(offered.location, head_position),
-                       best.command.tag, best.command.opcode, best_price));
+        fail($sformatf("offer of tag %0d (opcode %0d, lba %h, price %0d), expected tag %0d (opcode %0d, lba %h, price %0d%s)",
+                       iss_data[5:0], offered.command.opcode, offered.command.lba,
+                       price_of(offered.location, head_position), best.command.tag, best.command.opcode,
+                       best.command.lba, best_price,
+                       best.command.opcode == OP_MOVE ? $sformatf(", %0d at its destination",
+                         price_of({best.command.angle, best.command.head, best.command.cylinder}, head_position)) : ""));
     end
   endfunction
 
@@ -1072,9 +1079,11 @@ module mcs_tb;
         latency_id = -1;
         rerank_start = -1;
       end
+      // A head update withdraws the offer, so the acceptance bound no longer applies
       if (head_valid) begin
         head_known = 1'b1;
         head_position = head_data;
+        latency_id = -1;
         note_event();
       end
       observe_issue();
@@ -1490,12 +1499,14 @@ module mcs_tb;
         FW_BAND_WRITE: begin
           @(negedge clk);
           band_window[band] = 1'b1;
+          band_moved_in_window[band] = 1'b0;
           band_pointer_next[band] = request.value[31:0];
           note_event();
           axi_write(BAND_BASE + 16'(band * 4), request.value[31:0], 4'hF, response);
           @(negedge clk);
           if (response != RESP_OKAY) fail($sformatf("band %0d pointer write answered %0d", band, response));
-          band_pointer[band] = request.value[31:0];
+          // A move issued inside the window was released by this write, so its pointer stands
+          if (!band_moved_in_window[band]) band_pointer[band] = request.value[31:0];
           band_known[band] = 1'b1;
           band_window[band] = 1'b0;
           log_pointer[band] = request.value[31:0];
@@ -1729,21 +1740,28 @@ module mcs_tb;
   // Rebuild the tables from the completion log, as firmware does after rst_n
   task automatic recover();
     logic [43:0] key;
+    logic [43:0] kept[$];
+    logic [43:0] surplus[$];
+    int surplus_set[$];
     $display("[%0t] recovery: rewriting traffic sets and band pointers from the completion log", $time);
     wait_cycles(4);
     for (int region = 0; region < HOST_SETS + BANDS * BAND_REGIONS; region++) begin
       int set;
-      int way;
       logic [63:0] word[2];
       set = (region < HOST_SETS) ? region : BAND_SET_BASE + region - HOST_SETS;
       word[0] = '0;
       word[1] = '0;
-      way = 0;
+      kept.delete();
       if (log_extent.first(key))
         do
-          if (int'(key[43:12] >> 12) % 512 == set && way < 2) begin
-            word[way] = extent_word(1'b1, key[43:12], key[11:0], log_extent[key]);
-            way++;
+          if (int'(key[32:24]) == set) begin
+            if (kept.size() < 2) begin
+              word[kept.size()] = extent_word(1'b1, key[43:12], key[11:0], log_extent[key]);
+              kept.push_back(key);
+            end else begin
+              surplus.push_back(key);
+              surplus_set.push_back(set);
+            end
           end
         while (log_extent.next(key));
       extent_write(set, 0, word[0]);
@@ -1760,11 +1778,28 @@ module mcs_tb;
           if (fills[i].lba != cursor) band_retired[band] = 1'b1;
           cursor = fills[i].lba + 32'(fills[i].length);
         end
+      if (presenting && fill_band_of_tag[current_command.tag] == band) begin
+        if (current_command.lba != cursor) band_retired[band] = 1'b1;
+        cursor = current_command.lba + 32'(current_command.length);
+      end
       band_region[band] = int'(cursor[20:12]) - BAND_SET_BASE - 4 * band;
       band_offset[band] = int'(cursor[11:0]);
     end
     load_registers_keeping_append();
     set_intake(1'b1);
+
+    // Destage the way-0 extent of a set that held more than two, then restore the surplus there
+    foreach (surplus[i]) begin
+      logic [63:0] word;
+      $display("[%0t] recovery: set %0d held three extents, destaging one first", $time, surplus_set[i]);
+      word = map_word[surplus_set[i] * 2];
+      band_write(SPARE_BAND, {word[61:51], 9'(surplus_set[i]), word[50:39]});
+      send(OP_MOVE, {word[61:51], 9'(surplus_set[i]), word[50:39]}, int'(word[38:27]), SPARE_BAND);
+      expect_status_later(ST_DONE);
+      wait_quiet();
+      band_write(SPARE_BAND, 32'hFFFF_FFFF);
+      extent_write(surplus_set[i], 0, extent_word(1'b1, surplus[i][43:12], surplus[i][11:0], log_extent[surplus[i]]));
+    end
   endtask
 
   task automatic load_registers_keeping_append();
@@ -1849,6 +1884,7 @@ module mcs_tb;
       band_pointer[i] = '0;
       band_pointer_next[i] = '0;
       band_window[i] = 1'b0;
+      band_moved_in_window[i] = 1'b0;
       band_known[i] = 1'b0;
       log_pointer[i] = '0;
     end

@@ -182,7 +182,6 @@
     iss_ready_percent = 100;
     wait_quiet();
 
-    test_model_cases();
     check_counters("order end");
   endtask
 
@@ -284,6 +283,12 @@
     expect_status_later(ST_DONE);
     send(OP_MOVE, pointer + 4096, 100, 1);
     expect_status_later(ST_NO_EXTENT);
+
+    // Rewrite moved blocks and move them again while the first move is queued
+    send(OP_WRITE, pointer, 2048);
+    expect_status_later(ST_DONE);
+    send(OP_MOVE, pointer, 2048, 1);
+    expect_status_later(ST_ORDER);
     wait_sent();
     wait_cycles(STABLE_CYCLES + 4);
     iss_ready_percent = 100;
@@ -452,6 +457,22 @@
     if (pending.size() != 1 || records[pending[0]].command.lba != pointer)
       fail($sformatf("%0d commands left after the pointer write, expected the move at %h", pending.size(), pointer));
     band_write(10, pointer);
+    wait_quiet();
+
+    // Move the pointer past a queued move, so that the waiting move is the only eligible one
+    pointer = band_pointer[10];
+    send(OP_WRITE, pointer, 100);
+    send(OP_WRITE, pointer + 100, 100);
+    wait_quiet();
+    iss_ready_percent = 0;
+    send(OP_MOVE, pointer, 100, 10);
+    send(OP_MOVE, pointer + 100, 100, 10);
+    wait_sent();
+    wait_cycles(STABLE_CYCLES + 4);
+    band_write(10, pointer + 100);
+    wait_cycles(STABLE_CYCLES + 4);
+    band_write(10, pointer);
+    iss_ready_percent = 100;
     wait_quiet();
 
     $display("[%0t] destage: the tail rule keeps a queued read's data", $time);
@@ -1169,9 +1190,4 @@
     for (int set = FIRMWARE_SET_BASE; set < FIRMWARE_SET_BASE + FIRMWARE_SETS; set++)
       for (int way = 0; way < 2; way++) check_extent(set, way);
     check_counters("tables end");
-  endtask
-
-  // Counterexamples of the ordering models
-
-  task automatic test_model_cases();
   endtask
