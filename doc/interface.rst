@@ -119,7 +119,8 @@ append point as cache address) in the way chosen, and the append point
 advances. An accepted move clears the valid bit of its source extent at
 intake and leaves the other fields as they were, so later
 overlapping commands resolve to the home band and wait for the move. A
-rejected command changes no table and no register.
+rejected command changes no table and no register other than the
+``ACCEPTED`` and ``REJECTED`` counters.
 
 Overlap and order
 ^^^^^^^^^^^^^^^^^
@@ -291,8 +292,12 @@ Offset  Name             Type Fields
 0x5000  SEEK_TABLE       RW   256 words: offset 0x5000 + address * 4; writes go to both copies
 ======= ================ ==== =============================================================
 
-Unlisted bits read as 0. Register writes take effect in the ``clk`` domain
-before the write response. The media-cache registers should be written only
+Unlisted bits read as 0, and the two low address bits are ignored. Register
+writes take effect in the ``clk`` domain before the write response.
+``ACCEPTED`` counts every command taken on the command port, rejected ones
+included, and ``REJECTED`` those rejected at intake. A ``GEOMETRY`` value with
+A above 10 or H above 4 gives an undefined mapping. Firmware must not load
+two extents of one set whose blocks overlap. The media-cache registers should be written only
 while intake is disabled.
 
 An extent is two words. The low word (half 0) is bits 31:0 and the high word
