@@ -1,14 +1,18 @@
 -- Command ordering model
 --
--- Scope: two blocks of one extent-map set with two ways, one band, three
--- queue entries, a media cache of three blocks (two live plus the wrap), seven
--- commands with at most four writes, and one rst_n with firmware recovery.
--- Intake, issue and record delivery are atomic steps. Pricing is left out
--- (any eligible entry may be issued), and so are the intake pipeline, the
--- forwarding and the offer register, which the pipeline model covers.
--- MAP_FULL cannot occur with two blocks and two ways. Records of reads and
--- rejections are delivered as they are written, because the firmware log
--- takes nothing from them; only write and move records wait for the host.
+-- At the size of two blocks of one extent-map set with two ways, one band,
+-- three queue entries, a media cache of three blocks (two live plus the
+-- wrap), seven commands of which at most four are writes, and one rst_n
+-- followed by firmware recovery. Intake, issue and record delivery are atomic
+-- steps, and every message that a state does not expect is an error.
+--
+-- Left out:
+--   pricing, because any eligible entry may be issued
+--   the intake pipeline, forwarding and the offer register, which the
+--     pipeline model covers
+--   MAP_FULL, which two blocks in two ways cannot reach
+--   the wait of read and rejection records, which are delivered as they are
+--     written because the firmware log takes nothing from them
 
 const
   BLOCKS: 2;

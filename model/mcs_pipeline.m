@@ -1,19 +1,26 @@
 -- Intake and issue pipeline model
 --
--- Scope: cycle by cycle, two blocks of one extent-map set with two ways, one
--- band, three queue entries priced as one lane group, a media cache of three
--- blocks with the tail held at the cache start, and four events, each a
--- command, a firmware extent write through the intake gap or a firmware
--- band-pointer write.
--- Every intake decision is compared with a reference copy of the tables that
--- takes each command whole at acceptance, as the command model does.
+-- Cycle by cycle, at the size of two blocks of one extent-map set with two
+-- ways, one band, three queue entries priced as one lane group, a media cache
+-- of three blocks with the tail held at the cache start, and four events. An
+-- event is a command or a firmware extent write through the intake gap.
+-- Every intake decision is compared with reference tables that take each
+-- command whole at acceptance, as the command model does.
+--
+-- Left out:
+--   rst_n and completion credits, because four commands cannot fill the
+--     completion queue
+--   firmware band-pointer writes, which take the broadcast path of the issue
+--     update and are made only while no move of the band is outstanding
+--   seek prices, because any acceptable lane may win at L4
+--   the running minimum across lane groups, and the head-valid bit
+--   commands that cross their region, because RANGE takes the cycle-2 path
+--     of the other rejections
+--   data contents, which the command model checks
+--
 -- The lane registers are reduced to how long each entry has been located and
--- how long since the last transfer or head update, which is exact for one
--- lane group.
--- Left out: rst_n, completion credits and cpl_ready (four commands never fill
--- the completion queue), seek prices (any lane may win at L4, which covers
--- every price), the running minimum across lane groups, the head-valid bit,
--- and data contents, which the command model checks.
+-- how many cycles have passed since the last transfer or head update. For one
+-- lane group that is exact.
 
 const
   BLOCKS: 2;
@@ -23,6 +30,7 @@ const
   CACHE_END: 3;
   COMMANDS: 4;
   PASS_CYCLES: 3;
+  DRAIN_CYCLES: 40;
 
 type
   Block: 0..BLOCKS-1;
@@ -52,11 +60,6 @@ type
     valid: boolean;
     way: Way;
     value: Extent;
-  end;
-
-  PointerWrite: record
-    valid: boolean;
-    pointer: Position;
   end;
 
   Outcome: record
@@ -106,40 +109,42 @@ type
     length: Length;
   end;
 
+  Scheduler: record
+    -- tables
+    extent_array: ExtentSet;
+    extent_landing: ExtentWrite;
+    band_array: Position;
+    band_landing_valid: boolean;
+    band_landing: Position;
+    append: CacheBlock;
+
+    -- intake
+    cmd_ready: boolean;
+    firmware_pending: ExtentWrite;
+    stage1: Slot;
+    stage2: Slot;
+    stage3: Slot;
+
+    -- queue, pricing and issue
+    entries: array [Entry] of Candidate;
+    quiet_for: Age;
+    winner_valid: boolean;
+    winner: Entry;
+    offer: Offer;
+    transfer: Transfer;
+
+    -- reference tables and counts
+    reference_map: ExtentSet;
+    reference_append: CacheBlock;
+    reference_pointer: Position;
+    accepted: 0..COMMANDS;
+    recorded: 0..COMMANDS;
+    extent_request: ExtentWrite;
+    events: 0..COMMANDS;
+  end;
+
 var
-  -- tables
-  extent_array: ExtentSet;
-  extent_landing: ExtentWrite;
-  band_array: Position;
-  band_landing_valid: boolean;
-  band_landing: Position;
-  append: CacheBlock;
-
-  -- intake
-  cmd_ready: boolean;
-  firmware_pending: ExtentWrite;
-  stage1: Slot;
-  stage2: Slot;
-  stage3: Slot;
-
-  -- queue, pricing and issue
-  entries: array [Entry] of Candidate;
-  quiet_for: Age;
-  winner_valid: boolean;
-  winner: Entry;
-  offer: Offer;
-  transfer: Transfer;
-
-  -- reference tables and counts
-  reference_map: ExtentSet;
-  reference_append: CacheBlock;
-  reference_pointer: Position;
-  accepted: 0..COMMANDS;
-  recorded: 0..COMMANDS;
-  extent_request: ExtentWrite;
-  pointer_request: PointerWrite;
-  events: 0..COMMANDS;
-  draining: boolean;
+  mcs: Scheduler;
 
 -- Range helpers
 
@@ -286,88 +291,67 @@ end;
 
 -- Queue state helpers
 
-function rejected_entry(e: Entry): boolean;
+function rejected_entry(var m: Scheduler; e: Entry): boolean;
 begin
-  return (stage2.kind = COMMAND & stage2.entry = e & stage2.reference.status != DONE)
-       | (stage3.kind = COMMAND & stage3.entry = e & stage3.reject);
+  return (m.stage2.kind = COMMAND & m.stage2.entry = e & m.stage2.reference.status != DONE)
+       | (m.stage3.kind = COMMAND & m.stage3.entry = e & m.stage3.reject);
 end;
 
-function eligible(e: Entry): boolean;
+function eligible(var m: Scheduler; e: Entry): boolean;
 begin
-  if !entries[e].valid | !entries[e].located then
+  if !m.entries[e].valid | !m.entries[e].located then
     return false;
   end;
   for f: Entry do
-    if entries[e].depends[f] then
+    if m.entries[e].depends[f] then
       return false;
     end;
   end;
-  return entries[e].opcode != MOVE | entries[e].at_pointer;
+  return m.entries[e].opcode != MOVE | m.entries[e].at_pointer;
 end;
 
 -- A lane result reaches L4 three cycles after its L1 snapshot. It counts
 -- when the entry was located at the snapshot, and an entry reallocated since
 -- then cannot be located again so soon.
-function acceptable(e: Entry): boolean;
+function acceptable(var m: Scheduler; e: Entry): boolean;
 begin
-  return eligible(e) & entries[e].located_for = PASS_CYCLES;
+  return eligible(m, e) & m.entries[e].located_for = PASS_CYCLES;
 end;
 
-function move_in_flight(): boolean;
-begin
-  if stage1.kind = COMMAND & stage1.opcode = MOVE then
-    return true;
-  end;
-  if offer.valid & offer.beat = DESTINATION then
-    return true;
-  end;
-  if transfer.valid & transfer.beat = SOURCE then
-    return true;
-  end;
-  for e: Entry do
-    if entries[e].valid & entries[e].opcode = MOVE then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function in_flight(): 0..COMMANDS+ENTRIES;
+function in_flight(var m: Scheduler): 0..COMMANDS+ENTRIES;
 var count: 0..COMMANDS+ENTRIES;
 begin
   count := 0;
-  if stage1.kind = COMMAND then
+  if m.stage1.kind = COMMAND then
     count := count + 1;
   end;
   for e: Entry do
-    if entries[e].valid then
+    if m.entries[e].valid then
       count := count + 1;
     end;
   end;
-  if offer.valid & offer.beat = DESTINATION then
+  if m.offer.valid & m.offer.beat = DESTINATION then
     count := count + 1;
   end;
-  if transfer.valid & transfer.beat != SOURCE then
+  if m.transfer.valid & m.transfer.beat != SOURCE then
     count := count + 1;
   end;
   return count;
 end;
 
-function idle(): boolean;
+function idle(var m: Scheduler): boolean;
 begin
-  return stage1.kind = EMPTY & stage2.kind = EMPTY & stage3.kind = EMPTY
-       & !firmware_pending.valid & !offer.valid & !transfer.valid
-       & (forall e: Entry do !entries[e].valid end);
+  return m.stage1.kind = EMPTY & m.stage2.kind = EMPTY & m.stage3.kind = EMPTY
+       & !m.firmware_pending.valid & !m.extent_request.valid & !m.offer.valid & !m.transfer.valid
+       & (forall e: Entry do !m.entries[e].valid end);
 end;
 
 -- One clock cycle. Every decision reads the state at the start of the
 -- cycle, and the registers are written after all of them.
 
-procedure clock(offered: boolean; opcode: Opcode; lba: Block; length: Length;
+procedure clock(var m: Scheduler; offered: boolean; opcode: Opcode; lba: Block; length: Length;
                 iss_ready: boolean; head_valid: boolean; pick: Pick);
 var
-  firmware_pointer: boolean;
-  pointer_value: Position;
   accepting: boolean;
   moving: boolean;
   moved: Entry;
@@ -398,78 +382,69 @@ var
   next_offer: Offer;
   next_transfer: Transfer;
 begin
-  accepting := offered & cmd_ready;
-  firmware_pointer := pointer_request.valid;
-  if firmware_pointer then
-    pointer_value := pointer_request.pointer;
-  end;
+  accepting := offered & m.cmd_ready;
 
   -- take the offer
   moving := false;
   undefine next_transfer;
   next_transfer.valid := false;
-  if offer.valid & iss_ready then
+  if m.offer.valid & iss_ready then
     next_transfer.valid := true;
-    next_transfer.beat := offer.beat;
-    if offer.beat = DESTINATION then
-      next_transfer.lba := offer.lba;
-      next_transfer.length := offer.length;
+    next_transfer.beat := m.offer.beat;
+    if m.offer.beat = DESTINATION then
+      next_transfer.lba := m.offer.lba;
+      next_transfer.length := m.offer.length;
     else
-      moved := offer.entry;
+      moved := m.offer.entry;
       moving := true;
-      assert entries[moved].valid & entries[moved].located "offer holds a freed or reallocated entry";
-      assert eligible(moved) "offered entry is not eligible";
+      assert m.entries[moved].valid & m.entries[moved].located "offer holds a freed or reallocated entry";
+      assert eligible(m, moved) "offered entry is not eligible";
       for f: Entry do
-        if f != moved & entries[f].valid & !rejected_entry(f) & entries[f].age < entries[moved].age
-           & conflict(entries[moved].opcode, entries[moved].lba, entries[moved].length,
-                      entries[f].opcode, entries[f].lba, entries[f].length) then
+        if f != moved & m.entries[f].valid & !rejected_entry(m, f) & m.entries[f].age < m.entries[moved].age
+           & conflict(m.entries[moved].opcode, m.entries[moved].lba, m.entries[moved].length,
+                      m.entries[f].opcode, m.entries[f].lba, m.entries[f].length) then
           error "command issued ahead of an earlier overlapping command";
         end;
       end;
-      if offer.beat = SOURCE then
-        assert entries[moved].lba = reference_pointer "move issued off the band write pointer";
-        next_transfer.lba := entries[moved].lba;
-        next_transfer.length := entries[moved].length;
+      if m.offer.beat = SOURCE then
+        assert m.entries[moved].lba = m.reference_pointer "move issued off the band write pointer";
+        next_transfer.lba := m.entries[moved].lba;
+        next_transfer.length := m.entries[moved].length;
       end;
     end;
   end;
 
-  -- write the band pointer of last cycle's source beat, or a firmware pointer
+  -- write the band pointer of last cycle's source beat
   broadcast := false;
-  if transfer.valid & transfer.beat = SOURCE then
+  if m.transfer.valid & m.transfer.beat = SOURCE then
     broadcast := true;
-    broadcast_value := transfer.lba + transfer.length;
-  end;
-  if firmware_pointer then
-    assert !broadcast "firmware pointer write meets an issue update";
-    broadcast := true;
-    broadcast_value := pointer_value;
+    broadcast_value := m.transfer.lba + m.transfer.length;
   end;
 
   -- present the cycle-3 extent write
   undefine presented;
   presented.valid := false;
-  if stage3.kind = FIRMWARE | (stage3.kind = COMMAND & stage3.write.valid) then
-    presented := stage3.write;
+  if m.stage3.kind = FIRMWARE | (m.stage3.kind = COMMAND & m.stage3.write.valid) then
+    presented := m.stage3.write;
   end;
 
   -- decide cycle 2 with forwarding from the writes of cycles 3 and 4
-  next_append_point := append;
+  next_append_point := m.append;
   undefine next3;
   next3.kind := EMPTY;
-  if stage2.kind = FIRMWARE then
-    next3 := stage2;
-  elsif stage2.kind = COMMAND then
-    view := extent_array;
-    if extent_landing.valid then
-      view[extent_landing.way] := extent_landing.value;
+  if m.stage2.kind = FIRMWARE then
+    next3 := m.stage2;
+  elsif m.stage2.kind = COMMAND then
+    view := m.extent_array;
+    if m.extent_landing.valid then
+      view[m.extent_landing.way] := m.extent_landing.value;
     end;
     if presented.valid then
       view[presented.way] := presented.value;
     end;
-    pointer := band_array;
-    if stage2.opcode = MOVE & stage2.captured then
-      pointer := stage2.pointer;
+    pointer := m.band_array;
+    if m.stage2.opcode = MOVE & m.stage2.captured then
+      pointer := m.stage2.pointer;
     end;
     if broadcast then
       pointer := broadcast_value;
@@ -477,46 +452,46 @@ begin
     chain_end := false;
     duplicate := false;
     for f: Entry do
-      if f != stage2.entry & entries[f].valid & entries[f].opcode = MOVE
-         & !(stage3.kind = COMMAND & stage3.entry = f & stage3.reject) then
-        if entries[f].lba + entries[f].length = stage2.lba then
+      if f != m.stage2.entry & m.entries[f].valid & m.entries[f].opcode = MOVE
+         & !(m.stage3.kind = COMMAND & m.stage3.entry = f & m.stage3.reject) then
+        if m.entries[f].lba + m.entries[f].length = m.stage2.lba then
           chain_end := true;
         end;
-        if entries[f].lba = stage2.lba then
+        if m.entries[f].lba = m.stage2.lba then
           duplicate := true;
         end;
       end;
     end;
-    outcome := resolve(view, append, pointer, chain_end, duplicate, stage2.opcode, stage2.lba, stage2.length);
+    outcome := resolve(view, m.append, pointer, chain_end, duplicate, m.stage2.opcode, m.stage2.lba, m.stage2.length);
 
-    assert outcome.status = stage2.reference.status "intake status differs from the command order";
+    assert outcome.status = m.stage2.reference.status "intake status differs from the command order";
     if outcome.status = DONE then
-      assert outcome.in_cache = stage2.reference.in_cache "intake location differs from the command order";
+      assert outcome.in_cache = m.stage2.reference.in_cache "intake location differs from the command order";
       if outcome.in_cache then
-        assert outcome.cache = stage2.reference.cache "intake cache address differs from the command order";
+        assert outcome.cache = m.stage2.reference.cache "intake cache address differs from the command order";
       end;
-      if stage2.opcode != READ then
-        assert outcome.way = stage2.reference.way "intake chose another way than the command order";
+      if m.stage2.opcode != READ then
+        assert outcome.way = m.stage2.reference.way "intake chose another way than the command order";
       end;
     end;
 
-    next3 := stage2;
+    next3 := m.stage2;
     undefine next3.captured;
     undefine next3.pointer;
     undefine next3.reference;
     next3.reject := outcome.status != DONE;
     undefine next3.write;
     next3.write.valid := false;
-    if outcome.status = DONE & stage2.opcode = WRITE then
+    if outcome.status = DONE & m.stage2.opcode = WRITE then
       next3.write.valid := true;
       next3.write.way := outcome.way;
       next3.write.value.valid := true;
-      next3.write.value.lba := stage2.lba;
-      next3.write.value.length := stage2.length;
+      next3.write.value.lba := m.stage2.lba;
+      next3.write.value.length := m.stage2.length;
       next3.write.value.cache := outcome.cache;
-      next_append_point := next_append(outcome, stage2.length);
+      next_append_point := next_append(outcome, m.stage2.length);
     end;
-    if outcome.status = DONE & stage2.opcode = MOVE then
+    if outcome.status = DONE & m.stage2.opcode = MOVE then
       next3.write.valid := true;
       next3.write.way := outcome.way;
       undefine next3.write.value;
@@ -528,45 +503,45 @@ begin
   -- finish cycle 3: reject, or locate and compare the band pointer
   rejecting := false;
   locating := false;
-  if stage3.kind = COMMAND then
-    if stage3.reject then
+  if m.stage3.kind = COMMAND then
+    if m.stage3.reject then
       rejecting := true;
-      rejected := stage3.entry;
+      rejected := m.stage3.entry;
     else
       locating := true;
-      located := stage3.entry;
-      if stage3.opcode = MOVE then
-        pointer := stage3.pointer;
+      located := m.stage3.entry;
+      if m.stage3.opcode = MOVE then
+        pointer := m.stage3.pointer;
         if broadcast then
           pointer := broadcast_value;
         end;
-        at_pointer := stage3.lba = pointer;
+        at_pointer := m.stage3.lba = pointer;
       end;
     end;
   end;
 
   -- allocate the cycle-1 entry and build its row
-  allocating := stage1.kind = COMMAND;
+  allocating := m.stage1.kind = COMMAND;
   undefine next2;
   next2.kind := EMPTY;
-  if stage1.kind = FIRMWARE then
-    next2 := stage1;
+  if m.stage1.kind = FIRMWARE then
+    next2 := m.stage1;
   elsif allocating then
-    assert exists e: Entry do !entries[e].valid end "no free entry for an accepted command";
+    assert exists e: Entry do !m.entries[e].valid end "no free entry for an accepted command";
     allocated := ENTRIES - 1;
     for e := ENTRIES - 1 to 0 by -1 do
-      if !entries[e].valid then
+      if !m.entries[e].valid then
         allocated := e;
       end;
     end;
     for f: Entry do
-      row[f] := entries[f].valid & !(moving & f = moved) & !(rejecting & f = rejected)
-        & conflict(stage1.opcode, stage1.lba, stage1.length,
-                   entries[f].opcode, entries[f].lba, entries[f].length);
+      row[f] := m.entries[f].valid & !(moving & f = moved) & !(rejecting & f = rejected)
+        & conflict(m.stage1.opcode, m.stage1.lba, m.stage1.length,
+                   m.entries[f].opcode, m.entries[f].lba, m.entries[f].length);
     end;
-    next2 := stage1;
+    next2 := m.stage1;
     next2.entry := allocated;
-    if stage1.opcode = MOVE then
+    if m.stage1.opcode = MOVE then
       next2.captured := broadcast;
       if broadcast then
         next2.pointer := broadcast_value;
@@ -575,29 +550,29 @@ begin
   end;
 
   -- a pass is stale when a transfer or head update fell between its L1 and L4
-  stale := quiet_for < PASS_CYCLES | next_transfer.valid | head_valid;
+  stale := m.quiet_for < PASS_CYCLES | next_transfer.valid | head_valid;
 
   -- load, hold or withdraw the offer
   count := 0;
   bypass_entry := 0;
   for e: Entry do
-    if eligible(e) then
+    if eligible(m, e) then
       count := count + 1;
       bypass_entry := e;
     end;
   end;
-  next_offer := offer;
+  next_offer := m.offer;
   if next_transfer.valid then
     undefine next_offer;
     next_offer.valid := false;
-    if offer.beat = SOURCE then
+    if m.offer.beat = SOURCE then
       next_offer.valid := true;
       next_offer.beat := DESTINATION;
       next_offer.lba := next_transfer.lba;
       next_offer.length := next_transfer.length;
     end;
-  elsif offer.valid & offer.beat = DESTINATION then
-    next_offer := offer;
+  elsif m.offer.valid & m.offer.beat = DESTINATION then
+    next_offer := m.offer;
   elsif head_valid then
     undefine next_offer;
     next_offer.valid := false;
@@ -605,50 +580,48 @@ begin
     undefine next_offer;
     next_offer.valid := true;
     next_offer.entry := bypass_entry;
-    next_offer.beat := (entries[bypass_entry].opcode = MOVE ? SOURCE : SINGLE);
-  elsif winner_valid then
+    next_offer.beat := (m.entries[bypass_entry].opcode = MOVE ? SOURCE : SINGLE);
+  elsif m.winner_valid then
+    assert m.entries[m.winner].valid & m.entries[m.winner].located "pass offers a freed entry";
     undefine next_offer;
     next_offer.valid := true;
-    next_offer.entry := winner;
-    next_offer.beat := (entries[winner].opcode = MOVE ? SOURCE : SINGLE);
+    next_offer.entry := m.winner;
+    next_offer.beat := (m.entries[m.winner].opcode = MOVE ? SOURCE : SINGLE);
   end;
 
   -- resolve the arriving command against the reference tables, after this cycle's issue
   undefine next1;
   next1.kind := EMPTY;
-  if firmware_pending.valid then
+  if m.firmware_pending.valid then
     next1.kind := FIRMWARE;
-    next1.write := firmware_pending;
+    next1.write := m.firmware_pending;
   elsif accepting then
     chain_end := false;
     duplicate := false;
     for f: Entry do
-      if entries[f].valid & entries[f].opcode = MOVE & !(moving & f = moved) & !rejected_entry(f) then
-        if entries[f].lba + entries[f].length = lba then
+      if m.entries[f].valid & m.entries[f].opcode = MOVE & !(moving & f = moved) & !rejected_entry(m, f) then
+        if m.entries[f].lba + m.entries[f].length = lba then
           chain_end := true;
         end;
-        if entries[f].lba = lba then
+        if m.entries[f].lba = lba then
           duplicate := true;
         end;
       end;
     end;
-    if stage1.kind = COMMAND & stage1.opcode = MOVE & stage1.reference.status = DONE then
-      if stage1.lba + stage1.length = lba then
+    if m.stage1.kind = COMMAND & m.stage1.opcode = MOVE & m.stage1.reference.status = DONE then
+      if m.stage1.lba + m.stage1.length = lba then
         chain_end := true;
       end;
-      if stage1.lba = lba then
+      if m.stage1.lba = lba then
         duplicate := true;
       end;
     end;
-    if moving & offer.beat = SOURCE then
-      pointer := entries[moved].lba + entries[moved].length;
+    if moving & m.offer.beat = SOURCE then
+      pointer := m.entries[moved].lba + m.entries[moved].length;
     else
-      pointer := reference_pointer;
+      pointer := m.reference_pointer;
     end;
-    if firmware_pointer then
-      pointer := pointer_value;
-    end;
-    reference := resolve(reference_map, reference_append, pointer, chain_end, duplicate, opcode, lba, length);
+    reference := resolve(m.reference_map, m.reference_append, pointer, chain_end, duplicate, opcode, lba, length);
     next1.kind := COMMAND;
     next1.opcode := opcode;
     next1.lba := lba;
@@ -660,236 +633,255 @@ begin
   for e: Entry do
     if (moving & e = moved) | (rejecting & e = rejected) then
       for f: Entry do
-        if entries[f].valid & f != e then
-          entries[f].depends[e] := false;
-          if entries[f].age > entries[e].age then
-            entries[f].age := entries[f].age - 1;
+        if m.entries[f].valid & f != e then
+          m.entries[f].depends[e] := false;
+          if m.entries[f].age > m.entries[e].age then
+            m.entries[f].age := m.entries[f].age - 1;
           end;
         end;
       end;
-      undefine entries[e];
-      entries[e].valid := false;
+      undefine m.entries[e];
+      m.entries[e].valid := false;
     end;
   end;
   for e: Entry do
-    if entries[e].valid & entries[e].located & entries[e].located_for < PASS_CYCLES then
-      entries[e].located_for := entries[e].located_for + 1;
+    if m.entries[e].valid & m.entries[e].located & m.entries[e].located_for < PASS_CYCLES then
+      m.entries[e].located_for := m.entries[e].located_for + 1;
     end;
   end;
   if broadcast then
     for e: Entry do
-      if entries[e].valid & entries[e].located & entries[e].opcode = MOVE then
-        entries[e].at_pointer := entries[e].lba = broadcast_value;
+      if m.entries[e].valid & m.entries[e].located & m.entries[e].opcode = MOVE then
+        m.entries[e].at_pointer := m.entries[e].lba = broadcast_value;
       end;
     end;
   end;
   if locating then
-    entries[located].located := true;
-    entries[located].located_for := 0;
-    if entries[located].opcode = MOVE then
-      entries[located].at_pointer := at_pointer;
+    m.entries[located].located := true;
+    m.entries[located].located_for := 0;
+    if m.entries[located].opcode = MOVE then
+      m.entries[located].at_pointer := at_pointer;
     end;
   end;
   if allocating then
-    entries[allocated].valid := true;
-    entries[allocated].located := false;
-    undefine entries[allocated].located_for;
-    entries[allocated].opcode := stage1.opcode;
-    entries[allocated].lba := stage1.lba;
-    entries[allocated].length := stage1.length;
-    entries[allocated].depends := row;
-    entries[allocated].age := 0;
+    m.entries[allocated].valid := true;
+    m.entries[allocated].located := false;
+    undefine m.entries[allocated].located_for;
+    m.entries[allocated].opcode := m.stage1.opcode;
+    m.entries[allocated].lba := m.stage1.lba;
+    m.entries[allocated].length := m.stage1.length;
+    m.entries[allocated].depends := row;
+    m.entries[allocated].age := 0;
     for f: Entry do
-      if f != allocated & entries[f].valid then
-        entries[allocated].age := entries[allocated].age + 1;
+      if f != allocated & m.entries[f].valid then
+        m.entries[allocated].age := m.entries[allocated].age + 1;
       end;
     end;
   end;
 
   -- commit the pass state, the winner and the offer
   if next_transfer.valid | head_valid then
-    quiet_for := 0;
-  elsif quiet_for < PASS_CYCLES then
-    quiet_for := quiet_for + 1;
+    m.quiet_for := 0;
+  elsif m.quiet_for < PASS_CYCLES then
+    m.quiet_for := m.quiet_for + 1;
   end;
-  winner_valid := pick != ENTRIES & !stale;
-  undefine winner;
-  if winner_valid then
-    winner := pick;
+  m.winner_valid := pick != ENTRIES & !stale;
+  undefine m.winner;
+  if m.winner_valid then
+    m.winner := pick;
   end;
-  offer := next_offer;
+  m.offer := next_offer;
 
   -- commit the records
-  if (transfer.valid & transfer.beat != SOURCE) | rejecting then
-    assert recorded < accepted "more records than accepted commands";
-    recorded := recorded + 1;
+  if (m.transfer.valid & m.transfer.beat != SOURCE) | rejecting then
+    assert m.recorded < m.accepted "more records than accepted commands";
+    m.recorded := m.recorded + 1;
   end;
-  if transfer.valid & transfer.beat != SOURCE & rejecting then
-    assert recorded < accepted "more records than accepted commands";
-    recorded := recorded + 1;
+  if m.transfer.valid & m.transfer.beat != SOURCE & rejecting then
+    assert m.recorded < m.accepted "more records than accepted commands";
+    m.recorded := m.recorded + 1;
   end;
-  transfer := next_transfer;
+  m.transfer := next_transfer;
 
   -- commit the tables: land last cycle's writes and register this cycle's
-  if extent_landing.valid then
-    extent_array[extent_landing.way] := extent_landing.value;
+  if m.extent_landing.valid then
+    m.extent_array[m.extent_landing.way] := m.extent_landing.value;
   end;
-  extent_landing := presented;
-  if band_landing_valid then
-    band_array := band_landing;
+  m.extent_landing := presented;
+  if m.band_landing_valid then
+    m.band_array := m.band_landing;
   end;
-  band_landing_valid := broadcast;
-  undefine band_landing;
+  m.band_landing_valid := broadcast;
+  undefine m.band_landing;
   if broadcast then
-    band_landing := broadcast_value;
+    m.band_landing := broadcast_value;
   end;
-  append := next_append_point;
+  m.append := next_append_point;
 
   -- commit the reference tables in the order issue, firmware, acceptance
   if next_transfer.valid & next_transfer.beat = SOURCE then
-    reference_pointer := next_transfer.lba + next_transfer.length;
-  end;
-  if firmware_pointer then
-    reference_pointer := pointer_value;
+    m.reference_pointer := next_transfer.lba + next_transfer.length;
   end;
   if next1.kind = FIRMWARE then
-    reference_map[next1.write.way] := next1.write.value;
-    undefine firmware_pending;
-    firmware_pending.valid := false;
+    m.reference_map[next1.write.way] := next1.write.value;
+    undefine m.firmware_pending;
+    m.firmware_pending.valid := false;
   elsif next1.kind = COMMAND then
-    accepted := accepted + 1;
-    events := events + 1;
+    m.accepted := m.accepted + 1;
+    m.events := m.events + 1;
     if reference.status = DONE & opcode = WRITE then
-      reference_map[reference.way].valid := true;
-      reference_map[reference.way].lba := lba;
-      reference_map[reference.way].length := length;
-      reference_map[reference.way].cache := reference.cache;
-      reference_append := next_append(reference, length);
+      m.reference_map[reference.way].valid := true;
+      m.reference_map[reference.way].lba := lba;
+      m.reference_map[reference.way].length := length;
+      m.reference_map[reference.way].cache := reference.cache;
+      m.reference_append := next_append(reference, length);
     end;
     if reference.status = DONE & opcode = MOVE then
-      undefine reference_map[reference.way];
-      reference_map[reference.way].valid := false;
+      undefine m.reference_map[reference.way];
+      m.reference_map[reference.way].valid := false;
     end;
   end;
 
   -- queue a firmware extent write, which takes the next intake cycle as its gap
-  if extent_request.valid then
-    firmware_pending := extent_request;
-    undefine extent_request;
-    extent_request.valid := false;
+  if m.extent_request.valid then
+    m.firmware_pending := m.extent_request;
+    undefine m.extent_request;
+    m.extent_request.valid := false;
   end;
-  undefine pointer_request;
-  pointer_request.valid := false;
 
   -- register cmd_ready, counting the commands in cycles 0 and 1 but no entry freed now
   count := 0;
   for e: Entry do
-    if entries[e].valid | (moving & e = moved) | (rejecting & e = rejected) then
+    if m.entries[e].valid | (moving & e = moved) | (rejecting & e = rejected) then
       count := count + 1;
     end;
   end;
   if allocating then
     count := count - 1;
   end;
-  if stage1.kind = COMMAND then
+  if m.stage1.kind = COMMAND then
     count := count + 1;
   end;
   if accepting then
     count := count + 1;
   end;
-  cmd_ready := count < ENTRIES & !firmware_pending.valid;
+  m.cmd_ready := count < ENTRIES & !m.firmware_pending.valid;
 
-  stage1 := next1;
-  stage2 := next2;
-  stage3 := next3;
+  m.stage1 := next1;
+  m.stage2 := next2;
+  m.stage3 := next3;
 end;
 
 -- Invariants
 
 invariant "an extent way holds one extent"
   forall v: Way do forall w: Way do
-    (v != w & extent_array[v].valid & extent_array[w].valid)
-      -> !intersect(extent_array[v].lba, extent_array[v].length, extent_array[w].lba, extent_array[w].length)
+    (v != w & mcs.extent_array[v].valid & mcs.extent_array[w].valid)
+      -> !intersect(mcs.extent_array[v].lba, mcs.extent_array[v].length, mcs.extent_array[w].lba, mcs.extent_array[w].length)
   end end;
 
 invariant "a queue entry holds one command"
   forall e: Entry do forall f: Entry do
-    (e != f & entries[e].valid & entries[f].valid) -> entries[e].age != entries[f].age
+    (e != f & mcs.entries[e].valid & mcs.entries[f].valid) -> mcs.entries[e].age != mcs.entries[f].age
   end end;
 
 invariant "a dependency points at an older valid entry"
   forall e: Entry do forall f: Entry do
-    (entries[e].valid & entries[e].depends[f]) -> (entries[f].valid & entries[f].age < entries[e].age)
+    (mcs.entries[e].valid & mcs.entries[e].depends[f]) -> (mcs.entries[f].valid & mcs.entries[f].age < mcs.entries[e].age)
   end end;
 
 invariant "every accepted command gets one record"
-  accepted = recorded + in_flight();
+  mcs.accepted = mcs.recorded + in_flight(mcs);
 
 invariant "the extent map settles to the command order"
-  (stage1.kind = EMPTY & stage2.kind = EMPTY & stage3.kind = EMPTY & !extent_landing.valid & !firmware_pending.valid)
+  (mcs.stage1.kind = EMPTY & mcs.stage2.kind = EMPTY & mcs.stage3.kind = EMPTY & !mcs.extent_landing.valid & !mcs.firmware_pending.valid)
   -> forall w: Way do
-       extent_array[w].valid = reference_map[w].valid
-       & (extent_array[w].valid ->
-           (extent_array[w].lba = reference_map[w].lba & extent_array[w].length = reference_map[w].length
-            & extent_array[w].cache = reference_map[w].cache))
+       mcs.extent_array[w].valid = mcs.reference_map[w].valid
+       & (mcs.extent_array[w].valid ->
+           (mcs.extent_array[w].lba = mcs.reference_map[w].lba & mcs.extent_array[w].length = mcs.reference_map[w].length
+            & mcs.extent_array[w].cache = mcs.reference_map[w].cache))
      end;
 
 invariant "the band pointer settles to the command order"
-  (!transfer.valid & !band_landing_valid) -> band_array = reference_pointer;
+  (!mcs.transfer.valid & !mcs.band_landing_valid) -> mcs.band_array = mcs.reference_pointer;
 
 invariant "the append point settles to the command order"
-  (stage1.kind = EMPTY & stage2.kind = EMPTY) -> append = reference_append;
+  (mcs.stage1.kind = EMPTY & mcs.stage2.kind = EMPTY) -> mcs.append = mcs.reference_append;
 
--- While draining, no command or head update arrives and iss_ready is held high.
-liveness "the queue drains when the formatter takes every offer"
-  !draining | idle();
+-- Run the block with no arrivals and iss_ready held high, the lowest lane
+-- winning at L4, until everything has left.
+function drains(var m: Scheduler): boolean;
+var
+  copy: Scheduler;
+  pick: Pick;
+begin
+  copy := m;
+  for cycle := 1 to DRAIN_CYCLES do
+    if idle(copy) then
+      return true;
+    end;
+    pick := ENTRIES;
+    for e := ENTRIES - 1 to 0 by -1 do
+      if acceptable(copy, e) then
+        pick := e;
+      end;
+    end;
+    clock(copy, false, READ, 0, 1, true, false, pick);
+  end;
+  return idle(copy);
+end;
+
+-- A drain that hangs ends in states with intake empty and no transfer for
+-- three cycles, so checking only those states misses no hang.
+invariant "the queue drains when the formatter takes every offer"
+  (mcs.stage1.kind = EMPTY & mcs.stage2.kind = EMPTY & mcs.stage3.kind = EMPTY
+   & !mcs.firmware_pending.valid & !mcs.extent_request.valid
+   & !mcs.transfer.valid & mcs.quiet_for = PASS_CYCLES)
+  -> drains(mcs);
 
 -- Initial state
 
 startstate
 begin
   for w: Way do
-    undefine extent_array[w];
-    extent_array[w].valid := false;
-    undefine reference_map[w];
-    reference_map[w].valid := false;
+    undefine mcs.extent_array[w];
+    mcs.extent_array[w].valid := false;
+    undefine mcs.reference_map[w];
+    mcs.reference_map[w].valid := false;
   end;
-  undefine extent_landing;
-  extent_landing.valid := false;
-  band_array := 0;
-  band_landing_valid := false;
-  undefine band_landing;
-  append := CACHE_START;
-  cmd_ready := true;
-  undefine firmware_pending;
-  firmware_pending.valid := false;
-  undefine stage1;
-  stage1.kind := EMPTY;
-  undefine stage2;
-  stage2.kind := EMPTY;
-  undefine stage3;
-  stage3.kind := EMPTY;
+  undefine mcs.extent_landing;
+  mcs.extent_landing.valid := false;
+  mcs.band_array := 0;
+  mcs.band_landing_valid := false;
+  undefine mcs.band_landing;
+  mcs.append := CACHE_START;
+  mcs.cmd_ready := true;
+  undefine mcs.firmware_pending;
+  mcs.firmware_pending.valid := false;
+  undefine mcs.stage1;
+  mcs.stage1.kind := EMPTY;
+  undefine mcs.stage2;
+  mcs.stage2.kind := EMPTY;
+  undefine mcs.stage3;
+  mcs.stage3.kind := EMPTY;
   for e: Entry do
-    undefine entries[e];
-    entries[e].valid := false;
+    undefine mcs.entries[e];
+    mcs.entries[e].valid := false;
   end;
-  quiet_for := PASS_CYCLES;
-  winner_valid := false;
-  undefine winner;
-  undefine offer;
-  offer.valid := false;
-  undefine transfer;
-  transfer.valid := false;
-  reference_append := CACHE_START;
-  reference_pointer := 0;
-  accepted := 0;
-  recorded := 0;
-  undefine extent_request;
-  extent_request.valid := false;
-  undefine pointer_request;
-  pointer_request.valid := false;
-  events := 0;
-  draining := false;
+  mcs.quiet_for := PASS_CYCLES;
+  mcs.winner_valid := false;
+  undefine mcs.winner;
+  undefine mcs.offer;
+  mcs.offer.valid := false;
+  undefine mcs.transfer;
+  mcs.transfer.valid := false;
+  mcs.reference_append := CACHE_START;
+  mcs.reference_pointer := 0;
+  mcs.accepted := 0;
+  mcs.recorded := 0;
+  undefine mcs.extent_request;
+  mcs.extent_request.valid := false;
+  mcs.events := 0;
 end;
 
 -- Clock with every input choice. Unused inputs are pinned to one value.
@@ -897,15 +889,15 @@ end;
 ruleset offered: boolean; opcode: Opcode; lba: Block; length: Length;
         iss_ready: boolean; head_valid: boolean; pick: Pick do
   rule "clock"
-    (offered -> (cmd_ready & !draining & events < COMMANDS
-                 & !(extent_request.valid & extent_request.value.valid)))
+    (offered -> (mcs.cmd_ready & mcs.events < COMMANDS
+                 & !(mcs.extent_request.valid & mcs.extent_request.value.valid)))
     & (!offered -> (opcode = READ & lba = 0 & length = 1))
-    & (draining -> (iss_ready & !head_valid))
-    & (pick = ENTRIES -> !exists e: Entry do acceptable(e) end)
-    & (pick != ENTRIES -> acceptable(pick))
+    & lba + length <= BLOCKS
+    & (pick = ENTRIES -> !exists e: Entry do acceptable(mcs, e) end)
+    & (pick != ENTRIES -> acceptable(mcs, pick))
   ==>
   begin
-    clock(offered, opcode, lba, length, iss_ready, head_valid, pick);
+    clock(mcs, offered, opcode, lba, length, iss_ready, head_valid, pick);
   end;
 end;
 
@@ -915,33 +907,14 @@ end;
 
 ruleset way: Way; shape: Shape do
   rule "request firmware extent write"
-    !draining & events < COMMANDS & !extent_request.valid & !firmware_pending.valid
+    mcs.events < COMMANDS & !mcs.extent_request.valid & !mcs.firmware_pending.valid
     & (shape = 0 | (shape = 1 & way = 1))
-    & forall w: Way do w = way | !shape_overlaps(shape, reference_map[w]) end
+    & forall w: Way do w = way | !shape_overlaps(shape, mcs.reference_map[w]) end
   ==>
   begin
-    events := events + 1;
-    extent_request.valid := true;
-    extent_request.way := way;
-    extent_request.value := shape_extent(shape);
+    mcs.events := mcs.events + 1;
+    mcs.extent_request.valid := true;
+    mcs.extent_request.way := way;
+    mcs.extent_request.value := shape_extent(shape);
   end;
-end;
-
--- Firmware rewrites a band pointer only while none of its moves is outstanding.
-ruleset pointer: Position do
-  rule "request firmware band-pointer write"
-    !draining & events < COMMANDS & !pointer_request.valid & !move_in_flight()
-  ==>
-  begin
-    events := events + 1;
-    pointer_request.valid := true;
-    pointer_request.pointer := pointer;
-  end;
-end;
-
-rule "start draining"
-  !draining
-==>
-begin
-  draining := true;
 end;

@@ -139,6 +139,7 @@ module mcs
   logic [LOCATION_BITS-1:0] arrive_home;
   logic [ENTRY_BITS-1:0]  alloc_index;
   logic [QUEUE_DEPTH-1:0] chain;
+  logic [QUEUE_DEPTH-1:0] move_overlap;
   logic                   band_init_valid;
   logic [ENTRY_BITS-1:0]  band_init_index;
   logic                   band_init_ok;
@@ -200,7 +201,8 @@ module mcs
   logic                   offer_locked;
   logic [ENTRY_BITS-1:0]  offer_index;
   logic                   issue_fire;
-  logic                   issue_free;
+  logic [ENTRY_BITS-1:0]  issued_index;
+  logic [QUEUE_DEPTH-1:0] issued_select;
   logic                   pointer_write;
   logic [BAND_BITS-1:0]   pointer_write_band;
   logic [LBA_BITS-1:0]    pointer_write_value;
@@ -388,6 +390,7 @@ module mcs
     .arrive_home        (arrive_home),
     .alloc_index        (alloc_index),
     .chain              (chain),
+    .move_overlap       (move_overlap),
     .band_init_valid    (band_init_valid),
     .band_init_index    (band_init_index),
     .band_init_ok       (band_init_ok),
@@ -493,6 +496,7 @@ module mcs
     .arrive_home     (arrive_home),
     .alloc_index     (alloc_index),
     .chain           (chain),
+    .move_overlap    (move_overlap),
     .band_init_valid (band_init_valid),
     .band_init_index (band_init_index),
     .band_init_ok    (band_init_ok),
@@ -504,8 +508,9 @@ module mcs
     .pointer_valid   (pointer_valid),
     .pointer_band    (pointer_band),
     .pointer_value   (pointer_value),
-    .issue_free      (issue_free),
-    .issue_index     (offer_index),
+    .issue_free      (issued),
+    .issue_index     (issued_index),
+    .issue_clear     (issued_select),
     .reject_free     (reject_valid),
     .reject_index    (reject_index),
     .entry_valid     (entry_valid),
@@ -655,6 +660,7 @@ module mcs
     .lane_alloc     (lane_alloc),
     .lane_price     (lane_price),
     .entry_valid    (entry_valid),
+    .entry_located  (entry_located),
     .entry_ready    (entry_ready),
     .entry_eligible (entry_eligible),
     .entry_alloc    (entry_alloc),
@@ -697,8 +703,9 @@ module mcs
     .entry_cache   (entry_cache),
     .entry_address (entry_address),
     .issue_fire    (issue_fire),
-    .issue_free    (issue_free),
     .issued        (issued),
+    .issued_index  (issued_index),
+    .issued_select (issued_select),
     .pointer_write (pointer_write),
     .pointer_band  (pointer_write_band),
     .pointer_value (pointer_write_value),

@@ -48,6 +48,7 @@ module mcs_intake
   output logic [LOCATION_BITS-1:0]     arrive_home,
   input  logic [ENTRY_BITS-1:0]        alloc_index,
   input  logic [QUEUE_DEPTH-1:0]       chain,
+  input  logic [QUEUE_DEPTH-1:0]       move_overlap,
 
   // Band pointer check
   output logic                         band_init_valid,
@@ -123,6 +124,7 @@ module mcs_intake
   logic [LOCATION_BITS-1:0]    s3_home_q;
   logic                        s3_range_q;
   logic [QUEUE_DEPTH-1:0]      s3_chain_q;
+  logic [QUEUE_DEPTH-1:0]      s3_move_overlap_q;
   logic [CACHE_BITS-1:0]       append_q;
   logic [CACHE_BITS:0]         room_end_q;
   logic [CACHE_BITS:0]         room_tail_q;
@@ -259,7 +261,7 @@ module mcs_intake
   assign arrive_band = s2_band_q;
   assign arrive_home = s2_home_q;
 
-  // A rejected move no longer extends its band's chain
+  // A rejected move no longer extends its band's chain or blocks an overlapping move
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       reject_clear[entry] = reject_valid && reject_index == ENTRY_BITS'(entry);
@@ -296,6 +298,7 @@ module mcs_intake
     s3_home_q <= s2_home_q;
     s3_range_q <= s2_range_q;
     s3_chain_q <= chain & ~reject_clear;
+    s3_move_overlap_q <= move_overlap & ~reject_clear;
   end
 
   // Compare both ways of the set
@@ -348,8 +351,8 @@ module mcs_intake
   assign write_address = s4_append_taken_q ? choice_write_address[1] : choice_write_address[0];
   assign next_append = s4_append_taken_q ? choice_next_append[1] : choice_next_append[0];
 
-  // Band order of a move
-  assign order_ok = s3_lba_q == band_pointer || |(s3_chain_q & ~reject_clear);
+  // Band order of a move, which must also overlap no move of its band ahead of it
+  assign order_ok = (s3_lba_q == band_pointer || |(s3_chain_q & ~reject_clear)) && !(|(s3_move_overlap_q & ~reject_clear));
 
   // Choose the target and the extent word by opcode alone, so that the status only gates the writes
   always_comb begin

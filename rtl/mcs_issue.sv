@@ -36,8 +36,9 @@ module mcs_issue
 
   // Transfer
   output logic                                      issue_fire,
-  output logic                                      issue_free,
   output logic                                      issued,
+  output logic [ENTRY_BITS-1:0]                     issued_index,
+  output logic [QUEUE_DEPTH-1:0]                    issued_select,
   output logic                                      pointer_write,
   output logic [BAND_BITS-1:0]                      pointer_band,
   output logic [LBA_BITS-1:0]                       pointer_value,
@@ -63,6 +64,7 @@ module mcs_issue
 
   logic                    issued_q;
   logic [ENTRY_BITS-1:0]   issued_index_q;
+  logic [QUEUE_DEPTH-1:0]  issued_select_q;
 
   logic [CPL_DEPTH-1:0][RECORD_BITS-1:0] storage_q;
   logic [CPL_BITS-1:0]     write_pointer_q;
@@ -77,6 +79,7 @@ module mcs_issue
   logic [ISSUE_BITS-1:0]   destination_data;
   logic [LBA_BITS-1:0]     source_lba;
   logic                    final_beat;
+  logic                    issue_free;
   logic [RECORD_BITS-1:0]  issue_record;
   logic                    write_first;
   logic                    write_both;
@@ -138,12 +141,18 @@ module mcs_issue
   always_ff @(posedge clk) begin
     if (issue_fire) begin
       offer_data_q <= destination_data;
-      offer_band_q <= entry_band[offer_index_q];
-      offer_region_q <= source_lba[LBA_BITS-1:OFFSET_BITS];
-      offer_end_q <= entry_end[offer_index_q];
     end else if (!offer_locked_q && !head_update && load) begin
       offer_data_q <= load_data;
       offer_index_q <= load_index;
+    end
+  end
+
+  // Follow the offered entry's band and end until its source beat is taken, without waiting for iss_ready
+  always_ff @(posedge clk) begin
+    if (!offer_locked_q) begin
+      offer_band_q <= entry_band[offer_index_q];
+      offer_region_q <= source_lba[LBA_BITS-1:OFFSET_BITS];
+      offer_end_q <= entry_end[offer_index_q];
     end
   end
 
@@ -171,7 +180,20 @@ module mcs_issue
     issued_index_q <= offer_index_q;
   end
 
+  // Register the issued entry one-hot as well, so that the queue's masks need no decoder
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_select_q <= '0;
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        issued_select_q[entry] <= issue_free && offer_index_q == ENTRY_BITS'(entry);
+      end
+    end
+  end
+
   assign issued = issued_q;
+  assign issued_index = issued_index_q;
+  assign issued_select = issued_select_q;
   assign issue_record = {entry_cache[issued_index_q], entry_address[issued_index_q], STATUS_DONE, entry_opcode[issued_index_q], entry_tag[issued_index_q]};
 
   // Write records, a rejection ahead of an issue

@@ -19,6 +19,7 @@ module mcs_queue
   input  logic [LOCATION_BITS-1:0]                    arrive_home,
   output logic [ENTRY_BITS-1:0]                       alloc_index,
   output logic [QUEUE_DEPTH-1:0]                      chain,
+  output logic [QUEUE_DEPTH-1:0]                      move_overlap,
 
   // Band pointer check of an arrival
   input  logic                                        band_init_valid,
@@ -37,9 +38,10 @@ module mcs_queue
   input  logic [BAND_BITS-1:0]                        pointer_band,
   input  logic [LBA_BITS-1:0]                         pointer_value,
 
-  // Frees
+  // Frees, the issue a cycle after its transfer
   input  logic                                        issue_free,
   input  logic [ENTRY_BITS-1:0]                       issue_index,
+  input  logic [QUEUE_DEPTH-1:0]                      issue_clear,
   input  logic                                        reject_free,
   input  logic [ENTRY_BITS-1:0]                       reject_index,
 
@@ -76,7 +78,6 @@ module mcs_queue
   logic [QUEUE_DEPTH-1:0] locate_write;
   logic [QUEUE_DEPTH-1:0] arrive_clk;
   logic [QUEUE_DEPTH-1:0] locate_clk;
-  logic [QUEUE_DEPTH-1:0] issue_select;
   logic [QUEUE_DEPTH-1:0] reject_select;
   logic [QUEUE_DEPTH-1:0] clear;
   logic [QUEUE_DEPTH-1:0] overlap;
@@ -110,13 +111,13 @@ module mcs_queue
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       arrive_write[entry] = arrive_valid && alloc_index == ENTRY_BITS'(entry);
       locate_write[entry] = locate_valid && locate_index == ENTRY_BITS'(entry);
-      issue_select[entry] = issue_index == ENTRY_BITS'(entry);
       reject_select[entry] = reject_index == ENTRY_BITS'(entry);
     end
   end
 
-  // Gate a precomputed select with the frees because the issue free arrives late in the cycle.
-  assign clear = (issue_select & {QUEUE_DEPTH{issue_free}}) | (reject_select & {QUEUE_DEPTH{reject_free}});
+  // Free the issued entry a cycle after its transfer, so that iss_ready never reaches the queue state.
+  // Until that edge the entry and its column are masked out of everything that the queue reports.
+  assign clear = issue_clear | (reject_select & {QUEUE_DEPTH{reject_free}});
 
   // Payload registers, one gated clock per field group
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
@@ -192,13 +193,16 @@ module mcs_queue
     logic before_region;
     logic ranges_meet;
     logic adjacent;
+    logic same_band_move;
 
     assign same_region = entry_lba[entry][LBA_BITS-1:OFFSET_BITS] == arrive_region;
     assign before_region = entry_lba[entry][LBA_BITS-1:OFFSET_BITS] == arrive_region_before;
     assign ranges_meet = {1'b0, entry_lba[entry][OFFSET_BITS-1:0]} < arrive_end && entry_end[entry] > arrive_start;
     assign adjacent = (same_region && entry_end[entry] == arrive_start) || (before_region && entry_end[entry] == REGION_BLOCKS && arrive_at_region_start);
+    assign same_band_move = is_move[entry] && entry_band[entry] == arrive_band;
     assign overlap[entry] = valid_q[entry] && same_region && ranges_meet && (is_writer[entry] || arrive_writer);
-    assign chain[entry] = valid_q[entry] && is_move[entry] && entry_band[entry] == arrive_band && adjacent;
+    assign chain[entry] = valid_q[entry] && same_band_move && adjacent;
+    assign move_overlap[entry] = overlap[entry] && same_band_move;
   end
 
   // Dependency matrix
@@ -208,9 +212,8 @@ module mcs_queue
     .write_valid  (arrive_valid),
     .write_index  (alloc_index),
     .write_row    (overlap),
-    .early_clear  (reject_select & {QUEUE_DEPTH{reject_free}}),
-    .issue_column (issue_select),
-    .issue_clear  (issue_free),
+    .column_clear (clear),
+    .issue_clear  (issue_clear),
     .row_clear    (row_clear)
   );
 
@@ -218,10 +221,10 @@ module mcs_queue
   assign issue_rank = rank_q[issue_index];
   assign reject_rank = rank_q[reject_index];
 
-  // Count entries kept after the frees, with the late issue free on the last mux
+  // Count entries kept after the frees
   assign kept_count = count_q - COUNT_BITS'(reject_free);
-  assign free_count = issue_free ? kept_count - 1'b1 : kept_count;
-  assign next_count = issue_free ? kept_count + COUNT_BITS'(arrive_valid) - 1'b1 : kept_count + COUNT_BITS'(arrive_valid);
+  assign free_count = kept_count - COUNT_BITS'(issue_free);
+  assign next_count = free_count + COUNT_BITS'(arrive_valid);
   assign new_rank = free_count[ENTRY_BITS-1:0];
 
   // Entry control state
@@ -272,15 +275,15 @@ module mcs_queue
   // Eligibility
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      entry_ready[entry] = valid_q[entry] && row_clear[entry] && (!is_move[entry] || band_ok_q[entry]);
+      entry_ready[entry] = entry_valid[entry] && row_clear[entry] && (!is_move[entry] || band_ok_q[entry]);
       entry_eligible[entry] = entry_ready[entry] && located_q[entry];
     end
   end
 
-  assign entry_valid = valid_q;
+  assign entry_valid = valid_q & ~issue_clear;
   assign entry_located = located_q;
   assign entry_alloc = alloc_q;
   assign entry_rank = rank_q;
-  assign valid_count = count_q;
+  assign valid_count = count_q - COUNT_BITS'(issue_free);
 
 endmodule

@@ -26,6 +26,7 @@ module mcs_select
 
   // Queue state
   input  logic [QUEUE_DEPTH-1:0]                 entry_valid,
+  input  logic [QUEUE_DEPTH-1:0]                 entry_located,
   input  logic [QUEUE_DEPTH-1:0]                 entry_ready,
   input  logic [QUEUE_DEPTH-1:0]                 entry_eligible,
   input  logic [QUEUE_DEPTH-1:0][ALLOC_BITS-1:0] entry_alloc,
@@ -78,7 +79,6 @@ module mcs_select
   logic                  final_valid_q;
   logic                  final_found_q;
   logic [ENTRY_BITS-1:0] final_index_q;
-  logic [EPOCH_BITS-1:0] final_epoch_q;
 
   logic                  lone_valid_q;
   logic [ENTRY_BITS-1:0] lone_index_q;
@@ -105,8 +105,10 @@ module mcs_select
   logic [PRICE_BITS-1:0]                       win_price;
   logic                                        win_nonread;
 
+  logic [QUEUE_DEPTH-1:0] offerable;
   logic                  several_eligible;
   logic [ENTRY_BITS-1:0] eligible_index;
+  logic                  final_ready;
   logic                  final_current;
   logic                  final_load;
   logic                  lone_load;
@@ -116,6 +118,8 @@ module mcs_select
   // beat, so its destination beat never restarts the pass.
 
   // Reset the pass triggers synchronously because they steer the seek-table address.
+  // Run passes only while an entry is located, so that the pass started by an arrival into an idle queue
+  // prices that arrival in its first group instead of a pass later.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       group_q <= '0;
@@ -123,7 +127,7 @@ module mcs_select
       active_q <= 1'b0;
     end else begin
       transfer_q <= issue_fire & ~offer_locked & ~restart;
-      active_q <= |entry_valid;
+      active_q <= |(entry_valid & entry_located);
       group_q <= group_next;
     end
   end
@@ -172,6 +176,13 @@ module mcs_select
     p3_epoch_q <= p2_epoch_q;
   end
 
+  // Take a move out of the running from its source beat on
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      offerable[entry] = entry_eligible[entry] && !(offer_locked && offer_index == ENTRY_BITS'(entry));
+    end
+  end
+
   // Drop groups of a pass that was restarted
   assign pass_ok = p3_valid_q && p3_epoch_q == epoch_now;
 
@@ -182,13 +193,13 @@ module mcs_select
       candidate_alloc[lane] = lane_alloc[lane];
       candidate_price[lane] = lane_price[lane];
       candidate_nonread[lane] = head_known && lane_kind[lane] != OP_READ;
-      present[lane] = pass_ok && lane_valid[lane] && entry_eligible[lane_index[lane]] && entry_alloc[lane_index[lane]] == lane_alloc[lane];
+      present[lane] = pass_ok && lane_valid[lane] && offerable[lane_index[lane]] && entry_alloc[lane_index[lane]] == lane_alloc[lane];
     end
     candidate_index[RUNNING] = running_index_q;
     candidate_alloc[RUNNING] = running_alloc_q;
     candidate_price[RUNNING] = running_price_q;
     candidate_nonread[RUNNING] = running_nonread_q;
-    present[RUNNING] = pass_ok && !p3_first_q && running_valid_q && entry_eligible[running_index_q] && entry_alloc[running_index_q] == running_alloc_q;
+    present[RUNNING] = pass_ok && !p3_first_q && running_valid_q && offerable[running_index_q] && entry_alloc[running_index_q] == running_alloc_q;
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       key[candidate] = {candidate_price[candidate], candidate_nonread[candidate], entry_rank[candidate_index[candidate]]};
     end
@@ -244,7 +255,6 @@ module mcs_select
     end
     final_found_q <= found;
     final_index_q <= win_index;
-    final_epoch_q <= epoch_now;
   end
 
   // Detect a lone eligible entry
@@ -254,9 +264,9 @@ module mcs_select
     several_eligible = 1'b0;
     eligible_index = '0;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      several_eligible = several_eligible | (seen & entry_eligible[entry]);
-      seen = seen | entry_eligible[entry];
-      eligible_index = eligible_index | ({ENTRY_BITS{entry_eligible[entry]}} & ENTRY_BITS'(entry));
+      several_eligible = several_eligible | (seen & offerable[entry]);
+      seen = seen | offerable[entry];
+      eligible_index = eligible_index | ({ENTRY_BITS{offerable[entry]}} & ENTRY_BITS'(entry));
     end
   end
 
@@ -264,7 +274,7 @@ module mcs_select
     if (!rst_n) begin
       lone_valid_q <= 1'b0;
     end else begin
-      lone_valid_q <= |entry_eligible && !several_eligible;
+      lone_valid_q <= |offerable && !several_eligible;
     end
   end
 
@@ -272,18 +282,21 @@ module mcs_select
     lone_index_q <= eligible_index;
   end
 
-  // Offer a finished pass, a lone entry, or an arrival into an empty scheduler
-  assign final_current = final_valid_q && final_found_q && final_epoch_q == epoch_now;
-  assign final_load = final_current && entry_eligible[final_index_q];
-  assign lone_load = !final_current && lone_valid_q && !offer_valid && entry_eligible[lone_index_q];
+  // Offer a finished pass, a lone entry, or an arrival into an empty scheduler.
+  // A pass result is registered with the epoch of its own cycle, so it is current exactly when no restart
+  // follows. The head update is left out of the index choice because the offer register ignores a load then.
+  assign final_ready = final_valid_q && final_found_q && !transfer_q;
+  assign final_current = final_ready && !head_update;
+  assign final_load = final_current && offerable[final_index_q];
+  assign lone_load = !final_current && lone_valid_q && !offer_valid && offerable[lone_index_q];
   assign bypass_load = !final_current && !lone_valid_q && !offer_valid && intake_valid && entry_ready[intake_index] && !(|entry_eligible);
 
   assign load = final_load | lone_load | bypass_load;
-  assign load_bypass = !final_current && !lone_valid_q;
+  assign load_bypass = !final_ready && !lone_valid_q;
 
   // Pick the index from registers alone, so that the entry mux starts early
   always_comb begin
-    if (final_current) begin
+    if (final_ready) begin
       load_index = final_index_q;
     end else if (lone_valid_q) begin
       load_index = lone_index_q;

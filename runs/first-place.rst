@@ -17,7 +17,7 @@ partial placement blockage (``-max_density 55``) as a hard one, so it saw the
 taps there as placed outside any row. The detailed placement stage now makes
 those blockages soft before it legalizes. Global placement still honours the
 55% limit, and the floorplan check measures the density in the strips after
-placement (30.2%, 15.1%, 38.9% and 15.2%).
+placement (in the repeated run, 30.2%, 15.1%, 38.9% and 15.2%).
 
 The floorplan check then found chains 1 to 3 broken after repair. Placement
 repair had used ``sky130_fd_sc_hd__probe_p_8`` as a buffer on the scan path,
@@ -42,8 +42,8 @@ Endpoint group                     Slack    Cause
                                             one cycle, then the short face
 ================================== ======== ===================================
 
-The first three are long in the RTL and were handed back with the stage that
-should be split. The ripple chain also led to the Kogge-Stone carry map in
-synthesis. Placement repair took 30 minutes with two corners loaded, most of
+The first, second and fourth are long in the RTL and were handed back with
+the stage that should be split. The ripple chain led to the Kogge-Stone
+carry map in synthesis (run kogge-stone). Placement repair took 30 minutes with two corners loaded, most of
 it in ``repair_design`` after the last thousand drivers. Hold was not judged,
 since the clocks are ideal before the tree.

@@ -1,4 +1,10 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,area_um2,utilization_pct,synth_cells,synth_area_um2,minutes_to_stage,note
-td-global,global (stopped),,,,,,,57041,453024,25+,timing-driven global placement stopped after 25 min without a result
-first-place,repair,-3.353,-1609.015,0.052,0.0997,2837652,51,57041,453024,38,two corners in repair_design (30 min)
-first-place,detail,-3.387,-1739.309,0.053,0.0997,2837652,51,57041,453024,40,after softening the ECO room blockages for the legalizer
+td-global,global (stopped),,,,,,,57041,453024,25+,timing-driven global placement stopped after 25 min
+first-place,repair,-3.353,-1609.015,0.052,0.0997,2837652,51,57041,453024,38,ripple carries; repair_design with two corners took 30 min
+first-place,detail,-3.387,-1739.309,0.053,0.0997,2837652,51,57041,453024,40,ECO room blockages made soft for the legalizer
+kogge-stone,repair,-2.065,-157.193,0.054,0.0997,2872460,51,61813,479374,44,Kogge-Stone carries and a newer RTL
+kogge-stone,detail,-2.115,-170.344,0.054,0.0997,2872460,51,61813,479374,44,
+queue-cluster,repair,-1.787,-145.359,0.053,0.0989,2882870,52,62200,480704,40,queue registers held above the lane channel
+queue-cluster,detail,-1.927,-167.805,0.053,0.0989,2882870,52,62200,480704,40,
+placed-met,repair,-0.122,-0.190,0.051,0.0993,2732655,51,49677,386780,26.9,RTL of about 22:05 with the queue cluster
+placed-met,detail,-0.192,-0.385,0.053,0.0993,2732655,51,49677,386780,27.1,

@@ -12,7 +12,12 @@ import time
 
 def digest(paths, command):
     hasher = hashlib.sha256()
-    hasher.update(" ".join(command).encode())
+    # Leave CPU pinning out, since it changes nothing in the result
+    words = list(command)
+    if "taskset" in words:
+        start = words.index("taskset")
+        del words[start:start + 3]
+    hasher.update(" ".join(words).encode())
     for path in sorted(set(paths)):
         if not os.path.isfile(path):
             sys.exit(f"stamp: input {path} is missing")

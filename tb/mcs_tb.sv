@@ -262,6 +262,10 @@ module mcs_tb;
   bit rerank_old_taken = 1'b0;
   int rerank_max = -1;
   int rerank_samples = 0;
+  bit lone_watch = 1'b0;
+  int lone_id = -1;
+  longint lone_start = 0;
+  int lone_samples = 0;
   longint burst_cycles = 0;
   longint burst_accepts = 0;
   int table_busy = 0;
@@ -616,10 +620,30 @@ module mcs_tb;
     note_event();
   endfunction
 
+  // Start the lone-entry clock when an issue leaves exactly one queued command eligible
+  function automatic void watch_lone_entry();
+    if (!lone_watch || destination_id >= 0 || count_eligible_located() != 1) return;
+    foreach (pending[i])
+      if (cycle - records[pending[i]].accept_cycle >= 6 && eligible(records[pending[i]])) begin
+        lone_id = pending[i];
+        lone_start = cycle;
+      end
+  endfunction
+
   function automatic void observe_issue();
     command_record r;
 
     // Offer timing
+    if (lone_id >= 0) begin
+      if (iss_valid && iss_data[5:0] == records[lone_id].command.tag) begin
+        lone_samples++;
+        lone_id = -1;
+      end else if (cycle - lone_start >= LATENCY_BOUND) begin
+        fail($sformatf("lone eligible tag %0d not offered %0d cycles after its predecessor issued",
+                       records[lone_id].command.tag, cycle - lone_start));
+        lone_id = -1;
+      end
+    end
     if (iss_valid && latency_id >= 0) begin
       int latency;
       latency = int'(cycle - latency_start);
@@ -653,6 +677,7 @@ module mcs_tb;
       if (iss_ready) begin
         destination_id = -1;
         finish_issue(r);
+        watch_lone_entry();
       end
       return;
     end
@@ -670,6 +695,7 @@ module mcs_tb;
       note_event();
     end else begin
       finish_issue(r);
+      watch_lone_entry();
     end
   endfunction
 
@@ -872,6 +898,7 @@ module mcs_tb;
     head_known = 1'b0;
     latency_id = -1;
     rerank_start = -1;
+    lone_id = -1;
     foreach (register_value[i]) register_value[i] = '0;
     append_point = '0;
     accepted_count = 0;
@@ -1644,6 +1671,18 @@ module mcs_tb;
 
   function automatic logic [33:0] random_position();
     return {10'(random32()), 4'(random32()), 20'(random_below(1 << 17))};
+  endfunction
+
+  // Pick a home location priced above a bound from the given head position
+  function automatic logic [33:0] location_above(logic [33:0] from, int bound);
+    logic [33:0] location;
+    do location = random_position(); while (price_of(location, from) <= bound);
+    return location;
+  endfunction
+
+  // Place a target on the head's own track, the given rotational wait past the shortest seek
+  function automatic logic [33:0] location_after(logic [33:0] from, int rotation);
+    return {10'(int'(from[33:24]) + int'(seek_table[0][15:0]) + rotation), from[23:0]};
   endfunction
 
   task automatic pulse_iss_ready();

@@ -182,6 +182,120 @@
     iss_ready_percent = 100;
     wait_quiet();
 
+    $display("[%0t] order: a lone dependent offered without a pass once its predecessor issues", $time);
+    iss_ready_percent = 0;
+    lone_watch = 1'b1;
+    base = lba_of(0, 13, 1024);
+    for (int round = 0; round < 4; round++) begin
+      send(OP_WRITE, base, 16);
+      send(OP_READ, base + 4, 8, 0, round);
+      if (round % 2 == 1) send(OP_WRITE, base, 16);
+      wait_sent();
+      while (pending.size() > 0) begin
+        wait_cycles(STABLE_CYCLES + 4);
+        pulse_iss_ready();
+      end
+      wait_quiet();
+    end
+    lone_watch = 1'b0;
+    check_count++;
+    if (lone_samples == 0) fail("no lone dependent was measured");
+
+    // Set 14 holds two extents, so a new write there is refused with MAP_FULL
+    $display("[%0t] order: a rejection ahead of overlapping reads at every queue occupancy", $time);
+    iss_ready_percent = 100;
+    send(OP_WRITE, lba_of(1, 14, 0), 64);
+    send(OP_WRITE, lba_of(2, 14, 0), 64);
+    wait_quiet();
+    for (int fill = 0; fill <= DEPTH - 5; fill++) begin
+      iss_ready_percent = 0;
+      for (int i = 0; i < fill; i++) send(OP_READ, home_read_lba(), 8);
+      send(OP_WRITE, lba_of(0, 14, 0), 32);
+      expect_status_later(ST_MAP_FULL);
+      for (int i = 0; i < 4; i++) send(OP_READ, lba_of(0, 14, 8 * i), 8);
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    // The read shares the write's cache location and would win the tie, were it eligible
+    $display("[%0t] order: a read behind a write at every queue occupancy", $time);
+    base = lba_of(0, 13, 1024);
+    for (int fill = 0; fill <= DEPTH - 2; fill++) begin
+      logic [33:0] target;
+      logic [33:0] position;
+      target = location_of(append_point);
+      position = {target[33:24] - 10'(seek_table[0][15:0]) - 10'd5, target[23:0]};
+      while (!head_allowed()) @(negedge clk);
+      head_update(position);
+      iss_ready_percent = 0;
+      for (int i = 0; i < fill; i++)
+        send(OP_READ, home_read_lba(), 8, 0, 0, location_above(position, price_of(target, position)));
+      send(OP_WRITE, base, 16);
+      send(OP_READ, base, 8);
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    // Issue one command of a nearly full queue, then send a rejection and overlapping reads
+    // back to back, so that they take the freed entry and the last ones
+    $display("[%0t] order: a rejection ahead of overlapping reads into a nearly full queue", $time);
+    for (int step = 0; step < 2 * (DEPTH - 2); step++) begin
+      logic [33:0] position;
+      int hole;
+      int fill;
+      hole = step / 2;
+      fill = DEPTH - 2 - step % 2;
+      if (hole >= fill) continue;
+      position = random_position();
+      while (!head_allowed()) @(negedge clk);
+      head_update(position);
+      iss_ready_percent = 0;
+      for (int i = 0; i < fill; i++)
+        send(OP_READ, home_read_lba(), 8, 0, 0,
+             i == hole ? location_after(position, 0) : location_above(position, 200));
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      pulse_iss_ready();
+      wait_cycles(STABLE_CYCLES + 4);
+      send(OP_WRITE, lba_of(0, 14, 0), 32);
+      expect_status_later(ST_MAP_FULL);
+      for (int i = 0; i < 3; i++) send(OP_READ, lba_of(0, 14, 8 * i), 8, 0, 0, location_above(position, 200));
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    // The write is the cheapest of a queue one short of full, and the read of its blocks
+    // arrives around the write's transfer into the last free entry
+    $display("[%0t] order: a read arriving as the write it follows issues, in a full queue", $time);
+    for (int step = 0; step < 3 * (DEPTH - 1); step++) begin
+      logic [33:0] target;
+      logic [33:0] position;
+      int slot;
+      slot = step / 3;
+      target = location_of(append_point);
+      position = {target[33:24] - 10'(seek_table[0][15:0]) - 10'd5, target[23:0]};
+      while (!head_allowed()) @(negedge clk);
+      head_update(position);
+      iss_ready_percent = 0;
+      for (int i = 0; i < DEPTH - 1; i++)
+        if (i == slot) send(OP_WRITE, base, 16);
+        else send(OP_READ, home_read_lba(), 8, 0, 0, location_above(position, 200));
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      send(OP_READ, base, 8);
+      wait_cycles(step % 3);
+      pulse_iss_ready();
+      wait_cycles(STABLE_CYCLES + 4);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
     check_counters("order end");
   endtask
 
@@ -196,6 +310,96 @@
     send(OP_WRITE, lba_of(0, set, offset), length);
     wait_quiet();
     check_register(REG_APPEND, "APPEND after a cache case");
+  endtask
+
+  // Present reads and writes of one register on both channels at once, each channel
+  // raising its next request as soon as the last is answered
+  task automatic axi_contention(int count);
+    int reads_left;
+    int writes_left;
+    int read_state;
+    int write_state;
+    int last_kind;
+    bit address_done;
+    bit data_done;
+    logic [31:0] current;
+    logic [31:0] value;
+    wait (axi_requests.size() == 0);
+    reads_left = count;
+    writes_left = count;
+    read_state = 0;
+    write_state = 0;
+    last_kind = -1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    value = '0;
+    current = register_value[REG_CACHE_CYLINDER >> 2];
+    while (reads_left > 0 || writes_left > 0 || read_state != 0 || write_state != 0) begin
+
+      // Raise the next request on each idle channel
+      if (read_state == 0 && reads_left > 0) begin
+        master_arvalid <= 1'b1;
+        axi_araddr <= REG_CACHE_CYLINDER;
+        read_state = 1;
+        reads_left--;
+      end
+      if (write_state == 0 && writes_left > 0) begin
+        value = 32'(random_below(1 << 20));
+        master_awvalid <= 1'b1;
+        axi_awaddr <= REG_CACHE_CYLINDER;
+        master_wvalid <= 1'b1;
+        axi_wdata <= value;
+        axi_wstrb <= 4'hF;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        write_state = 1;
+        writes_left--;
+      end
+      @(posedge axi_clk);
+
+      // Take the handshakes seen at this edge
+      if (axi_arvalid && axi_arready) begin
+        master_arvalid <= 1'b0;
+        read_state = 2;
+        check_count++;
+        if (write_state == 2) fail("read taken while a write is open");
+        else if (last_kind == 0 && write_state == 1) fail("two reads taken in a row while a write was waiting");
+        last_kind = 0;
+      end
+      if (axi_awvalid && axi_awready) begin
+        master_awvalid <= 1'b0;
+        address_done = 1'b1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        master_wvalid <= 1'b0;
+        data_done = 1'b1;
+      end
+      if (write_state == 1 && (address_done || data_done)) begin
+        write_state = 2;
+        check_count++;
+        if (read_state == 2) fail("write taken while a read is open");
+        else if (last_kind == 1 && read_state == 1) fail("two writes taken in a row while a read was waiting");
+        last_kind = 1;
+      end
+      if (axi_rvalid && axi_rready) begin
+        check_count++;
+        if (read_state != 2) fail("axi_rvalid with no read taken");
+        else if (axi_rresp != 2'(RESP_OKAY) || axi_rdata != current)
+          fail($sformatf("CACHE_CYLINDER reads %h (response %0d) between writes, expected %h", axi_rdata,
+                         axi_rresp, current));
+        read_state = 0;
+      end
+      if (axi_bvalid && axi_bready) begin
+        check_count++;
+        if (write_state != 2 || !address_done || !data_done) fail("axi_bvalid with no write taken");
+        else if (axi_bresp != 2'(RESP_OKAY)) fail($sformatf("CACHE_CYLINDER write answered %0d", axi_bresp));
+        current = value;
+        write_state = 0;
+      end
+    end
+    @(negedge clk);
+    register_value[REG_CACHE_CYLINDER >> 2] = current;
+    check_register(REG_CACHE_CYLINDER, "CACHE_CYLINDER after reads and writes together");
   endtask
 
   task automatic test_status();
@@ -355,11 +559,63 @@
     map_word[81] = 64'h1122_3344_A5A5_3CA5;
     map_mask[81] = '1;
     check_extent(40, 1);
+
+    $display("[%0t] status: byte writes into each word of an extent set", $time);
+    for (int way = 0; way < 2; way++)
+      extent_write(41, way, {2{32'h3030_3030 + 32'h0202_0202 * way}} + 64'h0101_0101_0000_0000);
+    for (int word = 3; word >= 0; word--)
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] data;
+        int index;
+        index = 41 * 2 + word / 2;
+        data = 32'hC5C5_C5C5 ^ 32'(lane * 32'h0101_0101);
+        axi_write(extent_address(41, word / 2, word % 2), data, 4'(1 << lane), response);
+        if (response != RESP_OKAY) fail($sformatf("extent byte write answered %0d", response));
+        @(negedge clk);
+        if (word % 2 == 1) map_word[index][63:32] = strobe_merge(map_word[index][63:32], data, 4'(1 << lane));
+        else map_word[index][31:0] = strobe_merge(map_word[index][31:0], data, 4'(1 << lane));
+        check_extent(41, 0);
+        check_extent(41, 1);
+      end
+
+    $display("[%0t] status: reads and writes waiting together", $time);
+    axi_contention(6);
     axi_read(SEEK_BASE + 16'(17 * 4), value, response);
     if (response != RESP_OKAY || value != seek_table[17])
       fail($sformatf("seek word 17 reads %h (%0d), expected %h", value, response, seek_table[17]));
     check_register(REG_CONTROL, "CONTROL");
     set_intake(1'b1);
+
+    // Each write stores the bytes already there and flips the others in its data, so every
+    // read resolves the same way on either side of the intake gap
+    $display("[%0t] status: firmware byte writes forwarded to lookups of the same set", $time);
+    extent_write(42, 0, extent_word(1'b1, lba_of(0, 42, 0), 64, 26'h12_3456));
+    extent_write(42, 1, extent_word(1'b1, lba_of(0, 42, 256), 64, 26'h2A_5A5A));
+    for (int word = 0; word < 4; word++)
+      for (int pattern = 0; pattern < 9; pattern++) begin
+        logic [3:0] strobe;
+        logic [31:0] stored;
+        logic [31:0] data;
+        int index;
+        index = 42 * 2 + word / 2;
+        strobe = (pattern % 3 == 0) ? 4'b1011 : (pattern % 3 == 1) ? 4'b0001 : 4'b1000;
+        stored = (word % 2 == 1) ? map_word[index][63:32] : map_word[index][31:0];
+        data = stored ^ ~{{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+        fork
+          begin
+            axi_write(extent_address(42, word / 2, word % 2), data, strobe, response);
+            if (response != RESP_OKAY) fail($sformatf("extent byte write answered %0d", response));
+          end
+          begin
+            wait_cycles(pattern / 3 * 6);
+            for (int i = 0; i < 16; i++) send(OP_READ, lba_of(0, 42, (i % 2) * 256 + ((i % 4 >= 2) ? 60 : 4 * i)), 8);
+          end
+        join
+        wait_sent();
+        wait_quiet();
+      end
+    check_extent(42, 0);
+    check_extent(42, 1);
     check_counters("status end");
   endtask
 
@@ -513,6 +769,69 @@
     load_cache(26'h1000, 26'h1000 + 26'h10_0000, 26'h8_0000, 26'h8_0000);
     set_intake(1'b1);
 
+    $display("[%0t] destage: a move waiting on its pointer at every queue occupancy", $time);
+    for (int fill = 0; fill <= DEPTH - 2; fill++) begin
+      logic [33:0] source;
+      logic [33:0] position;
+      int cheapest;
+      pointer = band_pointer[BANDS - 1];
+      iss_ready_percent = 100;
+      send(OP_WRITE, pointer, 16);
+      send(OP_WRITE, pointer + 16, 16);
+      wait_quiet();
+
+      // Put the head just ahead of the second move's source, so that it would be the cheapest
+      source = records[records.size() - 1].location;
+      position = {source[33:24] - 10'(seek_table[0][15:0]), source[23:0]};
+      cheapest = price_of(source, position);
+      while (!head_allowed()) @(negedge clk);
+      head_update(position);
+      iss_ready_percent = 0;
+      for (int i = 0; i < fill; i++) send(OP_READ, home_read_lba(), 8, 0, 0, location_above(position, cheapest + 1));
+      send(OP_MOVE, pointer, 16, BANDS - 1);
+      expect_status_later(ST_DONE);
+      send(OP_MOVE, pointer + 16, 16, BANDS - 1);
+      expect_status_later(ST_DONE);
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    // The strobed bytes equal the pointer both before and after the move, so every
+    // ordering of the two writes leaves the move's end in the pointer.
+    $display("[%0t] destage: firmware byte writes to a band pointer while its move issues", $time);
+    clear_sets(21, 1);
+    for (int delay = 0; delay <= 40; delay++) begin
+      logic [31:0] value;
+      logic [3:0] strobe;
+      int response;
+      pointer = lba_of(0, 21, 12'h400);
+      strobe = (delay % 4 == 0) ? 4'b0001 : (delay % 4 == 1) ? 4'b0100 : (delay % 4 == 2) ? 4'b1000 : 4'b1101;
+      band_write(20, pointer);
+      iss_ready_percent = 100;
+      send(OP_WRITE, pointer, 256);
+      wait_quiet();
+      iss_ready_percent = 0;
+      send(OP_MOVE, pointer, 256, 20);
+      expect_status_later(ST_DONE);
+      wait_sent();
+      wait_cycles(LATENCY_BOUND + 4);
+      fork
+        axi_write(BAND_BASE + 16'(20 * 4), pointer, strobe, response);
+        begin
+          wait_cycles(delay);
+          iss_ready_percent = 100;
+        end
+      join
+      wait_quiet();
+      axi_read(BAND_BASE + 16'(20 * 4), value, response);
+      check_count++;
+      if (response != RESP_OKAY || value != pointer + 32'd256)
+        fail($sformatf("band 20 pointer reads %h (response %0d) after a byte write with strobe %b, move %0d cycles in, expected %h",
+                       value, response, strobe, delay, pointer + 32'd256));
+    end
+
     $display("[%0t] destage: destage-heavy traffic with random iss_ready", $time);
     percent_move = 35;
     percent_fill = 25;
@@ -535,6 +854,8 @@
   task automatic test_pricing();
     logic [33:0] location;
     logic [33:0] position;
+    logic [33:0] tied;
+    logic [33:0] cheaper;
     int updates;
     watchdog_cycles = 150000;
     bring_up();
@@ -625,6 +946,75 @@
     end
     iss_ready_percent = 100;
     wait_quiet();
+
+    $display("[%0t] pricing: equal prices after an issue out of age order", $time);
+    while (!head_allowed()) @(negedge clk);
+    position = random_position();
+    head_update(position);
+    tied = location_after(position, 200 + random_below(400));
+    cheaper = location_after(position, random_below(150));
+    for (int slot = 0; slot < 4; slot++) begin
+      iss_ready_percent = 0;
+      for (int i = 0; i < 4; i++) send(OP_READ, home_read_lba(), 8, 0, 0, i == slot ? cheaper : tied);
+      wait_sent();
+      repeat (4) begin
+        wait_cycles(STABLE_CYCLES + 4);
+        pulse_iss_ready();
+      end
+      wait_quiet();
+    end
+
+    // A rejected command holds an entry for a few cycles, so its neighbours in age are renumbered
+    $display("[%0t] pricing: equal prices after rejections", $time);
+    for (int round = 0; round < 6; round++) begin
+      iss_ready_percent = 0;
+      send(OP_READ, home_read_lba(), 8, 0, 0, tied);
+      case (round % 3)
+        0: send(OP_READ, lba_of(3, 1, 0), 0);
+        1: send(OP_RESERVED, lba_of(3, 1, 0), 8);
+        default: send(OP_READ, lba_of(0, 15, 8), 16);
+      endcase
+      expect_status_later(round % 3 == 2 ? ST_PARTIAL : ST_RANGE);
+      send(OP_READ, home_read_lba(), 8, 0, round / 3, tied);
+      send(OP_READ, home_read_lba(), 8, 0, 0, tied);
+      send(OP_READ, home_read_lba(), 8, 0, 6, tied);
+      wait_sent();
+      repeat (4) begin
+        wait_cycles(STABLE_CYCLES + 4);
+        pulse_iss_ready();
+      end
+      wait_quiet();
+    end
+
+    $display("[%0t] pricing: equal prices around a rejection at every queue occupancy", $time);
+    for (int fill = 1; fill <= DEPTH - 2; fill++) begin
+      iss_ready_percent = 0;
+      for (int i = 0; i < fill - 1; i++) send(OP_READ, home_read_lba(), 8, 0, 0, location_above(position, 800));
+      send(OP_READ, home_read_lba(), 8, 0, 0, tied);
+      if (fill % 2 == 0) send(OP_READ, lba_of(0, 15, 8), 16);
+      else send(OP_READ, lba_of(3, 1, 0), 0);
+      expect_status_later(fill % 2 == 0 ? ST_PARTIAL : ST_RANGE);
+      send(OP_READ, home_read_lba(), 8, 0, 0, tied);
+      if (fill + 3 <= DEPTH) send(OP_READ, home_read_lba(), 8, 0, 0, tied);
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      pulse_iss_ready();
+      wait_cycles(STABLE_CYCLES + 4);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    $display("[%0t] pricing: equal prices at every queue occupancy", $time);
+    for (int fill = 0; fill <= DEPTH - 2; fill++) begin
+      iss_ready_percent = 0;
+      for (int i = 0; i < fill; i++) send(OP_READ, home_read_lba(), 8, 0, 0, location_above(position, 800));
+      send(OP_READ, home_read_lba(), 8, 0, 0, tied);
+      send(OP_READ, home_read_lba(), 8, 0, 0, tied);
+      wait_sent();
+      wait_cycles(STABLE_CYCLES + 4);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
 
     $display("[%0t] pricing: seek table rewritten during a pass", $time);
     iss_ready_percent = 0;

@@ -37,10 +37,7 @@ proc clock_source {iterm} {
 set block [ord::get_db_block]
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
-    continue
-  }
-  if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm Q] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]

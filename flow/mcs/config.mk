@@ -6,5 +6,5 @@ FUNC_SDC := flow/mcs/mcs_func.sdc
 SHIFT_SDC := flow/mcs/mcs_shift.sdc
 FLOORPLAN_TCL := flow/mcs/floorplan.tcl
 
-# Eight pinned threads for each OpenROAD run
-FLOW_CPUS ?= 7-14
+# Pin each OpenROAD run to eight CPUs, or to all of a smaller machine
+FLOW_CPUS ?= 0-$(shell n=$$(nproc); echo $$(( n < 8 ? n - 1 : 7 )))

@@ -56,6 +56,7 @@ set min_edge_gap 20.0
 set mouth_depth 20.0
 set eco_room_depth 40.0
 set eco_room_density 55
+set queue_cluster u_queue.*
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
