@@ -323,11 +323,17 @@ Table access and commands on one resource
 
 * Extent map: a firmware access waits for the intake gap, and a firmware
   write is forwarded to a later lookup of the same set as an intake write is.
+  Firmware loads a valid extent only while intake is disabled, because a
+  write accepted just before the gap can take a way of the same set. It may
+  invalidate an extent at any time.
   Firmware and intake on one set are ordered by the gap: commands accepted
   before it see the old word, commands after it the new one.
 * Band table: an issue's pointer update wins port 0, and firmware waits a
   cycle. A firmware write to a band's pointer makes a waiting move of that
-  band eligible exactly as an issue does.
+  band eligible exactly as an issue does. Firmware writes a band's pointer
+  only while no move of that band is outstanding (accepted and without a
+  record), since a move waiting at the old pointer could otherwise never
+  become eligible.
 * Seek table: a firmware access delays the current pass by a cycle.
 
 Firmware recovery after ``rst_n``
