@@ -150,7 +150,9 @@ A read or a write is issued in one beat. A destage move is issued in two beats
 on consecutive transfers: the source beat (its media-cache location) then the
 destination beat (its home location). Once the source beat is taken, the
 destination beat is offered in the next cycle and held until it is taken,
-whatever happens on ``head_*``.
+whatever happens on ``head_*``. An ``rst_n`` between the two beats discards
+the move without a record, and the formatter must drop the source beat that
+it holds.
 
 ``iss_data[63:0]``:
 

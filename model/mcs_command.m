@@ -10,7 +10,8 @@
 --   pricing, because any eligible entry may be issued
 --   the intake pipeline, forwarding and the offer register, which the
 --     pipeline model covers
---   MAP_FULL, which two blocks in two ways cannot reach
+--   MAP_FULL, and recovery with more live extents than ways, which two
+--     blocks in two ways cannot reach
 --   the wait of read and rejection records, which are delivered as they are
 --     written because the firmware log takes nothing from them
 
@@ -260,7 +261,7 @@ var
   way: Way;
   overlap: boolean;
   chain_end: boolean;
-  duplicate: boolean;
+  overlaps_move: boolean;
   start: CacheBlock;
   needed: 0..2*(CACHE_END-CACHE_START);
   entry: Entry;
@@ -332,21 +333,21 @@ begin
       status := NO_EXTENT;
     else
       chain_end := false;
-      duplicate := false;
+      overlaps_move := false;
       for f: Entry do
         if queue[f].valid & queue[f].opcode = MOVE then
           if queue[f].lba + queue[f].length = lba then
             chain_end := true;
           end;
-          if queue[f].lba = lba then
-            duplicate := true;
+          if intersect(queue[f].lba, queue[f].length, lba, length) then
+            overlaps_move := true;
           end;
         end;
       end;
       if second_beat.valid & second_beat.lba + second_beat.length = lba then
         chain_end := true;
       end;
-      if !(lba = band_pointer | chain_end) | duplicate then
+      if !(lba = band_pointer | chain_end) | overlaps_move then
         status := ORDER;
       end;
     end;

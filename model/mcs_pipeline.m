@@ -21,6 +21,10 @@
 -- The lane registers are reduced to how long each entry has been located and
 -- how many cycles have passed since the last transfer or head update. For one
 -- lane group that is exact.
+-- The head_valid input stands for the registered head update. A lone eligible
+-- entry is offered from the next cycle, a source beat's pointer update is
+-- written and broadcast in the cycle after the transfer, and a pass that finds
+-- no winner leaves the offer as it is.
 
 const
   BLOCKS: 2;
@@ -197,7 +201,7 @@ end;
 -- Lookup shared by intake and the reference
 
 function resolve(map: ExtentSet; point: CacheBlock; pointer: Position;
-                 chain_end: boolean; duplicate: boolean;
+                 chain_end: boolean; overlaps_move: boolean;
                  opcode: Opcode; lba: Block; length: Length): Outcome;
 var
   outcome: Outcome;
@@ -266,7 +270,7 @@ begin
   else
     if !hit then
       outcome.status := NO_EXTENT;
-    elsif !(lba = pointer | chain_end) | duplicate then
+    elsif !(lba = pointer | chain_end) | overlaps_move then
       outcome.status := ORDER;
       undefine outcome.way;
     else
@@ -369,7 +373,7 @@ var
   view: ExtentSet;
   pointer: Position;
   chain_end: boolean;
-  duplicate: boolean;
+  overlaps_move: boolean;
   outcome: Outcome;
   reference: Outcome;
   next_append_point: CacheBlock;
@@ -450,19 +454,19 @@ begin
       pointer := broadcast_value;
     end;
     chain_end := false;
-    duplicate := false;
+    overlaps_move := false;
     for f: Entry do
       if f != m.stage2.entry & m.entries[f].valid & m.entries[f].opcode = MOVE
          & !(m.stage3.kind = COMMAND & m.stage3.entry = f & m.stage3.reject) then
         if m.entries[f].lba + m.entries[f].length = m.stage2.lba then
           chain_end := true;
         end;
-        if m.entries[f].lba = m.stage2.lba then
-          duplicate := true;
+        if intersect(m.entries[f].lba, m.entries[f].length, m.stage2.lba, m.stage2.length) then
+          overlaps_move := true;
         end;
       end;
     end;
-    outcome := resolve(view, m.append, pointer, chain_end, duplicate, m.stage2.opcode, m.stage2.lba, m.stage2.length);
+    outcome := resolve(view, m.append, pointer, chain_end, overlaps_move, m.stage2.opcode, m.stage2.lba, m.stage2.length);
 
     assert outcome.status = m.stage2.reference.status "intake status differs from the command order";
     if outcome.status = DONE then
@@ -597,14 +601,14 @@ begin
     next1.write := m.firmware_pending;
   elsif accepting then
     chain_end := false;
-    duplicate := false;
+    overlaps_move := false;
     for f: Entry do
       if m.entries[f].valid & m.entries[f].opcode = MOVE & !(moving & f = moved) & !rejected_entry(m, f) then
         if m.entries[f].lba + m.entries[f].length = lba then
           chain_end := true;
         end;
-        if m.entries[f].lba = lba then
-          duplicate := true;
+        if intersect(m.entries[f].lba, m.entries[f].length, lba, length) then
+          overlaps_move := true;
         end;
       end;
     end;
@@ -612,8 +616,8 @@ begin
       if m.stage1.lba + m.stage1.length = lba then
         chain_end := true;
       end;
-      if m.stage1.lba = lba then
-        duplicate := true;
+      if intersect(m.stage1.lba, m.stage1.length, lba, length) then
+        overlaps_move := true;
       end;
     end;
     if moving & m.offer.beat = SOURCE then
@@ -621,7 +625,7 @@ begin
     else
       pointer := m.reference_pointer;
     end;
-    reference := resolve(m.reference_map, m.reference_append, pointer, chain_end, duplicate, opcode, lba, length);
+    reference := resolve(m.reference_map, m.reference_append, pointer, chain_end, overlaps_move, opcode, lba, length);
     next1.kind := COMMAND;
     next1.opcode := opcode;
     next1.lba := lba;
