@@ -1,4 +1,7 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,area_um2,utilization_pct,synth_cells,synth_area_um2,minutes_to_stage,note
+queue-depth-32,synthesis,,,,,,,61813,479374,1.3,QUEUE_DEPTH 32 (first synthesis of the full RTL)
+queue-depth-28,synthesis,,,,,,,54712,428582,1.3,QUEUE_DEPTH 28
+queue-depth-24,synthesis,,,,,,,49049,382954,1.3,QUEUE_DEPTH 24 (chosen: nearest the planned 36000)
 td-global,global (stopped),,,,,,,57041,453024,25+,timing-driven global placement stopped after 25 min
 first-place,repair,-3.353,-1609.015,0.052,0.0997,2837652,51,57041,453024,38,ripple carries; repair_design with two corners took 30 min
 first-place,detail,-3.387,-1739.309,0.053,0.0997,2837652,51,57041,453024,40,ECO room blockages made soft for the legalizer
