@@ -191,13 +191,13 @@ Until the first ``head_valid`` after ``rst_n`` the head position is unknown
 and the oldest eligible entry is offered. When exactly one entry is valid and
 eligible it is offered without waiting for a price.
 
-=========================================== =============================
-Bound (no table access in the interval)      Figure
-=========================================== =============================
-Acceptance to ``iss_valid``, empty queue     5 cycles at most
-Head update to the re-ranked offer           ``QUEUE_DEPTH``/4 + 5 cycles
-Accepted commands per cycle, queue with room 1
-=========================================== =============================
+============================================= =============================
+Bound (no table access in the interval)       Figure
+============================================= =============================
+Acceptance to ``iss_valid``, empty queue      5 cycles at most
+Head update to the re-ranked offer            ``QUEUE_DEPTH``/4 + 5 cycles
+Accepted commands per cycle, queue with room  1
+============================================= =============================
 
 Head position port (south edge)
 -------------------------------
@@ -205,8 +205,8 @@ Head position port (south edge)
 ``head_valid`` marks a new head position on ``head_data[33:0]`` =
 {angle[9:0], head[3:0], cyl[19:0]}. It starts a new pricing pass and
 withdraws the current offer from the second cycle after ``head_valid``. A
-transfer in the cycle right after ``head_valid`` still takes the old offer. Head updates must be at least
-``QUEUE_DEPTH``/4 + 5 cycles apart. A closer update restarts the pass, so the
+transfer in the cycle right after ``head_valid`` still takes the old offer.
+Head updates must be at least ``QUEUE_DEPTH``/4 + 5 cycles apart. A closer update restarts the pass, so the
 re-rank bound then counts from the last update.
 
 Completion port (north edge)
@@ -355,13 +355,13 @@ Commands offered before the bit is set are not accepted.
 Test ports
 ----------
 
-=============== ========= ===================================================
-Port            Direction Use
-=============== ========= ===================================================
-``scan_en``     in        Shift enable, and test enable of every clock gate
-``test_mode``   in        1 in test: resets are taken straight from the ports
-``scan_in[7:0]``  in      Chains 0 to 6 on ``clk``, chain 7 on ``axi_clk``
-``scan_out[7:0]`` out     As ``scan_in``
-=============== ========= ===================================================
+================= ========= ===================================================
+Port              Direction Use
+================= ========= ===================================================
+``scan_en``       in        Shift enable, and test enable of every clock gate
+``test_mode``     in        1 in test: resets are taken straight from the ports
+``scan_in[7:0]``  in        Chains 0 to 6 on ``clk``, chain 7 on ``axi_clk``
+``scan_out[7:0]`` out       As ``scan_in``
+================= ========= ===================================================
 
 In functional use ``test_mode`` and ``scan_en`` are 0.
