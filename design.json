@@ -43,7 +43,8 @@
       "+test=ready +seed=6",
       "+test=core_reset +seed=7",
       "+test=axi_reset +seed=8",
-      "+test=tables +seed=9"
+      "+test=tables +seed=9",
+      "+test=model_cases +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

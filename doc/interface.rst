@@ -48,7 +48,8 @@ if the ``clk`` domain had already carried it out and its acknowledge had
 crossed. A request in flight when ``axi_rst_n`` asserts is dropped on the AXI
 side, and the ``clk`` side may still carry it out.
 
-Reads and writes that wait together are taken alternately. A write whose
+Reads and writes that wait together are taken alternately, the write first
+after ``axi_rst_n``. A write whose
 address was taken before ``rst_n`` waits for its data and then executes once
 the ``clk`` domain is back.
 
@@ -196,6 +197,7 @@ Bound (no table access in the interval)       Figure
 ============================================= =============================
 Acceptance to ``iss_valid``, empty queue      5 cycles at most
 Head update to the re-ranked offer            ``QUEUE_DEPTH``/4 + 5 cycles
+Transfer leaving one eligible entry, to offer 5 cycles at most
 Accepted commands per cycle, queue with room  1
 ============================================= =============================
 
@@ -332,10 +334,13 @@ Table access and commands on one resource
   before it see the old word, commands after it the new one.
 * Band table: an issue's pointer update wins port 0, and firmware waits a
   cycle. A firmware write to a band's pointer makes a waiting move of that
-  band eligible exactly as an issue does. Firmware writes a band's pointer
-  only while no move of that band is outstanding (accepted and without a
-  record), since a move waiting at the old pointer could otherwise never
-  become eligible.
+  band eligible exactly as an issue does. A write that lands while a move
+  of that band is being issued is applied after the issue's update, and
+  only its strobed bytes replace the updated pointer. A move waiting at
+  another value stays queued until the pointer reaches its ``lba``, so
+  firmware never moves a band's pointer past or away from a queued move
+  that it still needs, and the ordering models check only writes made
+  while no move of the band is outstanding.
 * Seek table: a firmware access delays the current pass by a cycle.
 
 Firmware recovery after ``rst_n``

@@ -691,6 +691,7 @@ module mcs_tb;
     // First beat taken
     if (r.command.opcode == OP_MOVE) begin
       r.source_taken = 1'b1;
+      r.source_cycle = cycle;
       destination_id = r.id;
       note_event();
     end else begin
@@ -1944,6 +1945,7 @@ module mcs_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "tables": test_tables();
+      "model_cases": test_model_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -584,13 +584,13 @@
     if (response != RESP_OKAY || value != seek_table[17])
       fail($sformatf("seek word 17 reads %h (%0d), expected %h", value, response, seek_table[17]));
     check_register(REG_CONTROL, "CONTROL");
+    extent_write(42, 0, extent_word(1'b1, lba_of(0, 42, 0), 64, 26'h12_3456));
+    extent_write(42, 1, extent_word(1'b1, lba_of(0, 42, 256), 64, 26'h2A_5A5A));
     set_intake(1'b1);
 
     // Each write stores the bytes already there and flips the others in its data, so every
     // read resolves the same way on either side of the intake gap
     $display("[%0t] status: firmware byte writes forwarded to lookups of the same set", $time);
-    extent_write(42, 0, extent_word(1'b1, lba_of(0, 42, 0), 64, 26'h12_3456));
-    extent_write(42, 1, extent_word(1'b1, lba_of(0, 42, 256), 64, 26'h2A_5A5A));
     for (int word = 0; word < 4; word++)
       for (int pattern = 0; pattern < 9; pattern++) begin
         logic [3:0] strobe;
@@ -1469,6 +1469,9 @@
           half = random_below(2);
           index = set * 2 + way;
           value = random32();
+
+          // Load no valid extent while intake runs
+          if (half == 1) value[31] = 1'b0;
           firmware_write_open = 1'b1;
           axi_write(extent_address(set, way, half), value, 4'hF, response);
           firmware_write_open = 1'b0;
@@ -1580,4 +1583,278 @@
     for (int set = FIRMWARE_SET_BASE; set < FIRMWARE_SET_BASE + FIRMWARE_SETS; set++)
       for (int way = 0; way < 2; way++) check_extent(set, way);
     check_counters("tables end");
+  endtask
+
+
+  // Counterexamples of the ordering models
+
+  // Raise iss_ready for exactly the given bench cycle
+  task automatic take_at(longint when);
+    while (cycle < when - 2) @(negedge clk);
+    if (cycle != when - 2) fail($sformatf("bench: iss_ready for cycle %0d asked at cycle %0d", when, cycle));
+    iss_pulse = 1'b1;
+  endtask
+
+  function automatic void check_spacing(string name, int first, int second, int cycles);
+    check_count++;
+    if (record_of(second).accept_cycle - record_of(first).accept_cycle != cycles)
+      fail($sformatf("%s: accepted %0d cycles apart, the case needs %0d", name,
+                     record_of(second).accept_cycle - record_of(first).accept_cycle, cycles));
+  endfunction
+
+  task automatic wait_source_offer(string name);
+    int waited;
+    waited = 0;
+    while (!(iss_valid && iss_data[11]) && waited < 4 * SWEEP) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(iss_valid && iss_data[11])) fail($sformatf("%s: no source beat offered", name));
+  endtask
+
+  task automatic test_model_cases();
+    logic [31:0] x;
+    int band;
+    int first;
+    int second;
+    int third;
+    int last_read;
+    longint start;
+    int response;
+    watchdog_cycles = 60000;
+    bring_up();
+
+    $display("[%0t] model case 1: a second move of the same blocks while the first is queued", $time);
+    band = 30;
+    for (int step = 0; step < 9; step++) begin
+      x = lba_of(0, 1, 64 * step);
+      clear_sets(1, 1);
+      band_write(band, x);
+      iss_ready_percent = 100;
+      send(OP_WRITE, x, 1);
+      expect_status_later(ST_DONE);
+      wait_quiet();
+      iss_ready_percent = 0;
+      send(OP_MOVE, x, 1, band);
+      expect_status_later(ST_DONE);
+      first = last_sent();
+      send(OP_WRITE, x, 1, 0, step / 3);
+      expect_status_later(ST_DONE);
+      second = last_sent();
+      send(OP_MOVE, x, 1, band, 1 + step % 3);
+      expect_status_later(ST_ORDER);
+      third = last_sent();
+      wait_sent();
+      check_spacing("model case 1, write after move", first, second, 1 + step / 3);
+      check_spacing("model case 1, second move", second, third, 2 + step % 3);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    $display("[%0t] model case 2: a band pointer rewound after its move completes", $time);
+    x = lba_of(0, 2, 0);
+    band = 31;
+    band_write(band, x);
+    send(OP_WRITE, x, 1);
+    wait_quiet();
+    send(OP_MOVE, x, 1, band);
+    expect_status_later(ST_DONE);
+    wait_quiet();
+    send(OP_WRITE, x, 1);
+    expect_status_later(ST_DONE);
+    wait_quiet();
+    send(OP_MOVE, x, 1, band);
+    expect_status_later(ST_ORDER);
+    wait_quiet();
+    band_write(band, x);
+    send(OP_WRITE, x, 1);
+    expect_status_later(ST_DONE);
+    send(OP_MOVE, x, 1, band);
+    expect_status_later(ST_DONE);
+    wait_quiet();
+
+    // Reads after the gap must miss, so the reference word is cleared in the gap cycle itself
+    $display("[%0t] model case 3: reads of an extent streamed over a firmware write that clears it", $time);
+    x = lba_of(0, 3, 0);
+    send(OP_WRITE, x, 1);
+    wait_quiet();
+    iss_ready_percent = 0;
+    fork
+      begin
+        axi_write(extent_address(3, 0, 1), 32'h0, 4'hF, response);
+        if (response != RESP_OKAY) fail($sformatf("model case 3: extent write answered %0d", response));
+      end
+      for (int i = 0; i < 20; i++) send(OP_READ, x, 1);
+      begin
+        bit gap;
+        gap = 1'b0;
+        start = cycle;
+        while (!gap && cycle < start + 40) begin
+          @(negedge clk);
+          if (cmd_valid && !cmd_ready) begin
+            map_word[6][63:32] = '0;
+            gap = 1'b1;
+            $display("[%0t] model case 3: intake gap at cycle %0d", $time, cycle);
+          end
+        end
+        check_count++;
+        if (!gap) fail("model case 3: no intake gap while the firmware write was open");
+      end
+    join
+    wait_sent();
+    iss_ready_percent = 100;
+    wait_quiet();
+    check_extent(3, 0);
+
+    $display("[%0t] model case 4: a read of a write's blocks 1 to 4 cycles behind it", $time);
+    for (int offset = 1; offset <= 4; offset++) begin
+      x = lba_of(0, 4, 64 * offset);
+      clear_sets(4, 1);
+      iss_ready_percent = 0;
+      send(OP_WRITE, x, 1);
+      expect_status_later(ST_DONE);
+      first = last_sent();
+      send(OP_READ, x, 1, 0, offset - 1);
+      second = last_sent();
+      wait_sent();
+      check_spacing("model case 4", first, second, offset);
+      check_count++;
+      if (!record_of(second).cache || record_of(second).address != record_of(first).address)
+        fail("bench: model case 4 read does not resolve to the write");
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    $display("[%0t] model case 5: a chained move accepted while its predecessor issues", $time);
+    for (int offset = 0; offset <= 2; offset++) begin
+      x = lba_of(0, 5, 64 * offset);
+      band = 32 + offset;
+      clear_sets(5, 1);
+      band_write(band, x);
+      iss_ready_percent = 100;
+      send(OP_WRITE, x, 1);
+      expect_status_later(ST_DONE);
+      send(OP_WRITE, x + 1, 1);
+      expect_status_later(ST_DONE);
+      wait_quiet();
+      iss_ready_percent = 0;
+      send(OP_MOVE, x, 1, band);
+      expect_status_later(ST_DONE);
+      first = last_sent();
+      wait_sent();
+      wait_source_offer("model case 5");
+      start = cycle;
+      send(OP_MOVE, x + 1, 1, band);
+      expect_status_later(ST_DONE);
+      second = last_sent();
+      take_at(start + 2 + offset);
+      wait_cycles(4);
+      check_count++;
+      if (record_of(second).accept_cycle != start + 2 || record_of(first).source_cycle != start + 2 + offset)
+        fail($sformatf("model case 5: move accepted at cycle %0d, source beat of its predecessor at %0d, the case needs %0d and %0d",
+                       record_of(second).accept_cycle, record_of(first).source_cycle, start + 2, start + 2 + offset));
+      iss_ready_percent = 100;
+      wait_quiet();
+
+      // Same timing with a rewrite between, so the new move overlaps the one issuing
+      x = lba_of(0, 6, 64 * offset);
+      band = 40 + offset;
+      clear_sets(6, 1);
+      band_write(band, x);
+      send(OP_WRITE, x, 1);
+      expect_status_later(ST_DONE);
+      wait_quiet();
+      iss_ready_percent = 0;
+      send(OP_MOVE, x, 1, band);
+      expect_status_later(ST_DONE);
+      first = last_sent();
+      send(OP_WRITE, x, 1);
+      expect_status_later(ST_DONE);
+      wait_sent();
+      wait_source_offer("model case 5");
+      start = cycle;
+      send(OP_MOVE, x, 1, band);
+      expect_status_later(ST_ORDER);
+      second = last_sent();
+      take_at(start + 2 + offset);
+      wait_cycles(4);
+      check_count++;
+      if (record_of(second).accept_cycle != start + 2 || record_of(first).source_cycle != start + 2 + offset)
+        fail("model case 5: the overlapping move missed its timing");
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    $display("[%0t] model case 6: a read 1 to 3 cycles behind a move refused with NO_EXTENT", $time);
+    for (int offset = 1; offset <= 3; offset++) begin
+      x = lba_of(0, 7, 64 * offset);
+      iss_ready_percent = 0;
+      send(OP_MOVE, x, 1, 30);
+      expect_status_later(ST_NO_EXTENT);
+      first = last_sent();
+      send(OP_READ, x, 1, 0, offset - 1);
+      expect_status_later(ST_DONE);
+      second = last_sent();
+      wait_sent();
+      check_spacing("model case 6", first, second, offset);
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    $display("[%0t] model case 7: a read arriving as the write it follows issues", $time);
+    for (int offset = 3; offset <= 5; offset++) begin
+      x = lba_of(0, 8, 64 * offset);
+      clear_sets(8, 1);
+      iss_ready_percent = 0;
+      @(negedge clk);
+      start = cycle;
+      send(OP_WRITE, x, 1);
+      expect_status_later(ST_DONE);
+      first = last_sent();
+      send(OP_READ, x, 1, 0, offset - 1);
+      second = last_sent();
+      take_at(start + 2 + LATENCY_BOUND);
+      wait_sent();
+      wait_cycles(4);
+      check_spacing("model case 7", first, second, offset);
+      check_count++;
+      if (record_of(first).accept_cycle != start + 2 || record_of(first).issue_cycle != start + 2 + LATENCY_BOUND)
+        fail($sformatf("model case 7: write accepted at cycle %0d and issued at %0d, the case needs %0d and %0d",
+                       record_of(first).accept_cycle, record_of(first).issue_cycle, start + 2, start + 2 + LATENCY_BOUND));
+      iss_ready_percent = 100;
+      wait_quiet();
+    end
+
+    $display("[%0t] model case 8: two reads taken at once with iss_ready held high", $time);
+    for (int offset = 1; offset <= 3; offset++) begin
+      x = lba_of(0, 9, 64 * offset);
+      iss_ready_percent = 100;
+      send(OP_READ, x, 1);
+      send(OP_READ, x + 1, 1, 0, offset - 1);
+      wait_quiet();
+      repeat (SWEEP + 5) begin
+        @(negedge clk);
+        if (iss_valid) fail($sformatf("model case 8: offer of tag %0d after both reads issued", iss_data[5:0]));
+      end
+    end
+
+    $display("[%0t] model case 9: QUEUE_DEPTH + 1 reads back to back", $time);
+    iss_ready_percent = 0;
+    for (int i = 0; i <= DEPTH; i++) send(OP_READ, home_read_lba(), 8);
+    last_read = last_sent();
+    wait_cycles(DEPTH + STABLE_CYCLES);
+    check_count++;
+    if (pending.size() != DEPTH || !presenting)
+      fail($sformatf("model case 9: %0d reads queued and the last %s", pending.size(),
+                     presenting ? "waiting" : "taken"));
+    start = cycle + 3;
+    take_at(start);
+    wait_sent();
+    check_count++;
+    if (record_of(last_read).accept_cycle <= start)
+      fail($sformatf("model case 9: last read accepted at cycle %0d, not after the first transfer at %0d",
+                     record_of(last_read).accept_cycle, start));
+    iss_ready_percent = 100;
+    wait_quiet();
+    check_counters("model cases end");
   endtask
