@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/mcs.toml
 
-.PHONY: all test lock-check bench model model-test xcheck ci signoff
+.PHONY: all test lock-check bench xcheck check-macro-resets ci signoff
 
 all: ci
 
@@ -23,8 +23,15 @@ bench:
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py
 
+# Check that no asynchronously reset flop reaches a macro input
+check-macro-resets: synth
+	$(PYTHON) scripts/check_macro_resets.py --netlist build/mcs/synth/mcs.v \
+		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--lib build/mcs/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		--lib build/mcs/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+
 # Run everything that CI runs
-test: bench model-test xcheck ci-flow
+test: bench model-test xcheck ci-flow check-macro-resets
 
 ci: test
 

@@ -218,8 +218,10 @@ reset check. Items marked pending are not built yet and stand in
      - Registers that reach macro pins reset synchronously from a
        synchronously asserting copy of ``rst_n``, and the minimum reset
        length counts those cycles.
-     - ``test=tables,seed=9`` (``rst_n`` during intake and firmware table
-       writes, whole extent map read back). ``make xcheck``.
+     - ``make check-macro-resets`` (no asynchronously reset flop reaches a
+       macro input in the synthesized netlist), ``test=tables,seed=9``
+       (``rst_n`` during intake and firmware table writes, whole extent map
+       read back). ``make xcheck``.
    * - R20
      - A second move of the same blocks, sent while the first is queued, is
        accepted at the band pointer. The first move then advances the pointer
