@@ -20,7 +20,7 @@ export FLOW_SETUP
 export FLOW_DIR := flow
 export FUNC_SDC
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global ci-flow \
 	check-sdc check-floorplan check-place check-floorplan-bad early
 
 # Run-time copies of the SRAM views
@@ -70,6 +70,26 @@ place_detail: place_repair
 		-- env STAGE_IN=$(OUT)/place/$(DESIGN)_repair.odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/detail.log flow/lib/place_detail.tcl
 
 place: place_detail
+
+# Clock tree, then setup and hold repair at both corners
+CLOCK_TCL ?= flow/mcs/clock.tcl
+export CLOCK_TCL
+cts: place_detail
+	@$(STAMP) $(OUT)/cts/stamp --name cts $(ECHO) tree: cts: clock: \
+		--inputs $(OUT)/place/$(DESIGN).odb flow/lib/cts.tcl $(CLOCK_TCL) $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/cts/$(DESIGN).odb \
+		-- env STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/cts.log flow/lib/cts.tcl
+	@for corner in slow fast; do \
+		env CLOCK_ODB=$(OUT)/cts/$(DESIGN).odb CLOCK_CORNER=$$corner \
+			$(OPENROAD) -log $(OUT)/cts/clock_$$corner.rpt scripts/clock_report.tcl || exit 1; \
+	done
+
+# Global routing on met1 to met5
+route_global: cts
+	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: \
+		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN)_global.odb \
+		-- env STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
 
 # Constraint checks in both modes
 check-sdc: place_global

@@ -11,3 +11,5 @@ queue-cluster,repair,-1.787,-145.359,0.053,0.0989,2882870,52,62200,480704,40,que
 queue-cluster,detail,-1.927,-167.805,0.053,0.0989,2882870,52,62200,480704,40,
 placed-met,repair,-0.122,-0.190,0.051,0.0993,2732655,51,49677,386780,26.9,RTL of about 22:05 with the queue cluster
 placed-met,detail,-0.192,-0.385,0.053,0.0993,2732655,51,49677,386780,27.1,
+first-tree,cts,-0.029,-0.029,0.034,,2772876,52,49677,386780,29.6,automatic clusters; 56 delay cells ahead of early gates; macro clocks on register leaves
+first-tree,route_global,-1.658,-157.735,-0.372,49536,2772876,52,49677,386780,31.3,overflow here is global-route overflow on met1 to met5 after five rounds; no repair after routing
