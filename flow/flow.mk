@@ -124,3 +124,11 @@ early: place_global
 # Continuous integration through global placement
 ci-flow: place_global
 	$(MAKE) --no-print-directory check-sdc check-floorplan early
+
+# Picture of the placed block
+layout-png: place_detail
+	$(PYTHON) scripts/layout_png.py --odb $(OUT)/place/$(DESIGN).odb --png runs/placed.png \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		--lef $(OUT)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+		--lef $(OUT)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef

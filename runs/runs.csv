@@ -13,3 +13,5 @@ placed-met,repair,-0.122,-0.190,0.051,0.0993,2732655,51,49677,386780,26.9,RTL of
 placed-met,detail,-0.192,-0.385,0.053,0.0993,2732655,51,49677,386780,27.1,
 first-tree,cts,-0.029,-0.029,0.034,,2772876,52,49677,386780,29.6,automatic clusters; 56 delay cells ahead of early gates; macro clocks on register leaves
 first-tree,route_global,-1.658,-157.735,-0.372,49536,2772876,52,49677,386780,31.3,overflow here is global-route overflow on met1 to met5 after five rounds; no repair after routing
+frozen-place,repair,-0.033,-0.033,0.051,0.0991,2740298,51,50946,390994,26.8,RTL of commit 8575035 (final for this landing)
+frozen-place,detail,-0.049,-0.049,0.053,0.0991,2740298,51,50946,390994,27.0,RTL of commit 8575035 (final for this landing)

@@ -33,7 +33,7 @@ def main():
     args = parser.parse_args()
 
     # Write the DEF from the database
-    work = tempfile.mkdtemp(prefix="layout_png_", dir=os.path.dirname(os.path.abspath(args.png)))
+    work = tempfile.mkdtemp(prefix="layout_png_", dir="/tmp")
     definition = os.path.join(work, "layout.def")
     tcl = os.path.join(work, "write_def.tcl")
     with open(tcl, "w") as handle:
