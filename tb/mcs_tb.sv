@@ -51,6 +51,7 @@ module mcs_tb;
   logic axi_rvalid;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
+  logic test_mode = 1'b0;
   logic [7:0] scan_out;
 
   // Drop the bench's AXI valids at once on axi_rst_n
@@ -92,7 +93,7 @@ module mcs_tb;
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(8'd0),
     .scan_out(scan_out)
   );

@@ -528,8 +528,23 @@
     load_cache(26'h1000, 26'h1000 + 26'h10_0000, 26'h8_0000, 26'h8_0000);
     set_intake(1'b1);
 
-    $display("[%0t] status: register access rules", $time);
+    $display("[%0t] status: CONTROL and GEOMETRY written without byte 0", $time);
+    register_write(REG_CONTROL, 32'hFFFF_FF00, 4'b1110);
+    check_register(REG_CONTROL, "CONTROL after clearing with byte 0 off");
+    register_write(REG_GEOMETRY, 32'hFFFF_FF00, 4'b1110);
+    check_register(REG_GEOMETRY, "GEOMETRY after clearing with byte 0 off");
+    send(OP_WRITE, lba_of(0, 16, 3000), 8);
+    expect_status_later(ST_DONE);
+    send(OP_READ, lba_of(0, 16, 3002), 4);
+    expect_status_later(ST_DONE);
+    wait_quiet();
     set_intake(1'b0);
+    register_write(REG_CONTROL, 32'hFFFF_FFFF, 4'b1110);
+    check_register(REG_CONTROL, "CONTROL after setting with byte 0 off");
+    register_write(REG_GEOMETRY, 32'hFFFF_FF55, 4'b1110);
+    check_register(REG_GEOMETRY, "GEOMETRY after setting with byte 0 off");
+
+    $display("[%0t] status: register access rules", $time);
     foreach (read_only_registers[i]) begin
       axi_write(read_only_registers[i], 32'hFFFF_FFFF, 4'hF, response);
       if (response != RESP_OKAY) fail($sformatf("write to read-only %h answered %0d", read_only_registers[i], response));
@@ -621,6 +636,16 @@
 
 
   // Destage moves
+
+  task automatic check_band_pointer(int band, logic [31:0] expected);
+    logic [31:0] value;
+    int response;
+    axi_read(BAND_BASE + 16'(band * 4), value, response);
+    @(negedge clk);
+    check_count++;
+    if (response != RESP_OKAY || value != expected)
+      fail($sformatf("band %0d pointer reads %h (response %0d), expected %h", band, value, response, expected));
+  endtask
 
   task automatic test_destage();
     logic [31:0] pointer;
@@ -830,6 +855,64 @@
       if (response != RESP_OKAY || value != pointer + 32'd256)
         fail($sformatf("band 20 pointer reads %h (response %0d) after a byte write with strobe %b, move %0d cycles in, expected %h",
                        value, response, strobe, delay, pointer + 32'd256));
+    end
+
+    $display("[%0t] destage: chained moves of a band in the upper half of the band table", $time);
+    clear_sets(23, 1);
+    pointer = lba_of(0, 23, 0);
+    band_write(1023, pointer);
+    send(OP_WRITE, pointer, 32);
+    send(OP_WRITE, pointer + 32, 32);
+    wait_quiet();
+    iss_ready_percent = 0;
+    send(OP_MOVE, pointer, 32, 1023);
+    expect_status_later(ST_DONE);
+    send(OP_MOVE, pointer + 32, 32, 1023);
+    expect_status_later(ST_DONE);
+    wait_sent();
+    wait_cycles(STABLE_CYCLES + 4);
+    iss_ready_percent = 100;
+    wait_quiet();
+    check_band_pointer(1023, pointer + 64);
+
+    // The second move arrives after the first has left the queue, so only the pointer that
+    // the first move's issue has just written can admit it
+    $display("[%0t] destage: upper-half moves accepted 0 to 4 cycles after the previous destination beat", $time);
+    for (int offset = 0; offset <= 4; offset++) begin
+      int band;
+      longint offered;
+      int first;
+      int second;
+      band = 512 + 100 * offset;
+      pointer = lba_of(0, 23, 256 * (offset + 1));
+      band_write(band, pointer);
+      iss_ready_percent = 100;
+      send(OP_WRITE, pointer, 32);
+      send(OP_WRITE, pointer + 32, 32);
+      wait_quiet();
+
+      // Take the source beat, then the destination beat in the next cycle
+      iss_ready_percent = 0;
+      send(OP_MOVE, pointer, 32, band);
+      expect_status_later(ST_DONE);
+      first = last_sent();
+      wait_sent();
+      wait_source_offer("upper-half move");
+      offered = cycle;
+      take_at(offered + 2);
+      take_at(offered + 3);
+      while (cycle < offered + 1 + offset) @(negedge clk);
+      send(OP_MOVE, pointer + 32, 32, band);
+      expect_status_later(ST_DONE);
+      second = last_sent();
+      wait_sent();
+      check_count++;
+      if (record_of(first).issue_cycle != offered + 3 || record_of(second).accept_cycle != offered + 3 + offset)
+        fail($sformatf("upper-half move: destination beat at cycle %0d and next move accepted at %0d, the step needs %0d and %0d",
+                       record_of(first).issue_cycle, record_of(second).accept_cycle, offered + 3, offered + 3 + offset));
+      iss_ready_percent = 100;
+      wait_quiet();
+      check_band_pointer(band, pointer + 64);
     end
 
     $display("[%0t] destage: destage-heavy traffic with random iss_ready", $time);
@@ -1244,6 +1327,42 @@
       drain();
       head_auto = 1'b0;
     end
+
+    // Raise test_mode with both resets high, which must change nothing
+    $display("[%0t] core reset: test_mode raised with commands queued", $time);
+    iss_ready_percent = 0;
+    for (int i = 0; i < 4; i++) send(OP_READ, home_read_lba(), 8);
+    wait_sent();
+    wait_cycles(STABLE_CYCLES + 4);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    check_counters("test_mode raised");
+    check_register(REG_CONTROL, "CONTROL with test_mode raised");
+
+    $display("[%0t] core reset: axi_rst_n in test mode, across a register write", $time);
+    for (int offset = 4; offset < 32; offset += 8) cut_access(1, 0, offset);
+    check_counters("axi_rst_n in test mode");
+    check_register(REG_CONTROL, "CONTROL after axi_rst_n in test mode");
+    check_register(REG_GEOMETRY, "GEOMETRY after axi_rst_n in test mode");
+
+    $display("[%0t] core reset: rst_n in test mode", $time);
+    core_reset_with_access();
+    check_counters("rst_n in test mode");
+    check_extent(0, 0);
+    check_extent(0, 1);
+    recover();
+    iss_ready_percent = 100;
+    wait_quiet();
+
+    $display("[%0t] core reset: test_mode dropped, then rst_n", $time);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    core_reset_with_access();
+    recover();
+    run_generator(50);
+    drain();
     wait_cycles(SWEEP + 4);
     check_counters("core reset end");
   endtask
