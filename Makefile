@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/mcs.toml
 
-.PHONY: all test lock-check bench xcheck check-macro-resets ci signoff
+.PHONY: all test lock-check bench xcheck check-macro-resets ci signoff outline
 
 all: ci
 
@@ -15,9 +15,9 @@ all: ci
 lock-check:
 	$(SIGNOFF) run $(CONFIG) --only lock --out build/signoff/lock
 
-# Run the testbench and mutants through sign-off
+# Run the testbench, mutants and coverage through sign-off
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Run the four-state reset check
 xcheck:
@@ -35,6 +35,13 @@ test: bench model-test xcheck ci-flow check-macro-resets
 
 ci: test
 
+# Compute the core and die outline from the synthesized area
+outline: synth
+	$(PYTHON) scripts/outline.py --stat build/mcs/synth/stat.json \
+		--macro build/mcs/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef:sky130_sram_2kbyte_1rw1r_32x512_8:6 \
+		--macro build/mcs/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef:sky130_sram_1kbyte_1rw1r_32x256_8:2
+
 # Rebuild from a clean checkout and run the whole sign-off
-signoff:
+signoff: final
+	$(MAKE) --no-print-directory scan-shift
 	$(SIGNOFF) run $(CONFIG)

@@ -19,8 +19,10 @@ KIT_VIEWS := $(OUT)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(OUT)/kit/sky130_
 export FLOW_SETUP
 export FLOW_DIR := flow
 export FUNC_SDC
+export FLOW_SDC
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail final ci-flow \
+	scan-shift scan-shift-placed scan-shift-bad \
 	check-sdc check-floorplan check-place check-floorplan-bad early
 
 # Run-time copies of the SRAM views
@@ -31,13 +33,13 @@ kit:
 # Synthesis
 synth: kit
 	@$(STAMP) $(OUT)/synth/stamp --name synth --log $(OUT)/synth/yosys.log $(ECHO) \
-		--inputs $(RTL_FILES) flow/lib/synth.tcl $(FLOW_SETUP) $(KIT_VIEWS) --outputs $(OUT)/synth/$(DESIGN).v \
+		--inputs $(RTL_FILES) flow/lib/synth.tcl $(FLOW_SETUP) $(KIT_VIEWS) --outputs $(OUT)/synth/$(DESIGN).v $(OUT)/synth/stat.json \
 		-- env STAGE_OUT=$(OUT)/synth RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/lib/synth.tcl
 
 # Floorplan, pins, grid and taps
 floorplan: synth
 	@$(STAMP) $(OUT)/floorplan/stamp --name floorplan $(ECHO) \
-		--inputs $(OUT)/synth/$(DESIGN).v $(FLOORPLAN_TCL) $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/synth/$(DESIGN).v $(FLOORPLAN_TCL) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/floorplan/$(DESIGN).odb \
 		-- env STAGE_OUT=$(OUT)/floorplan NETLIST=$(OUT)/synth/$(DESIGN).v $(OPENROAD) -log $(OUT)/floorplan/floorplan.log $(FLOORPLAN_TCL)
 
@@ -51,21 +53,21 @@ scan: floorplan
 # Global placement and chain stitching
 place_global: scan
 	@$(STAMP) $(OUT)/place/global.stamp --name place_global $(ECHO) \
-		--inputs $(OUT)/scan/$(DESIGN).odb flow/lib/place_global.tcl flow/lib/scan_stitch.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/scan/$(DESIGN).odb flow/lib/place_global.tcl flow/lib/scan_stitch.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/place/$(DESIGN)_global.odb \
 		-- env STAGE_IN=$(OUT)/scan/$(DESIGN).odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/global.log flow/lib/place_global.tcl
 
 # Port buffers and electrical repair
 place_repair: place_global
 	@$(STAMP) $(OUT)/place/repair.stamp --name place_repair $(ECHO) \
-		--inputs $(OUT)/place/$(DESIGN)_global.odb flow/lib/place_repair.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/place/$(DESIGN)_global.odb flow/lib/place_repair.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/place/$(DESIGN)_repair.odb \
 		-- env STAGE_IN=$(OUT)/place/$(DESIGN)_global.odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/repair.log flow/lib/place_repair.tcl
 
 # Legalization
 place_detail: place_repair
 	@$(STAMP) $(OUT)/place/detail.stamp --name place_detail $(ECHO) \
-		--inputs $(OUT)/place/$(DESIGN)_repair.odb flow/lib/place_detail.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/place/$(DESIGN)_repair.odb flow/lib/place_detail.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/place/$(DESIGN).odb \
 		-- env STAGE_IN=$(OUT)/place/$(DESIGN)_repair.odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/detail.log flow/lib/place_detail.tcl
 
@@ -76,7 +78,7 @@ CLOCK_TCL ?= flow/mcs/clock.tcl
 export CLOCK_TCL
 cts: place_detail
 	@$(STAMP) $(OUT)/cts/stamp --name cts $(ECHO) tree: cts: clock: \
-		--inputs $(OUT)/place/$(DESIGN).odb flow/lib/cts.tcl $(CLOCK_TCL) $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/place/$(DESIGN).odb flow/lib/cts.tcl $(CLOCK_TCL) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/cts/$(DESIGN).odb \
 		-- env STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/cts.log flow/lib/cts.tcl
 	@for corner in slow fast; do \
@@ -87,9 +89,34 @@ cts: place_detail
 # Global routing on met1 to met5
 route_global: cts
 	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: \
-		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl $(LIB_TCL) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_global.odb \
 		-- env STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
+
+# Detailed routing with antenna repair
+route_detail: route_global
+	@$(STAMP) $(OUT)/route/detail.stamp --name route_detail $(ECHO) detail: \
+		--inputs $(OUT)/route/$(DESIGN)_global.odb flow/lib/route_detail.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN).odb \
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_global.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/detail.log flow/lib/route_detail.tcl
+
+# Fill, final database, DEF and GDS
+KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+final: route_detail
+	@$(STAMP) $(OUT)/final/stamp --name final $(ECHO) \
+		--inputs $(OUT)/route/$(DESIGN).odb flow/lib/final.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/final/$(DESIGN).odb $(OUT)/final/$(DESIGN).def $(OUT)/final/$(DESIGN).v \
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/final $(OPENROAD) -log $(OUT)/final/final.log flow/lib/final.tcl
+	@$(STAMP) $(OUT)/final/gds.stamp --name gds --echo stream_gds: \
+		--inputs $(OUT)/final/$(DESIGN).def scripts/stream_gds.py $(KIT_GDS) $(KIT_VIEWS) \
+		--outputs $(OUT)/final/$(DESIGN).gds \
+		-- $(PYTHON) scripts/stream_gds.py --def $(OUT)/final/$(DESIGN).def --design $(DESIGN) \
+		--lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		--lef $(OUT)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef $(OUT)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		$(foreach gds,$(KIT_GDS),--gds $(gds)) --out $(OUT)/final/$(DESIGN).gds
 
 # Constraint checks in both modes
 check-sdc: place_global
@@ -121,9 +148,22 @@ check-floorplan-bad: synth
 early: place_global
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/place/$(DESIGN)_global.odb --out $(OUT)/early
 
+# Scan shift through every chain, on the stitched netlist after global placement and on the final one
+$(OUT)/place/$(DESIGN)_global.v: $(OUT)/place/$(DESIGN)_global.odb
+	echo "read_db $<; write_verilog $@" | $(OPENROAD) > /dev/null
+scan-shift-placed: place_global $(OUT)/place/$(DESIGN)_global.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(OUT)/place/$(DESIGN)_global.v
+scan-shift: final
+	$(PYTHON) scripts/scan_shift.py --netlist $(OUT)/final/$(DESIGN).v
+
+# Break chain 3 in two copies of the netlist and expect the check to fail on it alone
+scan-shift-bad: place_global $(OUT)/place/$(DESIGN)_global.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(OUT)/place/$(DESIGN)_global.v --break scd
+	$(PYTHON) scripts/scan_shift.py --netlist $(OUT)/place/$(DESIGN)_global.v --break sce
+
 # Continuous integration through global placement
 ci-flow: place_global
-	$(MAKE) --no-print-directory check-sdc check-floorplan early
+	$(MAKE) --no-print-directory check-sdc check-floorplan early scan-shift-placed
 
 # Picture of the placed block
 layout-png: place_detail

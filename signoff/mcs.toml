@@ -27,6 +27,12 @@ lef = "build/mcs/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "The SRAM views limit these inputs to 0.04 ns, which no kit cell drives at any corner. They are held to the SDC's 0.75 ns instead."
 
+# Supplies enter where the SoC's met5 straps continue through the west and east edges
+# The points are the straps' ends, as scripts/power_sources.py lists them from the floorplan database.
+[power]
+sources.VDD = [["met5", 14.80, 71.52], ["met5", 4034.12, 71.52], ["met5", 14.80, 126.72], ["met5", 4034.12, 126.72], ["met5", 14.80, 181.92], ["met5", 4034.12, 181.92], ["met5", 14.80, 237.12], ["met5", 4034.12, 237.12], ["met5", 14.80, 292.32], ["met5", 4034.12, 292.32], ["met5", 14.80, 347.52], ["met5", 4034.12, 347.52], ["met5", 14.80, 402.72], ["met5", 4034.12, 402.72], ["met5", 14.80, 457.92], ["met5", 4034.12, 457.92], ["met5", 14.80, 513.12], ["met5", 4034.12, 513.12], ["met5", 14.80, 568.32], ["met5", 4034.12, 568.32], ["met5", 14.80, 623.52], ["met5", 4034.12, 623.52], ["met5", 14.80, 678.72], ["met5", 4034.12, 678.72], ["met5", 14.80, 733.92], ["met5", 4034.12, 733.92], ["met5", 14.80, 789.12], ["met5", 4034.12, 789.12], ["met5", 14.80, 844.32], ["met5", 4034.12, 844.32], ["met5", 14.80, 899.52], ["met5", 4034.12, 899.52], ["met5", 14.80, 954.72], ["met5", 4034.12, 954.72], ["met5", 14.80, 1009.92], ["met5", 4034.12, 1009.92], ["met5", 14.80, 1065.12], ["met5", 4034.12, 1065.12], ["met5", 14.80, 1120.32], ["met5", 4034.12, 1120.32], ["met5", 14.80, 1175.52], ["met5", 4034.12, 1175.52], ["met5", 14.80, 1230.72], ["met5", 4034.12, 1230.72], ["met5", 14.80, 1285.92], ["met5", 4034.12, 1285.92], ["met5", 14.80, 1341.12], ["met5", 4034.12, 1341.12]]
+sources.VSS = [["met5", 14.80, 43.92], ["met5", 4034.12, 43.92], ["met5", 14.80, 99.12], ["met5", 4034.12, 99.12], ["met5", 14.80, 154.32], ["met5", 4034.12, 154.32], ["met5", 14.80, 209.52], ["met5", 4034.12, 209.52], ["met5", 14.80, 264.72], ["met5", 4034.12, 264.72], ["met5", 14.80, 319.92], ["met5", 4034.12, 319.92], ["met5", 14.80, 375.12], ["met5", 4034.12, 375.12], ["met5", 14.80, 430.32], ["met5", 4034.12, 430.32], ["met5", 14.80, 485.52], ["met5", 4034.12, 485.52], ["met5", 14.80, 540.72], ["met5", 4034.12, 540.72], ["met5", 14.80, 595.92], ["met5", 4034.12, 595.92], ["met5", 14.80, 651.12], ["met5", 4034.12, 651.12], ["met5", 14.80, 706.32], ["met5", 4034.12, 706.32], ["met5", 14.80, 761.52], ["met5", 4034.12, 761.52], ["met5", 14.80, 816.72], ["met5", 4034.12, 816.72], ["met5", 14.80, 871.92], ["met5", 4034.12, 871.92], ["met5", 14.80, 927.12], ["met5", 4034.12, 927.12], ["met5", 14.80, 982.32], ["met5", 4034.12, 982.32], ["met5", 14.80, 1037.52], ["met5", 4034.12, 1037.52], ["met5", 14.80, 1092.72], ["met5", 4034.12, 1092.72], ["met5", 14.80, 1147.92], ["met5", 4034.12, 1147.92], ["met5", 14.80, 1203.12], ["met5", 4034.12, 1203.12], ["met5", 14.80, 1258.32], ["met5", 4034.12, 1258.32], ["met5", 14.80, 1313.52], ["met5", 4034.12, 1313.52]]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -14,13 +14,15 @@ report_cts -out_file $out/cts.rpt
 # Delay the early gated branches
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+retap_clock_gates
 balance_gated_branches
+build_macro_branches
 detailed_placement
 
 # Read the constraints again with the tree in place
 # The port delays count from the registers' mean arrival, which at_mean_arrival only measures once the flag is set.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage tree
 

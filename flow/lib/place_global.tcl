@@ -6,7 +6,11 @@ open_stage $::env(STAGE_IN)
 
 # Place
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density $place_density
+set options {}
+if {$place_routability} {
+  lappend options -routability_driven
+}
+global_placement -density $place_density {*}$options
 
 # Stitch the chains in placement order
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl

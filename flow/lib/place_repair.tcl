@@ -4,6 +4,13 @@ source $::env(FLOW_DIR)/lib/util.tcl
 set out $::env(STAGE_OUT)
 open_stage $::env(STAGE_IN)
 
+# Give every constant input its own tie cell beside it
+# Synthesis ties all constant pins of a kind to one cell, whose net then spans the die (the wmask0 pins of both
+# band-table banks had 2.2 and 2.7 ns of slew), and repair_design leaves constant nets alone.
+foreach port [lrange $tie_cell 1 end] {
+  repair_tie_fanout -separation $tie_separation */[lindex $tie_cell 0]/$port
+}
+
 # Buffer the ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

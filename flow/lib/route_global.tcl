@@ -1,4 +1,4 @@
-# Global routing
+# Global routing, timing repair on the routed estimate, and antenna repair
 
 source $::env(FLOW_DIR)/lib/util.tcl
 set out $::env(STAGE_OUT)
@@ -10,17 +10,37 @@ set_propagated_clock [all_clocks]
 
 # Derate the routing layers
 # Only the router reads these, so they are set here rather than ahead of placement, where they would inflate the cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-set_global_routing_layer_adjustment met5 0.10
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route
-global_route -congestion_iterations 5 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts "route: wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns before repair"
+
+# Repair slew and capacitance, then setup and hold, on the routed estimate
+# Each repair reroutes only the nets that it touched.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+
+# Protect the gates on long nets, the macro inputs among them
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 write_guides $out/$design.guide
 
 # Save
+global_connect
 write_db $out/${design}_global.odb
 
 # Report timing on the routed estimate
@@ -28,5 +48,13 @@ set report $out/global.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -corner fast -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "route: wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, tns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
 puts "route: hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+report_design_area
+
+# Stop ahead of detailed routing while any global-route overflow remains
+set congested [expr {[file exists $out/congestion_timing.rpt] && [file size $out/congestion_timing.rpt] > 0}]
+if {$congested} {
+  error "route: global routing overflows, see $out/congestion_timing.rpt"
+}

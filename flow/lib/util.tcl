@@ -27,7 +27,7 @@ proc open_stage {odb} {
   global platform_dir dont_use min_routing_layer max_routing_layer min_clock_layer
   read_views 0
   read_db $odb
-  read_sdc $::env(FUNC_SDC)
+  read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   set_dont_use $dont_use

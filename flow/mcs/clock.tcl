@@ -4,6 +4,17 @@
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
+set clock_delay_buffer_derate 1.0
+
+# Clock gates hang on register tree buffers within this distance
+set clock_gate_reach 300.0
+
+# Macro clock branches
+# A macro pin beyond a leaf's reach gets a buffer chain from the tree, since a long leaf wire breaks the slew limit.
+set clock_macro_reach 300.0
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_branch_step 250.0
+set clock_branch_stage 0.40
 
 # Find a macro's box in microns by its role
 proc clock_macro_box {role} {
@@ -66,7 +77,7 @@ proc clock_leaves {} {
 }
 
 proc build_clock_tree {} {
-  global clock_root_buffer clock_buffers eco_room_depth
+  global clock_root_buffer clock_buffers eco_room_depth clock_macro_reach clock_delay_buffer_derate
 
   # Take the macro clock pins off the tree
   # The tree builder gives the macros a tree of their own and balances it only coarsely with the registers, so each pin joins a register leaf afterwards.
@@ -84,7 +95,18 @@ proc build_clock_tree {} {
   # Build the tree
   # Non-default rules are left off, because timing repair after the tree stops on them (ODB-0445).
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -apply_ndr none -repair_clock_nets
+    -apply_ndr none -repair_clock_nets -delay_buffer_derate $clock_delay_buffer_derate
+
+  # Drive each clock port net from a buffer at its pin
+  # The SDC's buf_4 driver otherwise charges the whole port net, 0.67 ns at ss to the first tree buffer.
+  foreach port {clk axi_clk} {
+    set pin [lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0]
+    set box [$pin getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMin] / double($dbu) - 10.0}]
+    insert_buffer -net [get_nets $port] -buffer_cell $clock_root_buffer -location [list $x $y] -buffer_name clock_port
+  }
 
   # Check that a root stands in the central channel
   # The clk pin sits above the channel, so a root there keeps the trunk in the channel and out of the macro rows.
@@ -112,6 +134,8 @@ proc build_clock_tree {} {
   puts "clock: [llength $free] ungated leaves"
 
   # Hang each macro clock pin on the nearest ungated leaf
+  # A pin that no leaf reaches within clock_macro_reach waits for a branch of its own, built once arrivals are known.
+  set ::clock_far_pins {}
   foreach term $macro_clocks {
     lassign [$term getAvgXY] found pin_x pin_y
     set best ""
@@ -124,10 +148,15 @@ proc build_clock_tree {} {
         set best_distance $distance
       }
     }
+    set name [[$term getInst] getName]/[[$term getMTerm] getName]
+    if {$best_distance / double($dbu) > $clock_macro_reach} {
+      lappend ::clock_far_pins $name
+      puts [format "clock: %s waits for a branch, nearest leaf %.1f um away" $name [expr {$best_distance / double($dbu)}]]
+      continue
+    }
     set net [[$best findITerm X] getNet]
     $term connect $net
-    puts [format "clock: %s/%s on %s, %.1f um away" [[$term getInst] getName] [[$term getMTerm] getName] \
-      [$net getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "clock: %s on %s, %.1f um away" $name [$net getName] [expr {$best_distance / double($dbu)}]]
   }
 
   # Route an ungated leaf through each ECO room strip
@@ -281,4 +310,272 @@ proc balance_gated_branches {} {
     }
   }
   puts [format "clock: %d delay cells added, worst gated branch now %.3f ns off the free mean" $added $worst]
+}
+
+# Return the clock buffers below a net that reach it through clock buffers only
+proc clock_free_buffers {net} {
+  set buffers {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || ![string match *clkbuf* [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$term getInst]
+    lappend buffers $inst
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      lappend buffers {*}[clock_free_buffers $output]
+    }
+  }
+  return $buffers
+}
+
+# Return the late rising arrival at a pin in ns
+proc clock_pin_arrival {name} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "clock: no arrival at $name"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+# Return a point at some distance along the path from a pin, first upright and then across
+proc clock_branch_point {from_x from_y to_x to_y distance} {
+  set rise [expr {abs($to_y - $from_y)}]
+  if {$distance <= $rise} {
+    return [list $from_x [expr {$from_y + ($to_y > $from_y ? $distance : -$distance)}]]
+  }
+  set run [expr {$distance - $rise}]
+  return [list [expr {$from_x + ($to_x > $from_x ? $run : -$run)}] $to_y]
+}
+
+proc build_macro_branches {} {
+  global clock_branch_buffer clock_branch_step clock_branch_stage clock_delay_cell macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![llength $::clock_far_pins]} {
+    return
+  }
+
+  # Measure the free registers and every free tree buffer
+  set free {}
+  foreach term [clock_sinks [$block findNet clk]] {
+    set master [[$term getInst] getMaster]
+    if {![string match *dlclkp* [$master getName]] && ![$master isBlock]} {
+      lappend free $term
+    }
+  }
+  sta::worst_slack_cmd max
+  set target [clock_mean_arrival $free]
+  set taps {}
+  foreach buffer [clock_free_buffers [$block findNet clk]] {
+    lassign [$buffer getLocation] x y
+    lappend taps [list $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [clock_pin_arrival [$buffer getName]/X]]
+  }
+  puts [format "clock: branches aim at the free mean of %.3f ns, from %d tree buffers" $target [llength $taps]]
+
+  foreach name $::clock_far_pins {
+    set term [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+    lassign [$term getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set pin_y [expr {$pin_y / double($dbu)}]
+
+    # Start outside the macro's halo, off the face that holds the pin
+    set box [[$term getInst] getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x1 y1 x2 y2
+    set faces [list [expr {$pin_x - $x1}] [expr {$x2 - $pin_x}] [expr {$pin_y - $y1}] [expr {$y2 - $pin_y}]]
+    set face [lsearch -exact $faces [tcl::mathfunc::min {*}$faces]]
+    set offset [expr {$macro_halo + 2.0}]
+    set start_x [lindex [list [expr {$x1 - $offset}] [expr {$x2 + $offset}] $pin_x $pin_x] $face]
+    set start_y [lindex [list $pin_y $pin_y [expr {$y1 - $offset}] [expr {$y2 + $offset}]] $face]
+
+    # Take the tap whose arrival plus the branch's stages lands nearest below the free mean
+    # Where every tap lands late, the least late one serves.
+    set best ""
+    set latest ""
+    foreach tap $taps {
+      lassign $tap buffer x y arrival
+      set length [expr {abs($x - $start_x) + abs($y - $start_y)}]
+      set stages [expr {max(1, int(ceil($length / $clock_branch_step)))}]
+      set estimate [expr {$arrival + $stages * $clock_branch_stage}]
+      set gap [expr {$target - $estimate}]
+      if {$gap >= 0.0 && ($best eq "" || $gap < [lindex $best 1])} {
+        set best [list $tap $gap $stages $length]
+      }
+      if {$latest eq "" || $gap > [lindex $latest 1]} {
+        set latest [list $tap $gap $stages $length]
+      }
+    }
+    if {$best eq ""} {
+      set best $latest
+      puts [format "clock: every tap reaches %s late, the least by %.3f ns" $name [expr {-[lindex $best 1]}]]
+    }
+    lassign $best tap gap stages length
+    lassign $tap buffer tap_x tap_y tap_arrival
+
+    # Chain the branch buffers back from the pin to the tap
+    # Connect through odb, so the estimate is redone before the resizer inserts anything
+    $term connect [[$buffer findITerm X] getNet]
+    estimate_parasitics -placement
+    set load [get_pins $name]
+    for {set index 0} {$index < $stages} {incr index} {
+      lassign [clock_branch_point $start_x $start_y $tap_x $tap_y [expr {$index * $length / double($stages)}]] x y
+      set inserted [insert_buffer -load_pins $load -buffer_cell $clock_branch_buffer -location [list $x $y] \
+        -buffer_name clock_branch]
+      set load [get_pins [get_name $inserted]/A]
+    }
+
+    # Pad the pin to the free mean with delay cells
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [clock_pin_arrival $name]
+    set delays 0
+    while {$target - $arrival > 0.19} {
+      delay_pin [$term getInst] [file tail $name]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set arrival [clock_pin_arrival $name]
+      incr delays
+    }
+    puts [format "clock: %s branch of %d buffers and %d delay cells over %.1f um from %s, %.3f ns against %.3f" \
+      $name $stages $delays $length [$buffer getName] $arrival $target]
+  }
+}
+
+# Return the instance that drives a net, or an empty string
+proc clock_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Return the loads on an instance's output net
+proc clock_loads {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+}
+
+proc retap_clock_gates {} {
+  global clock_gate_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Take the balancing chain off the register tree
+  # The tree builder keeps the clock gates on its macro tree and delays the whole register tree to match it,
+  # which put the free registers 1.6 ns later at ss. The gates move onto the register tree instead.
+  set root ""
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_regs_0_* [$inst getName]]} {
+      set root $inst
+    }
+  }
+  if {$root eq ""} {
+    error "clock: no register tree root"
+  }
+  set input [$root findITerm A]
+  set chain {}
+  set driver [clock_driver [$input getNet]]
+  while {$driver ne "" && [string match delaybuf_* [$driver getName]] && [llength [clock_loads $driver]] == 1} {
+    lappend chain $driver
+    set driver [clock_driver [[$driver findITerm A] getNet]]
+  }
+  if {[llength $chain]} {
+    set source [[[lindex $chain end] findITerm A] getNet]
+    $input disconnect
+    $input connect $source
+    foreach inst $chain {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "clock: [llength $chain] balancing buffers taken off the register tree"
+
+  # Measure the free registers, the register tree and each gate's own delay
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set free {}
+  set gates {}
+  foreach term [clock_sinks [$block findNet clk]] {
+    set master [[$term getInst] getMaster]
+    if {[string match *dlclkp* [$master getName]]} {
+      lappend gates [$term getInst]
+    } elseif {![$master isBlock]} {
+      lappend free $term
+    }
+  }
+  set target [clock_mean_arrival $free]
+  set taps [list [list $root {*}[lmap value [$root getLocation] {expr {$value / double($dbu)}}] [clock_pin_arrival [$root getName]/X]]]
+  foreach buffer [clock_free_buffers [[$root findITerm X] getNet]] {
+    lassign [$buffer getLocation] x y
+    lappend taps [list $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [clock_pin_arrival [$buffer getName]/X]]
+  }
+  puts [format "clock: %d free sinks at %.3f ns mean, %d register tree buffers, %d gates" \
+    [llength $free] $target [llength $taps] [llength $gates]]
+
+  # Hang each gate on the nearby register tree buffer whose arrival brings its branch nearest below the mean
+  set moved 0
+  foreach gate $gates {
+    set term [$gate findITerm CLK]
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set own [expr {[clock_mean_arrival $sinks] - [clock_pin_arrival [$gate getName]/CLK]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_x [expr {$gate_x / double($dbu)}]
+    set gate_y [expr {$gate_y / double($dbu)}]
+    # A gate whose own branch is too slow for any tap in reach takes the nearest early enough tap at any distance
+    set best ""
+    set nearest ""
+    foreach tap $taps {
+      lassign $tap buffer x y arrival
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      set gap [expr {$target - $arrival - $own}]
+      if {$gap < 0.0} {
+        continue
+      }
+      if {$distance <= $clock_gate_reach && ($best eq "" || $gap < [lindex $best 1])} {
+        set best [list $buffer $gap]
+      }
+      if {$nearest eq "" || $distance < [lindex $nearest 2]} {
+        set nearest [list $buffer $gap $distance]
+      }
+    }
+    if {$best eq ""} {
+      set best $nearest
+    }
+    if {$best eq ""} {
+      puts "clock: no register tree buffer within reach of [$gate getName], left on the macro tree"
+      continue
+    }
+    $term disconnect
+    $term connect [[[lindex $best 0] findITerm X] getNet]
+    incr moved
+  }
+
+  # Remove the tree buffers left without loads
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {([string match *clkbuf* $name] || [string match *clkdlybuf* $name]) && ![llength [clock_loads $inst]]} {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: $moved gates moved onto the register tree, $removed idle tree buffers removed"
 }

@@ -3,6 +3,7 @@
 DESIGN := mcs
 FLOW_SETUP ?= flow/mcs/setup.tcl
 FUNC_SDC := flow/mcs/mcs_func.sdc
+FLOW_SDC := flow/mcs/mcs_flow.sdc
 SHIFT_SDC := flow/mcs/mcs_shift.sdc
 FLOORPLAN_TCL := flow/mcs/floorplan.tcl
 

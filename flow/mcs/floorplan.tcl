@@ -7,7 +7,7 @@ set out $::env(STAGE_OUT)
 read_views
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -176,6 +176,19 @@ foreach role {EM0 BT0} {
 foreach role {EM3 BT1} {
   mouth_blockages [macro_box $macro($role)] [list $core_right [lindex [macro_box $macro($role)] 1] $core_right [lindex [macro_box $macro($role)] 3]]
 }
+
+# Thin out the logic where the centre band meets the central channel
+# Global routing overflowed at both ends of the queue, where nets between the channel, the queue and the west and east
+# bands turn round the extent map and seek table corners (run first-tree). Fewer cells there leave tracks for them.
+lassign [macro_box $macro(EM1)] em1_x1 em1_y1 em1_x2 em1_y2
+lassign [macro_box $macro(EM2)] em2_x1 em2_y1 em2_x2 em2_y2
+lassign [macro_box $macro(SP0)] sp0_x1 sp0_y1 sp0_x2 sp0_y2
+lassign $crossing_reach inside outside above
+set crossing_bottom [expr {$sp0_y2 + $eco_room_depth}]
+create_blockage -region [list [expr {$em1_x2 - $inside}] $crossing_bottom [expr {$em1_x2 + $outside}] [expr {$em1_y1 + $above}]] \
+  -max_density $crossing_density
+create_blockage -region [list [expr {$em2_x1 - $outside}] $crossing_bottom [expr {$em2_x1 + $inside}] [expr {$em2_y1 + $above}]] \
+  -max_density $crossing_density
 
 # Hold the ECO room in front of the seek copies' dout pins at low density
 foreach role {SP0 SP1} {

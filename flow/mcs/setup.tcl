@@ -28,6 +28,7 @@ set dont_use {
 }
 set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set tie_separation 5.0
 set assign_buffer {sky130_fd_sc_hd__buf_2 A X}
 
 # Floorplan
@@ -56,6 +57,8 @@ set min_edge_gap 20.0
 set mouth_depth 20.0
 set eco_room_depth 40.0
 set eco_room_density 55
+set crossing_reach {100.0 200.0 150.0}
+set crossing_density 20
 set queue_cluster u_queue.*
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
@@ -83,13 +86,26 @@ set strap5_pitch 55.2
 
 # Placement
 set thread_count 8
-set place_density 0.60
+# The logic fills 16% of the free area. At 0.60 it gathered in the central channel and the queue
+# cluster and overflowed global routing there (run first-tree), so the placer spreads it further.
+set place_density 0.35
+set place_routability 0
 set min_routing_layer met1
 set max_routing_layer met5
 set min_clock_layer met3
 set port_buffer sky130_fd_sc_hd__buf_4
 set slew_margin 10
 set cap_margin 10
+
+# Routing
+# Derate met1 and met2 lightly
+# With 0.45 and 0.35 the router overflowed by 43,106 on the placement at density 0.35, by 22,485 with 0.25 and 0.20,
+# and by 11,979 with these. More rounds of rip-up made it worse (57,988 after 20).
+set route_layer_adjustments {met1 0.15 met2 0.10 met3 0.0 met4 0.0 met5 0.0}
+set route_congestion_iterations 5
+set route_detail_iterations 64
+set antenna_rounds 3
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Scan
 set scan_skip_names {stage1_q stage2_q}
