@@ -20,6 +20,7 @@ export FLOW_SETUP
 export FLOW_DIR := flow
 export FUNC_SDC
 export FLOW_SDC
+export ROUTE_SETUP
 
 .PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
@@ -77,10 +78,14 @@ place: place_detail
 CLOCK_TCL ?= flow/mcs/clock.tcl
 export CLOCK_TCL
 cts: place_detail
-	@$(STAMP) $(OUT)/cts/stamp --name cts $(ECHO) tree: cts: clock: \
+	@$(STAMP) $(OUT)/cts/tree.stamp --name cts_tree $(ECHO) tree: cts: clock: \
 		--inputs $(OUT)/place/$(DESIGN).odb flow/lib/cts.tcl $(CLOCK_TCL) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
-		--outputs $(OUT)/cts/$(DESIGN).odb \
+		--outputs $(OUT)/cts/$(DESIGN)_tree.odb \
 		-- env STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/cts.log flow/lib/cts.tcl
+	@$(STAMP) $(OUT)/cts/stamp --name cts_repair $(ECHO) tree: cts: \
+		--inputs $(OUT)/cts/$(DESIGN)_tree.odb flow/lib/cts_repair.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/cts/$(DESIGN).odb \
+		-- env STAGE_IN=$(OUT)/cts/$(DESIGN)_tree.odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/repair.log flow/lib/cts_repair.tcl
 	@for corner in slow fast; do \
 		env CLOCK_ODB=$(OUT)/cts/$(DESIGN).odb CLOCK_CORNER=$$corner \
 			$(OPENROAD) -log $(OUT)/cts/clock_$$corner.rpt scripts/clock_report.tcl || exit 1; \
@@ -89,7 +94,7 @@ cts: place_detail
 # Global routing on met1 to met5
 route_global: cts
 	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: \
-		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_global.odb \
 		-- env STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
 

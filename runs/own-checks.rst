@@ -20,3 +20,13 @@ were removed afterwards.
   ``<=`` failed six tests.
 * ``make model``: seven broken variants of the pipeline model and three of the
   command model each reported a violated invariant or a deadlock.
+* ``make scan-shift-bad``: two copies of the stitched netlist after global
+  placement with one pin of the middle flop of chain 3 (``entry_home[777]``,
+  flop 621) tied. With SCD tied high, the trace stopped after
+  ``entry_end[211]`` and reported the 621 flops left on no chain. With SCE
+  tied low, the trace was clean and the shift found 129 of 256 bits wrong on
+  chain 3 and none on the others. The target passes only when exactly these
+  failures appear. ``make scan-shift-placed`` on the unbroken netlist
+  compared 256 bits on each of the eight chains with no mismatch.
+* ``scripts/stream_gds.py`` stops when KLayout reports a missing via or an
+  error while streaming. It has not yet been run on a broken input.

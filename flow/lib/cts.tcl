@@ -19,26 +19,7 @@ balance_gated_branches
 build_macro_branches
 detailed_placement
 
-# Read the constraints again with the tree in place
-# The port delays count from the registers' mean arrival, which at_mean_arrival only measures once the flag is set.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_stage tree
-
-# Repair slew and capacitance that the tree and its delay cells left on data nets
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
-# Repair setup, then hold, at both corners
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-
-# Legalize the repair buffers
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
 # Save
+# Repair runs in a session of its own, since the tree edits leave the resizer's state behind the database.
 global_connect
-write_db $out/$design.odb
-report_stage cts
+write_db $out/${design}_tree.odb
