@@ -42,6 +42,7 @@ outline: synth
 		--macro build/mcs/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef:sky130_sram_1kbyte_1rw1r_32x256_8:2
 
 # Rebuild from a clean checkout and run the whole sign-off
+SIGNOFF_JOBS ?= 12
 signoff: final
 	$(MAKE) --no-print-directory scan-shift
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)

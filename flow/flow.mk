@@ -101,7 +101,7 @@ route_global: cts
 # Detailed routing with antenna repair
 route_detail: route_global
 	@$(STAMP) $(OUT)/route/detail.stamp --name route_detail $(ECHO) detail: \
-		--inputs $(OUT)/route/$(DESIGN)_global.odb flow/lib/route_detail.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_global.odb flow/lib/route_detail.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN).odb \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_global.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/detail.log flow/lib/route_detail.tcl
 
@@ -170,9 +170,9 @@ scan-shift-bad: place_global $(OUT)/place/$(DESIGN)_global.v
 ci-flow: place_global
 	$(MAKE) --no-print-directory check-sdc check-floorplan early scan-shift-placed
 
-# Picture of the placed block
-layout-png: place_detail
-	$(PYTHON) scripts/layout_png.py --odb $(OUT)/place/$(DESIGN).odb --png runs/placed.png \
+# Picture of the routed block
+layout-png: final
+	$(PYTHON) scripts/layout_png.py --odb $(OUT)/final/$(DESIGN).odb --png runs/routed.png \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		--lef $(OUT)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \

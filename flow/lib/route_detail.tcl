@@ -4,13 +4,13 @@ source $::env(FLOW_DIR)/lib/util.tcl
 set out $::env(STAGE_OUT)
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
+source $::env(ROUTE_SETUP)
 set_propagated_clock [all_clocks]
 
 # Route
 proc route_all {report} {
-  global min_routing_layer max_routing_layer route_detail_iterations
-  detailed_route -output_drc $report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_detail_iterations -verbose 1
+  global route_detail_iterations
+  detailed_route -output_drc $report -droute_end_iter $route_detail_iterations -verbose 1
 }
 route_all $out/drc.rpt
 

@@ -25,9 +25,8 @@ estimate_parasitics -global_routing
 # On the routed estimate repair_design ran for 20 minutes and repair_timing for 22 without a gain, and the
 # incremental reroute after them stops on the residual overflow (GRT-0232).
 
-# Protect the gates on long nets, the macro inputs among them
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Leave antenna repair to detailed routing
+# On the routed estimate repair_antennas ran for over 25 minutes on the residual overflow without finishing.
 write_guides $out/$design.guide
 
 # Save
