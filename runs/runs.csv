@@ -15,3 +15,8 @@ first-tree,cts,-0.029,-0.029,0.034,,2772876,52,49677,386780,29.6,automatic clust
 first-tree,route_global,-1.658,-157.735,-0.372,49536,2772876,52,49677,386780,31.3,overflow here is global-route overflow on met1 to met5 after five rounds; no repair after routing
 frozen-place,repair,-0.033,-0.033,0.051,0.0991,2740298,51,50946,390994,26.8,RTL of commit 8575035 (final for this landing)
 frozen-place,detail,-0.049,-0.049,0.053,0.0991,2740298,51,50946,390994,27.0,RTL of commit 8575035 (final for this landing)
+spread-route,route_global,,,,43106,,,50946,390994,,density 0.35 with derates 0.45/0.35/0.10; overflow is the congestion report's sum
+spread-route,route_global,,,,11979,,,50946,390994,,derates 0.15/0.10/0 on the same tree
+first-route,cts,-0.882,-2.056,0.050,,,,50946,390994,,tree stage after repair; placement parasitics; only the rst_n bound and two paths near it miss
+first-route,route_global,-1.862,-74.778,-0.069,1344,,,50946,390994,,global-route estimate with no repair after routing
+first-route,route_detail,,,,,,,50946,390994,,130679 router violations after the first round; stopped
