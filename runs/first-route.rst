@@ -2,7 +2,8 @@ Run first-route: the flow from RTL to detailed routing
 ======================================================
 
 This run took the frozen RTL (commit b93baf3) through the committed flow in
-``build/mcs`` with ``make final``, from synthesis on, with the settings of
+``build/mcs`` with ``make final``, from synthesis on (the stages after the tree were rerun
+as the flow changed, each from its saved input), with the settings of
 commit d283ba2: placement at density 0.35 with the two crossing blockages,
 the clock tree with the gates and far macro pins on the register tree, and
 global routing with light derates (run spread-route gives the trials
@@ -71,14 +72,32 @@ routed estimate ran for over 25 minutes without finishing and was moved to
 detailed routing.
 
 The detailed router left 130,679 violations after its first round (15
-minutes on 8 threads), and 148,221 and 130,679 after the first two rounds
-on 14 threads. That is not converging at a rate that fits this session.
-@@DETAIL@@
+minutes on 8 threads). That run was stopped, and the stage was capped at
+four rounds on 14 threads (``flow/mcs/route.tcl``) so that a database and a
+GDS exist for this landing:
+
+======= ============
+Round   Violations
+======= ============
+0       148,221
+1       130,679
+2       89,971
+3       78,921
+======= ============
+
+Of the listed markers, shorts and metal spacing dominate (the report lists
+up to 10,000 of each), with 259 cut spacing and 59 cut shorts. The picture
+of the routed block shows signal wires across the seek copies, where the
+global router had put them. Fill, the final database, DEF, netlist and GDS
+(150 MB, streamed with the kit's cell and SRAM layouts) were written from
+this database by ``make final``. ``make scan-shift`` on the final netlist
+passed: eight chains, 8,781 scan flops, 256 bits each, no mismatch.
 
 Not run
 -------
 
-The full sign-off run, fill, the final database, the GDS, antenna repair,
-hold and setup on routed parasitics, the ``shift`` mode, power, IR, DRC
-and LVS. They wait for detailed routing to converge, and stand in
+The full sign-off run, antenna repair, hold and setup on routed
+parasitics, the ``shift`` mode, power, IR, DRC and LVS. With 78,921 router
+violations left they would only confirm that the layout is not clean, so
+they wait for detailed routing to converge, and stand in
 ``signoff/pending``.

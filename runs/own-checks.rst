@@ -28,5 +28,7 @@ were removed afterwards.
   chain 3 and none on the others. The target passes only when exactly these
   failures appear. ``make scan-shift-placed`` on the unbroken netlist
   compared 256 bits on each of the eight chains with no mismatch.
-* ``scripts/stream_gds.py`` stops when KLayout reports a missing via or an
-  error while streaming. It has not yet been run on a broken input.
+* ``scripts/stream_gds.py``: the final DEF streamed without the two SRAM
+  layouts reported ``LEF Cell 'sky130_sram_2kbyte_1rw1r_32x512_8' has no
+  matching GDS/OAS cell`` (and the same for the 1 kbyte macro), and the
+  script exited 1 with ``KLayout did not write the layout``.

@@ -19,4 +19,4 @@ spread-route,route_global,,,,43106,,,50946,390994,,density 0.35 with derates 0.4
 spread-route,route_global,,,,11979,,,50946,390994,,derates 0.15/0.10/0 on the same tree
 first-route,cts,-0.882,-2.056,0.050,,,,50946,390994,,tree stage after repair; placement parasitics; only the rst_n bound and two paths near it miss
 first-route,route_global,-1.862,-74.778,-0.069,1344,,,50946,390994,,global-route estimate with no repair after routing
-first-route,route_detail,,,,,,,50946,390994,,130679 router violations after the first round; stopped
+first-route,route_detail,,,,,,,50946,390994,,78921 router violations after four rounds on 14 threads (148221 after the first)

@@ -21,7 +21,7 @@ The RTL is frozen at commit b93baf3, the last commit that changed `rtl/`. The re
 
 ## Targets and results
 
-Figures come from the frozen RTL and the flow of commit d283ba2 (run first-route, with the trials of run spread-route), and from the bench and mutants in CI. Detailed routing did not converge within the session, so there is no GDS and the full sign-off run has not been made: the block is not signed off.
+Figures come from the frozen RTL and the flow of commit d283ba2 (run first-route, with the trials of run spread-route), and from the bench and mutants in CI. Detailed routing does not converge yet: capped at four rounds it left 78,921 violations, so the final database and GDS exist but are not clean, and the full sign-off run has not been made. The block is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,9 +36,9 @@ Figures come from the frozen RTL and the flow of commit d283ba2 (run first-route
 | Head update to re-ranked offer | at most `QUEUE_DEPTH`/4 + 5 = 11 | 11 | bench `test=workload,seed=1` |
 | Coverage | 90% of lines and branches | 100% (890 of 890) and 100% (358 of 358) | CI, `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI, `make bench` |
-| Scan | 7 balanced `clk` chains, 1 `axi_clk` chain, shifting | 7 x 1,241 and 1 x 94 flops; 256 bits through each with no mismatch | CI, `make scan-shift-placed` |
+| Scan | 7 balanced `clk` chains, 1 `axi_clk` chain, shifting | 7 x 1,241 and 1 x 94 flops; 256 bits through each with no mismatch, after global placement and on the final netlist | CI, first-route |
 | Global routing before detailed routing | no overflow | 1,344 (from 49,536 in run first-tree) | first-route |
-| Detailed routing, antennas, DRC, LVS | clean | not reached: 130,679 router violations after the first round | first-route |
+| Detailed routing, antennas, DRC, LVS | clean | 78,921 router violations after four rounds (148,221 after the first); antennas, DRC and LVS not run | first-route |
 | Static IR drop per rail, fed at the met5 strap ends on the west and east edges | at most 3% | not run | |
 | Crossings, equivalence, gate simulation, power, shift-mode timing | pass | not run | |
 
@@ -48,7 +48,7 @@ Closed in this revision: the specification (`doc/plan.rst`, `doc/interface.rst`,
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- Detailed routing. Global routing reaches an overflow of 1,344, and the detailed router left 130,679 violations after its first round, so no routed database, GDS or full sign-off run exists yet (run first-route). The next steps are to spread the logic round the seek copies and the lane channel further, and to run the router to convergence.
+- Detailed routing. Global routing reaches an overflow of 1,344, and the detailed router, capped at four rounds, left 78,921 violations, so the routed database and GDS are not clean and no full sign-off run exists yet (run first-route). The next steps are to clear the logic round the seek copies and the lane channel as was done at the queue ends, and to run the router to convergence.
 - Timing. The `rst_n` bound misses by 0.88 ns because the tree's mean insertion at ss is 4.97 ns, and the free registers spread over 1.59 ns. The south-edge issue outputs miss by up to 1.86 ns on the global-route estimate, and a few long repair wires exceed the slew limit there.
 - Hold after routing, the `shift` mode, power and IR have not been measured on a routed database.
 - The ECO (review findings R8 and R9) is not built (`signoff/pending`).
