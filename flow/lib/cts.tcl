@@ -6,7 +6,7 @@ open_stage $::env(STAGE_IN)
 
 # Build the block's tree
 source $::env(CLOCK_TCL)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 build_clock_tree
 detailed_placement
 report_cts -out_file $out/cts.rpt

@@ -18,6 +18,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
 # Legalize the repair buffers
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

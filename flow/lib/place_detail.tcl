@@ -13,7 +13,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,12 +5,12 @@ set out $::env(STAGE_OUT)
 open_stage $::env(STAGE_IN)
 
 # Place
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 set options {}
 if {$place_routability} {
   lappend options -routability_driven
 }
-global_placement -density $place_density {*}$options
+global_placement -density $place_density -pad_left $place_pad_global -pad_right $place_pad_global {*}$options
 
 # Stitch the chains in placement order
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl

@@ -16,7 +16,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # Route
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing

@@ -33,6 +33,14 @@ proc open_stage {odb} {
   set_dont_use $dont_use
 }
 
+# Pad cells for the legalizer: the detail padding on every cell, and at least one site beside conb_1, which breaks npc.2 beside some cells
+proc pad_cells {} {
+  global place_pad_detail
+  set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+  set conb [expr {max(1, $place_pad_detail)}]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb -right $conb
+}
+
 # Report timing and size at the slow corner
 proc report_stage {name} {
   set report $::env(STAGE_OUT)/$name.rpt

@@ -199,23 +199,26 @@ foreach role {SP0 SP1} {
 
 # Keep the queue registers in one cluster above the lane channel
 # Only registers keep their module's name in the flat netlist, so they anchor the cluster and the logic follows.
-set queue_left [lindex $position(SP0) 0]
-set queue_right [expr {[lindex $position(SP1) 0] + $small_width}]
-set queue_bottom [expr {$south_top + $eco_room_depth}]
-set queue_top [expr {$extent_bottom - $macro_halo}]
-set region [odb::dbRegion_create $block queue]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($queue_left * $dbu)}] [expr {round($queue_bottom * $dbu)}] \
-  [expr {round($queue_right * $dbu)}] [expr {round($queue_top * $dbu)}]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match $queue_cluster [$inst getName]]} {
-    $region addInst $inst
-    incr members
+# An empty pattern leaves the queue free.
+if {$queue_cluster ne ""} {
+  set queue_left [lindex $position(SP0) 0]
+  set queue_right [expr {[lindex $position(SP1) 0] + $small_width}]
+  set queue_bottom [expr {$south_top + $eco_room_depth}]
+  set queue_top [expr {$extent_bottom - $macro_halo}]
+  set region [odb::dbRegion_create $block queue]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($queue_left * $dbu)}] [expr {round($queue_bottom * $dbu)}] \
+    [expr {round($queue_right * $dbu)}] [expr {round($queue_top * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $queue_cluster [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
   }
+  puts [format "floorplan: queue cluster of %d registers in (%.1f %.1f) to (%.1f %.1f)" \
+    $members $queue_left $queue_bottom $queue_right $queue_top]
 }
-puts [format "floorplan: queue cluster of %d registers in (%.1f %.1f) to (%.1f %.1f)" \
-  $members $queue_left $queue_bottom $queue_right $queue_top]
 
 # Group the pins by interface on the north and south edges
 # Groups are laid out side by side from the channel that their logic uses, at twice the room that their pins need.

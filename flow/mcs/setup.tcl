@@ -90,6 +90,9 @@ set thread_count 8
 # cluster and overflowed global routing there (run first-tree), so the placer spreads it further.
 set place_density 0.35
 set place_routability 0
+# Cell padding in sites on each side, for global placement and for every legalization
+set place_pad_global 0
+set place_pad_detail 0
 set min_routing_layer met1
 set max_routing_layer met5
 set min_clock_layer met3
