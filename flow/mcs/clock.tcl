@@ -9,6 +9,12 @@ set clock_delay_buffer_derate 1.0
 # Clock gates hang on register tree buffers within this distance
 set clock_gate_reach 300.0
 
+# Each tap feeds its gates through a buffer of its own
+# The delay is what a gate's choice of tap allows for that buffer and its wire at ss. With 0.35 the gated registers
+# came 0.32 ns after the free ones; with 0.65 they came 0.02 ns before (trials in run clock-feed).
+set clock_gate_feeder sky130_fd_sc_hd__clkbuf_16
+set clock_gate_feed_delay 0.65
+
 # Macro clock branches
 # A macro pin beyond a leaf's reach gets a buffer chain from the tree, since a long leaf wire breaks the slew limit.
 set clock_macro_reach 300.0
@@ -460,7 +466,7 @@ proc clock_loads {inst} {
 }
 
 proc retap_clock_gates {} {
-  global clock_gate_reach
+  global clock_gate_reach clock_gate_feeder clock_gate_feed_delay
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -519,6 +525,7 @@ proc retap_clock_gates {} {
 
   # Hang each gate on the nearby register tree buffer whose arrival brings its branch nearest below the mean
   set moved 0
+  set fed [dict create]
   foreach gate $gates {
     set term [$gate findITerm CLK]
     set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
@@ -535,7 +542,7 @@ proc retap_clock_gates {} {
     foreach tap $taps {
       lassign $tap buffer x y arrival
       set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      set gap [expr {$target - $arrival - $own}]
+      set gap [expr {$target - $arrival - $own - $clock_gate_feed_delay}]
       if {$gap < 0.0} {
         continue
       }
@@ -555,8 +562,21 @@ proc retap_clock_gates {} {
     }
     $term disconnect
     $term connect [[[lindex $best 0] findITerm X] getNet]
+    dict lappend fed [lindex $best 0] $gate
     incr moved
   }
+
+  # Feed the gates from a buffer of their own beside each tap
+  # Gate pins and their wires on a tree buffer slow every register below it: 27 gates put 490 fF on one
+  # first-level buffer, 0.5 ns slower than its twin (run signoff-first).
+  estimate_parasitics -placement
+  dict for {tap hung} $fed {
+    lassign [$tap getLocation] x y
+    set pins [lmap gate $hung {get_pins [$gate getName]/CLK}]
+    insert_buffer -load_pins $pins -buffer_cell $clock_gate_feeder \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_gate_feed
+  }
+  puts "clock: [dict size $fed] gate feeders added"
 
   # Remove the tree buffers left without loads
   set removed 0

@@ -8,7 +8,7 @@ The picture is the database of run first-route after global routing, with the cl
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit b93baf3, the last commit that changed `rtl/`. The reports of run first-route call for no RTL change: what they show lies in the clock tree, routing and repair, not in the logic. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit b93baf3, the last commit that changed `rtl/`. The reports of runs first-route and signoff-first call for no RTL change: what they show lies in the clock tree, routing and repair, not in the logic. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 `make outline` computes the outline from the synthesized netlist by the specification's definition of utilization (synthesized cell area plus macro area over core area, before scan, taps and buffering), at 46% and 3:1:
 
@@ -21,36 +21,38 @@ The RTL is frozen at commit b93baf3, the last commit that changed `rtl/`. The re
 
 ## Targets and results
 
-Figures come from the frozen RTL and the flow of commit d283ba2 (run first-route, with the trials of run spread-route), and from the bench and mutants in CI. Detailed routing does not converge yet: capped at four rounds it left 78,921 violations, so the final database and GDS exist but are not clean, and the full sign-off run has not been made. The block is not signed off.
+Figures come from run signoff-first: the full `signoff run` of both modes at ss, tt and ff (signoff 1.6d) on the database that the flow of commit 90f14bd builds (run first-route), recorded in `runs/signoff-first.rst` and `runs/signoff.csv`; and from the bench and mutants in CI. The verdict is SIGNOFF FAIL: detailed routing does not converge yet, so the database and GDS exist but are not clean. The block is not signed off. The clock-tree figures of run clock-feed (a changed tree stage on the same placement, placement parasitics) are given beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -0.882 ns after the tree stage's repair (placement parasitics), only on the `rst_n` bound; -1.862 ns on the global-route estimate | first-route |
-| Hold at ff_n40C_1v95 | not negative | +0.050 ns after repair, -0.069 ns on the global-route estimate | first-route |
-| `rst_n` bound from its 5.3 ns input delay at the registers' mean arrival | 10 ns | 10.88 ns after repair (needs a tree near 4.4 ns at ss, measured 4.97 ns) | first-route |
-| Clock skew of the free `clk` registers | small against 13.333 ns | 1.588 ns at ss, 0.631 ns at ff; mean insertion 4.970 ns at ss | first-route |
-| Cells (planned about 36,000, ceiling 72,000) | `QUEUE_DEPTH` nearest 36,000 | 50,946 synthesized at depth 24 (61,813 at 32) | first-route, queue-depth |
+| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -4.324 ns (`candidate_kind[15]` to `iss_data[33]`), 396 endpoints; tt +1.231, ff +2.469 ns | signoff-first |
+| Hold in `func` | not negative | -0.153 ns at ss, -0.134 at tt, -0.100 at ff, at port registers | signoff-first |
+| `rst_n` bound from its 5.3 ns input delay at the registers' mean arrival | 10 ns | recovery slack -1.321 ns: the mean arrival is 5.79 ns at ss on routed parasitics | signoff-first |
+| Port registers' spread from the mean arrival | 0.5 ns | 1.102 ns at ss, 0.582 ns at tt; 0.41 ns either side of a 4.44 ns mean with the gate feeders (placement parasitics) | signoff-first, clock-feed |
+| Clock-pin slew at tt | 150 ps | 422.5 ps | signoff-first |
+| Slew and capacitance | 0.75 ns (SDC), Liberty | 2,991 pins over at ss, worst 2.855 ns; 51 over capacitance | signoff-first |
+| `shift` mode | met | setup +7.253 ns; hold -0.153 ns and removal -1.045 ns at ss | signoff-first |
+| Cells (planned about 36,000, ceiling 72,000) | `QUEUE_DEPTH` nearest 36,000 | 50,938 synthesized at depth 24 (61,813 at 32); 65,045 placed | signoff-first, queue-depth |
 | Utilization at the floorplan | 46% | 45.98%, core 4,021.32 x 1,340.96 um | `make outline` |
-| Commands accepted per cycle | at least 1.0 | 1.000 | bench `test=workload,seed=1` |
-| Acceptance to `iss_valid`, empty scheduler | at most 5 cycles | 5 | bench `test=workload,seed=1` |
-| Head update to re-ranked offer | at most `QUEUE_DEPTH`/4 + 5 = 11 | 11 | bench `test=workload,seed=1` |
-| Coverage | 90% of lines and branches | 100% (890 of 890) and 100% (358 of 358) | CI, `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI, `make bench` |
-| Scan | 7 balanced `clk` chains, 1 `axi_clk` chain, shifting | 7 x 1,241 and 1 x 94 flops; 256 bits through each with no mismatch, after global placement and on the final netlist | CI, first-route |
-| Global routing before detailed routing | no overflow | 1,344 (from 49,536 in run first-tree) | first-route |
-| Detailed routing, antennas, DRC, LVS | clean | 78,921 router violations after four rounds (148,221 after the first); antennas, DRC and LVS not run | first-route |
-| Static IR drop per rail, fed at the met5 strap ends on the west and east edges | at most 3% | not run | |
-| Crossings, equivalence, gate simulation, power, shift-mode timing | pass | not run | |
+| Commands accepted per cycle | at least 1.0 | 1.000 | signoff-first (bench `test=workload,seed=1`) |
+| Acceptance to `iss_valid`, empty scheduler | at most 5 cycles | 5 | signoff-first |
+| Head update to re-ranked offer | at most `QUEUE_DEPTH`/4 + 5 = 11 | 11 | signoff-first |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-first, CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-first, CI |
+| Equivalence, gate simulation, crossings, grid, placement, macros, SDC, exceptions | pass | pass | signoff-first |
+| Scan | 7 balanced `clk` chains, 1 `axi_clk` chain, shifting | 7 x 1,241 and 1 x 94 flops; 256 bits through each with no mismatch on the final netlist | first-route |
+| Global routing before detailed routing | no overflow | 1,344 | first-route |
+| Detailed routing, antennas, DRC, LVS | clean | 26,465 routing violations by signoff's count (78,921 by the router's), 1,221 antenna nets, 9,767 DRC results, 379 LVS shorts | signoff-first |
+| Static IR drop per rail, fed at the met5 strap ends on the west and east edges | at most 3% | not measured: the power analysis stops on the open port nets' parasitics | signoff-first |
 
 ## What is closed and what is open
 
-Closed in this revision: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches covered, mutants 29 of 30 and 19 of 20, all three in CI); both Murphi ordering models (`make model`); the Python reference model with 49 tests; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on the final one; the constraints for both modes; and a flow from RTL to a routed database and GDS (`make final`) on the designed floorplan, with the outline computed at freeze.
+Closed in this revision: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches covered, mutants 29 of 30 and 19 of 20, all three in CI); both Murphi ordering models (`make model`); the Python reference model with 49 tests; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on the final one; the constraints for both modes; a flow from RTL to a routed database and GDS (`make final`) on the designed floorplan, with the outline computed at freeze; and one full sign-off run of both modes at all three corners, with every failure in `signoff/pending` (run signoff-first).
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- Detailed routing. Global routing reaches an overflow of 1,344, and the detailed router, capped at four rounds, left 78,921 violations, so the routed database and GDS are not clean and no full sign-off run exists yet (run first-route). The next steps are to clear the logic round the seek copies and the lane channel as was done at the queue ends, and to run the router to convergence.
-- Timing. The `rst_n` bound misses by 0.88 ns because the tree's mean insertion at ss is 4.97 ns, and the free registers spread over 1.59 ns. The south-edge issue outputs miss by up to 1.86 ns on the global-route estimate, and a few long repair wires exceed the slew limit there.
-- Hold after routing, the `shift` mode, power and IR have not been measured on a routed database.
+- Detailed routing. Global routing reaches an overflow of 1,344, and the detailed router, capped at four rounds, left 78,921 violations, in the queue cluster between the extent-map row and the seek copies. There the cells fill 45 to 79% of each tile after the tree against a placement target of 35%, because placement repair adds 43% to the cell area after global placement (run signoff-first). Antennas, DRC and LVS follow it, and so do parasitics, power and IR, which stop on the port nets that the router left open. Trials with padded cells are recorded in `runs/runs.csv` as they finish.
+- Timing. Setup at ss misses by 4.32 ns on routed parasitics, since no repair runs after routing yet and the unconverged router detours wires. The `rst_n` bound misses because the tree's mean arrival at ss (5.79 ns routed) leaves no room after the 5.3 ns input delay; the gate feeders of run clock-feed bring it to 4.44 ns on placement parasitics, still above the 4.4 ns or so that the bound needs. Hold at ports and removal in `shift` follow the port registers' spread.
 - The ECO (review findings R8 and R9) is not built (`signoff/pending`).
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test (forcing them off leaves every run passing, including the new timed moves after an upper-half destination beat); the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists, among them firmware band-pointer writes while a move is outstanding; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive (a write-half bit of seek copy 1, which no port reads in this revision, and the AXI read preference after `axi_rst_n`); the scan-shift check assumes that a lockup latch adds no cycle, and none exists to test it.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates.
