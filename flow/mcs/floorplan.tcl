@@ -197,14 +197,16 @@ foreach role {SP0 SP1} {
   create_blockage -region [list $x1 [expr {$y1 - $eco_room_depth}] $x2 $y1] -max_density $eco_room_density
 }
 
-# Keep the queue registers in one cluster above the lane channel
+# The queue cluster's box, above the lane channel between the seek copies' outer edges
+set queue_left [lindex $position(SP0) 0]
+set queue_right [expr {[lindex $position(SP1) 0] + $small_width}]
+set queue_bottom [expr {$south_top + $eco_room_depth}]
+set queue_top [expr {$extent_bottom - $macro_halo}]
+
+# Keep the queue registers in one cluster in that box
 # Only registers keep their module's name in the flat netlist, so they anchor the cluster and the logic follows.
-# An empty pattern leaves the queue free.
+# An empty pattern leaves the queue free. (The placement came out the same without the region in run pad-trial.)
 if {$queue_cluster ne ""} {
-  set queue_left [lindex $position(SP0) 0]
-  set queue_right [expr {[lindex $position(SP1) 0] + $small_width}]
-  set queue_bottom [expr {$south_top + $eco_room_depth}]
-  set queue_top [expr {$extent_bottom - $macro_halo}]
   set region [odb::dbRegion_create $block queue]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($queue_left * $dbu)}] [expr {round($queue_bottom * $dbu)}] \
@@ -218,6 +220,14 @@ if {$queue_cluster ne ""} {
   }
   puts [format "floorplan: queue cluster of %d registers in (%.1f %.1f) to (%.1f %.1f)" \
     $members $queue_left $queue_bottom $queue_right $queue_top]
+}
+
+# Thin out the logic over the queue cluster
+# Detailed routing left most of its violations there (run signoff-first), where through traffic between the
+# north and south rows meets the queue's own wires. Global placement multiplies this share into its target.
+if {$queue_density < 100} {
+  create_blockage -region [list $queue_left $queue_bottom $queue_right $queue_top] -max_density $queue_density
+  puts [format "floorplan: queue cluster held to %d%% of the placement density" $queue_density]
 }
 
 # Group the pins by interface on the north and south edges

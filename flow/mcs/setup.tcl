@@ -60,6 +60,10 @@ set eco_room_density 55
 set crossing_reach {100.0 200.0 150.0}
 set crossing_density 20
 set queue_cluster u_queue.*
+# The queue cluster's box takes this share, in percent, of the placement density (100 leaves it alone)
+# With the share at 25 the box overflowed no more on global routing after global placement, at 8% density
+# (run queue-box); 65 aims at about a quarter of the cell area after repair.
+set queue_density 65
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -91,8 +95,9 @@ set thread_count 8
 set place_density 0.35
 set place_routability 0
 # Cell padding in sites on each side, for global placement and for every legalization
-set place_pad_global 0
-set place_pad_detail 0
+# Padding of 2 and 1 sites halved the detailed router's first-round violations, from 138,868 to 73,661 (run pad-trial).
+set place_pad_global 2
+set place_pad_detail 1
 set min_routing_layer met1
 set max_routing_layer met5
 set min_clock_layer met3
