@@ -22,7 +22,7 @@ export FUNC_SDC
 export FLOW_SDC
 export ROUTE_SETUP
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail final ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_repair final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
 	check-sdc check-floorplan check-place check-floorplan-bad early
 
@@ -101,19 +101,26 @@ route_global: cts
 # Detailed routing with antenna repair
 route_detail: route_global
 	@$(STAMP) $(OUT)/route/detail.stamp --name route_detail $(ECHO) detail: \
-		--inputs $(OUT)/route/$(DESIGN)_global.odb flow/lib/route_detail.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_global.odb flow/lib/route_detail.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN).odb \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_global.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/detail.log flow/lib/route_detail.tcl
+
+# Repair on extracted parasitics, and route the changes
+route_repair: route_detail
+	@$(STAMP) $(OUT)/route/repair.stamp --name route_repair $(ECHO) detail: repair: routed: repaired: \
+		--inputs $(OUT)/route/$(DESIGN).odb flow/lib/route_repair.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN)_repaired.odb \
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/repair.log flow/lib/route_repair.tcl
 
 # Fill, final database, DEF and GDS
 KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
-final: route_detail
+final: route_repair
 	@$(STAMP) $(OUT)/final/stamp --name final $(ECHO) \
-		--inputs $(OUT)/route/$(DESIGN).odb flow/lib/final.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_repaired.odb flow/lib/final.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/final/$(DESIGN).odb $(OUT)/final/$(DESIGN).def $(OUT)/final/$(DESIGN).v \
-		-- env STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/final $(OPENROAD) -log $(OUT)/final/final.log flow/lib/final.tcl
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_repaired.odb STAGE_OUT=$(OUT)/final $(OPENROAD) -log $(OUT)/final/final.log flow/lib/final.tcl
 	@$(STAMP) $(OUT)/final/gds.stamp --name gds --echo stream_gds: \
 		--inputs $(OUT)/final/$(DESIGN).def scripts/stream_gds.py $(KIT_GDS) $(KIT_VIEWS) \
 		--outputs $(OUT)/final/$(DESIGN).gds \

@@ -95,7 +95,7 @@ set thread_count 8
 set place_density 0.35
 set place_routability 0
 # Cell padding in sites on each side, for global placement and for every legalization
-# Padding of 2 and 1 sites halved the detailed router's first-round violations, from 138,868 to 73,661 (run pad-trial).
+# Padding of 2 and 1 sites cut the detailed router's violations after two rounds from 130,679 to 73,661 (run pad-trial).
 set place_pad_global 2
 set place_pad_detail 1
 set min_routing_layer met1

@@ -1,0 +1,97 @@
+# Repair on the routed database: extracted parasitics, slew, capacitance, setup and hold, then an incremental route
+
+source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/lib/route_rounds.tcl
+set out $::env(STAGE_OUT)
+set ::clock_tree_built 1
+open_stage $::env(STAGE_IN)
+source $::env(ROUTE_SETUP)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# One extraction serves both corners here; sign-off extracts each corner with its own rules.
+proc extract_routed {name} {
+  global platform_dir out
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  read_spef $out/$name.spef
+}
+
+# Write setup, hold and electrical figures to a report and the log
+proc report_routed {name} {
+  global out
+  set report $out/$name.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "%s: setup %.3f ns, tns %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $name \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] $slew $cap]
+}
+
+# Give each net a signature of its pins and their places
+proc net_signature {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+extract_routed routed
+report_routed routed
+
+# Remember every signal net's pins before the repair
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# Repair
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+pad_cells
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved, so that the router redoes them
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "repair: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
+
+# Route the changed nets, and repair antennas again
+route_detail_rounds repair_
+
+# Save, then measure again
+global_connect
+write_db $out/${design}_repaired.odb
+extract_routed repaired
+report_routed repaired
