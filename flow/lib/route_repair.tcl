@@ -63,7 +63,9 @@ foreach net [$block getNets] {
 # Repair
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Setup by sizing and pin swaps only: on the routed database of run first-route, rebuffering failed on every
+# try (RSZ-0075, 988 times) and the first pass had not ended after 20 minutes.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 pad_cells
 detailed_placement
