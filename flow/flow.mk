@@ -102,13 +102,13 @@ route_global: cts
 route_detail: route_global
 	@$(STAMP) $(OUT)/route/detail.stamp --name route_detail $(ECHO) detail: \
 		--inputs $(OUT)/route/$(DESIGN)_global.odb flow/lib/route_detail.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
-		--outputs $(OUT)/route/$(DESIGN).odb \
+		--outputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_global.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/detail.log flow/lib/route_detail.tcl
 
 # Repair on extracted parasitics, and route the changes
 route_repair: route_detail
 	@$(STAMP) $(OUT)/route/repair.stamp --name route_repair $(ECHO) detail: repair: routed: repaired: \
-		--inputs $(OUT)/route/$(DESIGN).odb flow/lib/route_repair.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt flow/lib/route_repair.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_repaired.odb \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/repair.log flow/lib/route_repair.tcl
 

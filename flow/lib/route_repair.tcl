@@ -52,6 +52,19 @@ proc net_signature {net} {
 extract_routed routed
 report_routed routed
 
+# Repair only a clean route
+# On a route with violations the incremental router would rework every one of them, so the database passes unchanged.
+set violations [string trim [read [set handle [open $out/violations.txt]]]]
+close $handle
+if {![string is integer -strict $violations]} {
+  error "repair: $out/violations.txt holds no count"
+}
+if {$violations > 0} {
+  puts "repair: the route has $violations router violations, so repair waits for a clean route"
+  write_db $out/${design}_repaired.odb
+  exit
+}
+
 # Remember every signal net's pins before the repair
 set before [dict create]
 foreach net [$block getNets] {

@@ -1,10 +1,29 @@
 # Detailed routing rounds shared by the routing and repair stages
+
+# Count the violations in a router report
+proc count_violations {report} {
+  if {![file exists $report]} {
+    error "route: $report is missing"
+  }
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
 # Route in detail, then repair antennas and route the diodes in, for some rounds
-# Reports go to STAGE_OUT as PREFIXdrc.rpt, and PREFIXantenna_N.rpt and PREFIXdrc_N.rpt for round N.
+# Reports go to STAGE_OUT as PREFIXdrc.rpt, and PREFIXantenna_N.rpt and PREFIXdrc_N.rpt for round N; the router
+# also writes its report every second round while it works. PREFIXviolations.txt keeps the count of the last report.
 proc route_detail_rounds {prefix} {
   global route_detail_iterations antenna_rounds
   set out $::env(STAGE_OUT)
-  detailed_route -output_drc $out/${prefix}drc.rpt -droute_end_iter $route_detail_iterations -verbose 1
+  set report $out/${prefix}drc.rpt
+  detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter $route_detail_iterations -verbose 1
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas -report_file $out/${prefix}antenna_$round.rpt]
     puts "detail: antenna round $round, $violations nets violate"
@@ -13,6 +32,13 @@ proc route_detail_rounds {prefix} {
     }
     repair_antennas -iterations 5 -ratio_margin 30
     check_placement -verbose
-    detailed_route -output_drc $out/${prefix}drc_$round.rpt -droute_end_iter $route_detail_iterations -verbose 1
+    set report $out/${prefix}drc_$round.rpt
+    detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter $route_detail_iterations -verbose 1
   }
+  set count [count_violations $report]
+  set handle [open $out/${prefix}violations.txt w]
+  puts $handle $count
+  close $handle
+  puts "detail: $count router violations in $report"
+  return $count
 }
