@@ -43,11 +43,17 @@ Router violations after round 0             148,221       114,622
 after round 1                               130,679       73,661
 after round 2                               127,620       69,939
 after round 3                               89,971        31,044
+after round 4                               78,921        18,386
+after round 5                                             13,874
+after round 6                                             12,567
+after round 7                                             11,222
 =========================================== ============= ============= =============
 
 Padding spreads the logic (HPWL +23%) and costs slack after legalization,
 which the tree stage's repair wins back, but it leaves room for pin access
-and the router's violations fall more than twice as fast. Its global-route
+and the router's violations fall more than twice as fast. They still level
+off near 11,000, about a tenth less a round, so trial ``x`` was stopped
+after eight rounds: padding alone does not let this placement route. Its global-route
 overflow is higher than that of run first-route, so overflow at these light
 derates does not predict the detailed router here. The firmer derates of
 ``v2`` detoured wires (hold -0.425 ns on the estimate) without a faster

@@ -20,3 +20,13 @@ spread-route,route_global,,,,11979,,,50946,390994,,derates 0.15/0.10/0 on the sa
 first-route,cts,-0.882,-2.056,0.050,,,,50946,390994,,tree stage after repair; placement parasitics; only the rst_n bound and two paths near it miss
 first-route,route_global,-1.862,-74.778,-0.069,1344,,,50946,390994,,global-route estimate with no repair after routing
 first-route,route_detail,,,,,,,50946,390994,,78921 router violations after four rounds on 14 threads (148221 after the first)
+pad-trial-x,detail,-3.617,-148.743,,,2828125,52,50946,390994,,cells padded 2 sites in global placement and 1 in legalization; HPWL 5.71 m against 4.66 m
+pad-trial-x,cts,-0.063,-0.063,,,,,50946,390994,,tree of run clock-feed with gate feeders; placement parasitics
+pad-trial-x,route_global,-1.181,-92.331,-0.071,3174,,,50946,390994,,derates 0.15/0.10/0; wire length 9.22 m
+pad-trial-x,route_detail,,,,,,,50946,390994,,router violations by round 114622 73661 69939 31044 18386 13874 12567 11222; stopped after eight rounds on 7 threads
+pad-trial-v2,cts,0.030,0.000,,,,,50946,390994,,placement of run first-route with the tree of run clock-feed
+pad-trial-v2,route_global,-2.865,-199.576,-0.425,9109,,,50946,390994,,derates 0.30/0.25/0.10/0.05; wire length 8.24 m; detailed routing stopped in its first round
+pad-route,cts,-0.132,-0.132,,,,,50938,390994,,padding 2/1 and queue box at 65%; tree with gate feeders; placement parasitics
+pad-route,route_global,-1.401,-85.978,-0.065,5207,,,50938,390994,,derates 0.15/0.10/0
+pad-route,route_detail,,,,,,,50938,390994,,router violations by round 81669 77573 37778 25044 22713 21393 19324 on 14 threads
+pc,route_global,,,,1195,,,50938,390994,,as pad-route with the narrow channels blocked softly over their whole length; detailed routing stopped in its first round

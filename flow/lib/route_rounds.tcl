@@ -18,7 +18,8 @@ proc count_violations {report} {
 
 # Route in detail, then repair antennas and route the diodes in, for some rounds
 # Reports go to STAGE_OUT as PREFIXdrc.rpt, and PREFIXantenna_N.rpt and PREFIXdrc_N.rpt for round N; the router
-# also writes its report every second round while it works. PREFIXviolations.txt keeps the count of the last report.
+# also writes its report every second round while it works. PREFIXviolations.txt keeps the count of the last report,
+# which lists at most 10,000 of each kind, so it tells a clean route from a dirty one but may fall short of the log's.
 proc route_detail_rounds {prefix} {
   global route_detail_iterations antenna_rounds
   set out $::env(STAGE_OUT)
@@ -39,6 +40,6 @@ proc route_detail_rounds {prefix} {
   set handle [open $out/${prefix}violations.txt w]
   puts $handle $count
   close $handle
-  puts "detail: $count router violations in $report"
+  puts "detail: $report lists $count router violations"
   return $count
 }

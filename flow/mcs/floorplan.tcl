@@ -159,11 +159,15 @@ proc macro_box {inst} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
 }
 proc mouth_blockages {left_box right_box} {
-  global mouth_depth
+  global mouth_depth channels_blocked
   set x1 [lindex $left_box 2]
   set x2 [lindex $right_box 0]
   set bottom [expr {max([lindex $left_box 1], [lindex $right_box 1])}]
   set top [expr {min([lindex $left_box 3], [lindex $right_box 3])}]
+  if {$channels_blocked} {
+    create_blockage -region [list $x1 $bottom $x2 $top] -soft
+    return
+  }
   create_blockage -region [list $x1 [expr {$top - $mouth_depth}] $x2 $top] -soft
   create_blockage -region [list $x1 $bottom $x2 [expr {$bottom + $mouth_depth}]] -soft
 }

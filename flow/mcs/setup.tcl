@@ -55,6 +55,8 @@ set lane_channel 150.0
 set min_channel 60.0
 set min_edge_gap 20.0
 set mouth_depth 20.0
+# Block the narrow channels softly over their whole length rather than at their mouths only
+set channels_blocked 0
 set eco_room_depth 40.0
 set eco_room_density 55
 set crossing_reach {100.0 200.0 150.0}
