@@ -13,6 +13,8 @@ import odb
 
 TARGET_UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
+FROZEN_CORE = (4021.32, 1340.96)
+FROZEN_DIE = (4048.92, 1373.60)
 MIN_EDGE_GAP = 20.0
 MIN_CHANNEL = 60.0
 MIN_HALO = 10.0
@@ -143,8 +145,10 @@ def main():
     die = box_um(block.getDieArea(), dbu)
 
     # Settings against the targets
-    check("settings: utilization", abs(number(settings, "core_utilization") - TARGET_UTILIZATION) < 1e-6,
-          settings.get("core_utilization", ""))
+    core_size = tuple(float(value) for value in settings.get("core_size", "0 0").split())
+    check("settings: frozen core", core_size == FROZEN_CORE, settings.get("core_size", "missing"))
+    die_size = (round(die[2] - die[0], 2), round(die[3] - die[1], 2))
+    check("outline: frozen die", die_size == FROZEN_DIE, "{:.2f} x {:.2f} um".format(*die_size))
     check("settings: macro halo", number(settings, "macro_halo") >= MIN_HALO, settings.get("macro_halo", ""))
     check("settings: row-end gap", number(settings, "row_end_gap") >= MIN_EDGE_GAP, settings.get("row_end_gap", ""))
     for name in ("pair_channel", "lane_channel", "min_channel"):

@@ -115,3 +115,10 @@ max = 5
 figure = "rerank_cycles_beyond_sweep"
 value = "bench_rerank_cycles - bench_queue_depth / 4"
 max = 5
+
+# outline fixed at RTL freeze: 46% starting utilization at 3:1
+# (core 4,021.32 x 1,340.96 um, die 4,048.92 x 1,373.60 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5550000
+max = 5573000

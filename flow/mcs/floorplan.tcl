@@ -48,14 +48,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization and aspect
+# Take the frozen core outline
 set site_width 0.46
 set row_height 2.72
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Read the macro sizes
 set big_width [expr {[[$macro(EM0) getMaster] getWidth] / double($dbu)}]
@@ -179,6 +177,17 @@ foreach role {EM0 BT0} {
 }
 foreach role {EM3 BT1} {
   mouth_blockages [macro_box $macro($role)] [list $core_right [lindex [macro_box $macro($role)] 1] $core_right [lindex [macro_box $macro($role)] 3]]
+}
+
+# Thin out the logic along the met4 pin faces
+# Cells filled these strips up to 73% (run pad-route), and the router then had no room to bring the din, dout and
+# wmask wires down from met4. The seek copies' faces are held by the ECO room below.
+foreach role {EM0 EM1 EM2 EM3 BT0 BT1} {
+  lassign [macro_box $macro($role)] x1 y1 x2 y2
+  set y_top [expr {$y2 + $macro_halo}]
+  set y_bottom [expr {$y1 - $macro_halo}]
+  create_blockage -region [list $x1 $y_top $x2 [expr {$y_top + $pin_strip_depth}]] -max_density $pin_strip_density
+  create_blockage -region [list $x1 [expr {$y_bottom - $pin_strip_depth}] $x2 $y_bottom] -max_density $pin_strip_density
 }
 
 # Thin out the logic where the centre band meets the central channel

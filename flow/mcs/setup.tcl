@@ -32,8 +32,8 @@ set tie_separation 5.0
 set assign_buffer {sky130_fd_sc_hd__buf_2 A X}
 
 # Floorplan
-set core_utilization 0.46
-set core_aspect 3.0
+# Outline fixed at RTL freeze (46% starting utilization at 3:1), so that no later netlist moves it
+set core_size {4021.32 1340.96}
 set core_margin {13.8 16.32}
 set band_share {north 110 center 290 south 110}
 
@@ -56,7 +56,12 @@ set min_channel 60.0
 set min_edge_gap 20.0
 set mouth_depth 20.0
 # Block the narrow channels softly over their whole length rather than at their mouths only
-set channels_blocked 0
+# Cells in the pair channels and row ends took the tracks that EM0, EM3, BT0 and BT1 are reached by (run pad-route),
+# and blocking them took global-route overflow from 5,207 to 1,195 (trial pc).
+set channels_blocked 1
+# Keep a strip along each macro's met4 pin faces, beyond the halo, at this share of the placement density
+set pin_strip_depth 30.0
+set pin_strip_density 30
 set eco_room_depth 40.0
 set eco_room_density 55
 set crossing_reach {100.0 200.0 150.0}
