@@ -10,6 +10,8 @@ all: ci
 
 -include flow/flow.mk
 -include model/model.mk
+-include flow/views.mk
+-include eco/eco.mk
 
 # Check the lock copy against the specification
 lock-check:

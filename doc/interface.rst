@@ -201,6 +201,45 @@ Transfer leaving one eligible entry, to offer 5 cycles at most
 Accepted commands per cycle, queue with room  1
 ============================================= =============================
 
+Write pricing (revision mcs_eco)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision ``mcs_eco`` can price writes with the write half of the seek-profile
+word. While ``CONTROL[1]`` (``write_pricing``) is set, ``seek`` for a write
+(opcode 1) is bits 31:16 of the word at its address, and its wait and price
+follow from that ``seek`` as above. Reads and destage moves always use the
+read half. The bit resets to 0, and with it clear the block prices exactly as
+revision ``mcs`` does. In revision ``mcs`` the bit reads as 0 and writes to it
+are ignored.
+
+``rst_n`` clears the bit together with the intake-enable bit. ``axi_rst_n``
+leaves it unchanged, as it does every ``clk`` register. Both bits are in byte 0
+of ``CONTROL``, so every write with ``axi_wstrb[0]`` set loads both. When you
+change the pricing, write the intake-enable bit back with its current value.
+
+A new value takes effect at the end of the ``clk`` cycle in which the
+register bank carries out the write (cycle 0 below), which comes before the
+write response. A candidate is priced with the value in force when its
+seek-profile word is registered, in stage L2 of the pricing pipeline in the
+plan. A group that enters L1 in cycle 0 or later is therefore priced with the
+new value. The write neither restarts the running pass nor withdraws the
+offer:
+
+* A pass in flight is priced with both values. Its groups that entered L1
+  before cycle 0 keep the old pricing and the rest take the new one, and its
+  result is compared and offered like any other.
+* The standing offer is not re-priced. It stays until a pass result
+  replaces it, as every offer does, and a pass that finds the same entry
+  leaves it unchanged.
+* With no head update, transfer or seek-table access in between, every pass
+  result on ``iss_valid`` from cycle ``QUEUE_DEPTH``/2 + 3 on (cycle 15 at a
+  depth of 24) is priced with the new value only. The bound also holds when
+  you count from the write response.
+
+Until the first ``head_valid`` all prices are 0, so the bit changes no offer.
+A lone eligible entry and an arrival into an empty scheduler are offered
+without a price, whatever the bit.
+
 Head position port (south edge)
 -------------------------------
 
@@ -279,7 +318,8 @@ act in their own cycle.
 ======= ================ ==== =============================================================
 Offset  Name             Type Fields
 ======= ================ ==== =============================================================
-0x0000  CONTROL          RW   [0] intake enable (cleared by ``rst_n``)
+0x0000  CONTROL          RW   [0] intake enable, [1] write pricing in ``mcs_eco``
+                              (both cleared by ``rst_n``)
 0x0004  STATUS           RO   [0] head valid, [1] queue empty, [15:8] valid entries,
                               [23:16] completion credits in use
 0x0008  GEOMETRY         RW   [3:0] angle bits A (0 to 10), [6:4] head bits H (0 to 4)
