@@ -1,0 +1,189 @@
+# Hand-off views
+
+source $::env(FLOW_SETUP)
+set_thread_count $::env(VIEWS_THREADS)
+set step $::env(VIEWS_STEP)
+set out $::env(VIEWS_OUT)
+set run $out/run
+file mkdir $run
+
+# Read the final database
+read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "views: $step from $::env(VIEWS_ODB)"
+
+# Read one corner's cells and the typical SRAM views
+proc read_corner {corner} {
+  global lib_dir macro_libs
+  read_liberty $lib_dir/sky130_fd_sc_hd__$corner.lib
+  foreach macro_lib $macro_libs {
+    read_liberty $macro_lib
+  }
+}
+
+# Put a comment at the top of a written view
+proc add_header {path header} {
+  set handle [open $path]
+  set body [read $handle]
+  close $handle
+  set handle [open $path w]
+  puts $handle $header
+  puts -nonewline $handle $body
+  close $handle
+}
+
+# List a LEF macro's rectangles as section (pin name or OBS), layer and box in um
+proc lef_rects {path} {
+  set handle [open $path]
+  set section ""
+  set layer ""
+  set found {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> section] || [regexp {^\s*(OBS)\s*$} $line -> section]} {
+      set layer ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend found $section $layer [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $handle
+  return $found
+}
+
+switch $step {
+  abstract {
+    # Write the abstract with each used layer obstructed over the block
+    set lef $out/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # Find met5's own extent in an exact abstract
+    # The bloated obstruction is one box round the shapes of every layer, and on this block it starts in the west
+    # margin, where met1 and met3 wires run, short of the strap ends. Its met5 box is cut back to met5's extent, so
+    # that the SoC's straps reach the supply pins without crossing an obstruction.
+    set exact $run/${design}_exact.lef
+    write_abstract_lef $exact
+    set met5 {}
+    foreach {section layer box} [lef_rects $exact] {
+      if {$section eq "OBS" && $layer eq "met5"} {
+        lappend met5 $box
+      }
+    }
+    file delete $exact
+    if {![llength $met5]} {
+      error "views: the exact abstract has no met5 obstruction"
+    }
+    set west [tcl::mathfunc::min {*}[lmap box $met5 {lindex $box 0}]]
+    set south [tcl::mathfunc::min {*}[lmap box $met5 {lindex $box 1}]]
+    set east [tcl::mathfunc::max {*}[lmap box $met5 {lindex $box 2}]]
+    set north [tcl::mathfunc::max {*}[lmap box $met5 {lindex $box 3}]]
+
+    # Cut the met5 obstruction back
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set split [string first "\n  OBS" $text]
+    if {$split < 0} {
+      error "views: the bloated abstract has no obstructions"
+    }
+    set obstructions [string range $text $split end]
+    if {![regsub {(LAYER met5 ;\s*RECT\s+)[^;]*;} $obstructions "\\1$west $south $east $north ;" obstructions]} {
+      error "views: the bloated abstract has no met5 obstruction"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle "[string range $text 0 [expr {$split - 1}]]$obstructions"
+    close $handle
+
+    # Check that every strap of both supplies is a met5 pin across met5's whole extent
+    set supply {}
+    foreach {section layer box} [lef_rects $lef] {
+      if {$section in {VDD VSS} && $layer eq "met5"} {
+        dict lappend supply $section $box
+      }
+    }
+    foreach name {VDD VSS} {
+      if {![dict exists $supply $name]} {
+        error "views: the abstract has no met5 pin on $name"
+      }
+      foreach box [dict get $supply $name] {
+        lassign $box x1 y1 x2 y2
+        if {abs($x1 - $west) > 0.001 || abs($x2 - $east) > 0.001} {
+          error "views: the $name strap at y $y1 runs from x $x1 to $x2 um, not across met5 from $west to $east um"
+        }
+      }
+      puts [format "views: %s has %d met5 pins from x %.2f to %.2f um, on a block %.2f um wide" $name \
+        [llength [dict get $supply $name]] $west $east [expr {[[$block getDieArea] xMax] / double($dbu)}]]
+    }
+  }
+
+  netlist {
+    # Write the netlist without supplies, fill or taps
+    write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $out/$design.v
+  }
+
+  spef {
+    # Extract the routed wires
+    # The rules hold one nominal corner, so the same parasitics serve every corner.
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $run/$design.spef
+    foreach corner $::env(VIEWS_CORNERS) {
+      file copy -force $run/$design.spef $out/${design}_$corner.spef
+    }
+    file delete $run/$design.spef
+  }
+
+  model {
+    # Load one corner only
+    # With several corners in one session the fast model takes the slow clock-to-output delays.
+    set corner $::env(VIEWS_CORNER)
+    read_corner $corner
+    read_spef $out/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    set_propagated_clock [all_clocks]
+
+    # Report the worst slacks for the record
+    puts [format "views: %s setup %.3f ns, hold %.3f ns" $corner \
+      [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+    # Write the timing model
+    set lib $out/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+    add_header $lib [join [list "/*" \
+      " * $design at $corner in func mode, from [file tail $::env(VIEWS_ODB)] with OpenRCX parasitics" \
+      " * The eight SRAM macros have typical Liberty only (TT 1.8 V 25 C), and the model takes no derate, so their" \
+      " * typical delays stand at every corner. The extraction rules hold one nominal corner, so the wires are the" \
+      " * same at every corner too. No input driver is counted in the arcs. test_mode and scan_en are held at 0," \
+      " * so scan paths have no arcs." \
+      " */"] \n]
+  }
+
+  sdc {
+    # Load all three corners, so that each port budget refers to the register nearest the mean arrival at every corner
+    set mode $::env(VIEWS_MODE)
+    define_corners {*}$::env(VIEWS_CORNERS)
+    foreach corner $::env(VIEWS_CORNERS) {
+      read_liberty -corner $corner $lib_dir/sky130_fd_sc_hd__$corner.lib
+      foreach macro_lib $macro_libs {
+        read_liberty -corner $corner $macro_lib
+      }
+    }
+    read_spef $out/${design}_[lindex $::env(VIEWS_CORNERS) 0].spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+
+    # Write the constraints as the tools hold them
+    set sdc $out/${design}_$mode.sdc
+    write_sdc -no_timestamp -digits 4 $sdc
+    add_header $sdc [join [list \
+      "# $design in $mode mode, written by write_sdc from [file tail $::env(VIEWS_SDC)] on [file tail $::env(VIEWS_ODB)]" \
+      "# Port delays refer to the register clock pins that at_mean_arrival chose with extracted parasitics at all three corners."] \n]
+  }
+
+  default {
+    error "views: no step $step"
+  }
+}
+puts "views: $step done"
