@@ -84,8 +84,12 @@ cts: place_detail
 		-- env STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/cts.log flow/lib/cts.tcl
 	@$(STAMP) $(OUT)/cts/stamp --name cts_repair $(ECHO) tree: cts: \
 		--inputs $(OUT)/cts/$(DESIGN)_tree.odb flow/lib/cts_repair.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
-		--outputs $(OUT)/cts/$(DESIGN).odb \
+		--outputs $(OUT)/cts/$(DESIGN)_func.odb \
 		-- env STAGE_IN=$(OUT)/cts/$(DESIGN)_tree.odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/repair.log flow/lib/cts_repair.tcl
+	@$(STAMP) $(OUT)/cts/shift.stamp --name cts_shift $(ECHO) shift: \
+		--inputs $(OUT)/cts/$(DESIGN)_func.odb flow/lib/cts_shift.tcl $(LIB_TCL) $(SHIFT_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/cts/$(DESIGN).odb \
+		-- env STAGE_IN=$(OUT)/cts/$(DESIGN)_func.odb STAGE_OUT=$(OUT)/cts SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(OUT)/cts/shift.log flow/lib/cts_shift.tcl
 	@for corner in slow fast; do \
 		env CLOCK_ODB=$(OUT)/cts/$(DESIGN).odb CLOCK_CORNER=$$corner \
 			$(OPENROAD) -log $(OUT)/cts/clock_$$corner.rpt scripts/clock_report.tcl || exit 1; \

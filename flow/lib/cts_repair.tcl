@@ -15,7 +15,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
 
 # Legalize the repair buffers
 pad_cells
@@ -25,5 +25,5 @@ check_placement -verbose
 
 # Save
 global_connect
-write_db $out/$design.odb
+write_db $out/${design}_func.odb
 report_stage cts

@@ -21,9 +21,33 @@ global_route -congestion_iterations $route_congestion_iterations -congestion_rep
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 
-# Leave timing repair to the tree stage
-# On the routed estimate repair_design ran for 20 minutes and repair_timing for 22 without a gain, and the
-# incremental reroute after them stops on the residual overflow (GRT-0232).
+# Stop ahead of repair and detailed routing while any overflow remains
+set congested [expr {[file exists $out/congestion.rpt] && [file size $out/congestion.rpt] > 0}]
+if {$congested && !$route_overflow_allowed} {
+  error "route: global routing overflows, see $out/congestion.rpt"
+} elseif {$congested} {
+  puts "route: global routing overflows, and detailed routing is allowed to start on it"
+}
+
+# Repair on the routed estimate, and route the changed nets again
+# The resizer rebuilds a net from its global route, so rebuffering has to run here, in the session that holds the routes.
+if {!$congested} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+  estimate_parasitics -global_routing
+  foreach report {congestion_design congestion_timing} {
+    if {[file exists $out/$report.rpt] && [file size $out/$report.rpt] > 0} {
+      error "route: the incremental route after repair overflows, see $out/$report.rpt"
+    }
+  }
+}
 
 # Leave antenna repair to detailed routing
 # On the routed estimate repair_antennas ran for over 25 minutes on the residual overflow without finishing.
@@ -42,11 +66,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "route: wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, tns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
 puts "route: hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 report_design_area
-
-# Stop ahead of detailed routing while any global-route overflow remains
-set congested [expr {[file exists $out/congestion.rpt] && [file size $out/congestion.rpt] > 0}]
-if {$congested && !$route_overflow_allowed} {
-  error "route: global routing overflows, see $out/congestion.rpt"
-} elseif {$congested} {
-  puts "route: global routing overflows, and detailed routing is allowed to start on it"
-}

@@ -1,9 +1,9 @@
 # Miyazaki-MCS routing exceptions
 
-# Let detailed routing start on the residual overflow
-# Run first-route left 1,344 (0.14% of the demand), round the seek copies, after three changes that took it from
-# 49,536. Twenty rounds of rip-up raised it to 1,950, so the detailed router is left to clear it locally.
-set route_overflow_allowed 1
+# Stop at any global-route overflow unless a diagnostic run asks otherwise
+# Detailed routing from an overflowing global route does not converge (runs first-route and pad-route), so make
+# signoff stops there. ROUTE_ALLOW_OVERFLOW=1 in the environment lets a run go on, to show where the router fails.
+set route_overflow_allowed [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW) eq "1"}]
 
 # Cap detailed routing at 8 rounds, with antenna repair left for a converged route
 # In run pad-trial the violations fell from 114,622 after the first round to 11,222 after the eighth, by about a tenth
