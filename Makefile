@@ -33,7 +33,7 @@ check-macro-resets: synth
 		--lib build/mcs/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
 # Run everything that CI runs
-test: bench model-test xcheck ci-flow check-macro-resets
+test: bench eco-bench model-test xcheck ci-flow check-macro-resets
 
 ci: test
 
