@@ -30,18 +30,22 @@ Revision    Source                          Make targets                        
 ``mcs``     ``rtl/``, ``design.json``       ``make final``, ``make signoff``,     Routed database, GDS and trial views,
                                             ``make final views``,                 not signed off
                                             ``make views-check``
-``mcs_eco`` Patched copies in               ``make eco-rtl``, ``make eco-bench``  RTL and testbench only
-            ``build/eco/src``
+``mcs_eco`` Patched copies in               ``make eco-rtl``, ``make eco-bench``, Trial ECO layout on the base route,
+            ``build/eco/src``               ``make eco-final``,                   not signed off
+                                            ``make eco-scan-shift``
 =========== =============================== ===================================== =======================================
 
 ``make eco-rtl`` copies the RTL, testbench, models, documents and tests to
 ``build/eco/src``, applies both patches and writes a design file that adds
 the ``write_pricing`` bench run. ``make eco-bench`` runs the testbench,
-mutants and coverage on those copies through the sign-off tool. No target
-yet builds a layout, a sign-off or views of ``mcs_eco``. Its layout is
-planned as an ECO on the routed ``mcs`` database with the macros, clock tree
-and placement frozen, so its outline, pins and power grid are to stay those
-of ``mcs``.
+mutants and coverage on those copies through the sign-off tool
+(``signoff/mcs_eco.toml``). ``make eco-final`` synthesizes the copies and
+builds the layout of ``mcs_eco`` as an ECO on the routed ``mcs`` database
+before fill, with the macros, clock tree and placement of every base cell
+frozen, so its outline, pins and power grid are those of ``mcs``. The same
+configuration signs it off against ``build/mcs/final/mcs.odb``, and
+``make eco-scan-shift`` shifts through its chains. No views of ``mcs_eco``
+are built yet.
 
 You choose the revision by the views that you integrate, and today only
 ``mcs`` has them. Firmware can tell the two apart at run time by writing

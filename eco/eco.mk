@@ -4,7 +4,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 ECO_SOURCE := build/eco/src
 
-.PHONY: eco-rtl eco-bench
+ECO_OUT := build/eco
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
+
+.PHONY: eco-rtl eco-bench eco-synth eco-final eco-scan-shift
 
 # Copy the base sources and apply the ECO patches
 # The design file is written last, so a patch that fails leaves none for sign-off to run on the base sources.
@@ -22,4 +25,35 @@ eco-rtl:
 
 # Run the testbench, mutants and coverage on the patched copies
 eco-bench: eco-rtl
-	$(SIGNOFF) run signoff/mcs_eco_bench.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
+	$(SIGNOFF) run signoff/mcs_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
+
+# Synthesize the patched RTL with the base flow's script
+eco-synth: eco-rtl kit
+	@$(STAMP) $(ECO_OUT)/synth/stamp --name eco_synth --log $(ECO_OUT)/synth/yosys.log $(ECHO) \
+		--inputs $(ECO_RTL_FILES) flow/lib/synth.tcl $(FLOW_SETUP) $(KIT_VIEWS) \
+		--outputs $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/synth/stat.json \
+		-- env STAGE_OUT=$(ECO_OUT)/synth RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/lib/synth.tcl
+
+# Apply the change to the routed base before fill, then fill and write the outputs
+# The route stage's output is taken rather than the final database, so that fill is placed once, around the new cells.
+ECO_BASE ?= $(OUT)/route/$(DESIGN)_repaired.odb
+ECO_ROUTE_ITERATIONS ?= 8
+ECO_ANTENNA_ROUNDS ?= 3
+eco-final: eco-synth
+	@$(STAMP) $(ECO_OUT)/final/stamp --name eco_final --echo eco: detail: \
+		--inputs $(ECO_BASE) flow/lib/eco.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(ECO_OUT)/final/$(DESIGN).odb $(ECO_OUT)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).v \
+		-- env STAGE_IN=$(ECO_BASE) STAGE_OUT=$(ECO_OUT)/final ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+		$(OPENROAD) -log $(ECO_OUT)/final/eco.log flow/lib/eco.tcl
+	@$(STAMP) $(ECO_OUT)/final/gds.stamp --name eco_gds --echo stream_gds: \
+		--inputs $(ECO_OUT)/final/$(DESIGN).def scripts/stream_gds.py $(KIT_GDS) $(KIT_VIEWS) \
+		--outputs $(ECO_OUT)/final/$(DESIGN).gds \
+		-- $(PYTHON) scripts/stream_gds.py --def $(ECO_OUT)/final/$(DESIGN).def --design $(DESIGN) \
+		--lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		--lef $(OUT)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef $(OUT)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		$(foreach gds,$(KIT_GDS),--gds $(gds)) --out $(ECO_OUT)/final/$(DESIGN).gds
+
+# Shift through every chain of the present ECO netlist, the lengthened one included
+eco-scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_OUT)/final/$(DESIGN).v --out $(ECO_OUT)/scan_shift

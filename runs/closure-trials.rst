@@ -54,6 +54,27 @@ than they have. The nets that set those cuts span the strip (median 757 um
 in the north band), so the next floorplan must shorten them by placing each
 unit by its macros rather than raise the density.
 
+Lanes and select
+----------------
+
+The worst setup path of run signoff-second runs from ``lane_index[4]`` to
+``u_select.final_index_q[2]``, and on the global route of run3 from
+``lane_index[3]`` to ``u_select.candidate_index[22]`` (-3.430 ns). In the
+tree database of run3 the registers of all four lanes sit east of SP1 (mean
+x of 2,786 to 2,796 um), although lanes 0 and 1 read SP0 (x 1,470 to
+1,950 um), and the select logic is split: ``final_index_q`` and
+``candidate_index`` at x 1,400 to 2,000 um, the pass control and
+``candidate_price`` at 2,600 to 2,950 um. The running minimum therefore
+crosses the seek copies and the lane channel every cycle.
+
+A trial that fenced each lane's registers into its seek copy's face
+(INCLUSIVE regions with groups) and the select registers into the lane
+channel stopped in global placement (GPL-0304, divergence at the first
+iteration, also with an initial density penalty of 1e-5). The next attempt is
+to place the L2 registers in front of the ``dout`` pins and the select
+registers between the copies before global placement, fixed, so that the
+rest of each unit follows them.
+
 Not done
 --------
 

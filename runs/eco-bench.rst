@@ -4,7 +4,7 @@ Run eco-bench: the write-pricing bench of revision mcs_eco
 ``make eco-bench`` copies the RTL, testbench, models and tests to
 ``build/eco/src``, applies ``eco/rtl.patch`` and ``eco/tb.patch``, and runs
 lock, design, bench, mutants and coverage through ``signoff`` on the copies
-(``signoff/mcs_eco_bench.toml``). The bench has the ten base runs and
+(``signoff/mcs_eco.toml`` with ``--only``). The bench has the ten base runs and
 ``+test=write_pricing +seed=11`` (review item R9), which sets and clears
 ``CONTROL[1]`` with an empty queue and with reads, writes and destage moves
 queued, prices a write at and one unit short of its write seek, and checks

@@ -30,3 +30,7 @@ pad-route,cts,-0.132,-0.132,,,,,50938,390994,,padding 2/1 and queue box at 65%; 
 pad-route,route_global,-1.401,-85.978,-0.065,5207,,,50938,390994,,derates 0.15/0.10/0
 pad-route,route_detail,,,,,,,50938,390994,,router violations by round 81669 77573 37778 25044 22713 21393 19324 on 14 threads
 pc,route_global,,,,1195,,,50938,390994,,as pad-route with the narrow channels blocked softly over their whole length; detailed routing stopped in its first round
+lo,route_global (trial),,,,1131,,,50938,390994,,blocked channels and pin-face strips; unrepaired global placement at 0.35; derates 0.15/0.10 (old floorplan 3176)
+ta,route_global (trial),,,,23231,,,50938,390994,76,as lo with derates 0.45/0.35/0.1/0.1/0.1
+run3,route_global,-3.430,-208.292,-0.357,1623,,,50938,390994,,flow of b0cc0da; no repair on the overflowing route
+run3,route_detail,,,,,,,50938,390994,72,router violations by round 118257 74666 71541 28611 19166 15857 14421 13627 12022 on 14 threads over 9 cores

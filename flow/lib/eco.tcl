@@ -1,0 +1,549 @@
+# Functional ECO of revision mcs_eco
+
+source $::env(FLOW_DIR)/lib/util.tcl
+set out $::env(STAGE_OUT)
+set ::clock_tree_built 1
+open_stage $::env(STAGE_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_route_iterations $::env(ECO_ROUTE_ITERATIONS)
+set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+
+set mux_cell sky130_fd_sc_hd__mux2_2
+set select_cell sky130_fd_sc_hd__and3b_4
+set flop_cell sky130_fd_sc_hd__sdfrtp_4
+set flop_name u_lane0.write_pricing
+set diode_cell sky130_fd_sc_hd__diode_2
+
+# Find an instance by its netlist name, whose brackets the database keeps escaped
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return [$term getNet]
+}
+
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
+}
+
+# Follow a net up through buffers to the first net with another kind of driver
+proc source_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+
+proc source_inst {net} {
+  set driver [[source_net $net] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Create a cell at a point in microns and connect its pins
+set added {}
+proc add_cell {master name x y pins} {
+  global added dbu
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend added $inst
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Give each net a signature of its pins and their places
+proc net_signature {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+proc signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set result [$net getName] [net_signature $net]
+    }
+  }
+  return $result
+}
+
+# Find the seek copies and the faces of their dout pins
+proc macro_by_role {role} {
+  global macro_role
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match [dict get $macro_role $role] [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "eco: no macro for $role"
+}
+
+set lane_ports {0 {SP0 dout0} 1 {SP0 dout1} 2 {SP1 dout0} 3 {SP1 dout1}}
+set room_step [expr {$eco_room_depth / 2.0}]
+
+# Record every signal net's pins before the edit
+set before [signatures]
+
+global_route -start_incremental
+
+# Find the sources of the CONTROL[1] register's load enable and read-back
+# The gate of the CONTROL clock holds config_write[0] = valid & write & local_hit & (word == 0), as NOR(word != 0, NAND3(...)).
+set control_gate [find_inst {u_registers.g_config_gate[0].u_gate.u_cell}]
+set config_write [pin_net $control_gate GATE]
+set decode [source_inst $config_write]
+if {$decode eq "NULL" || ![string match *__nor2_* [[$decode getMaster] getName]]} {
+  error "eco: config_write\[0\] does not come from a NOR2"
+}
+set word_nonzero ""
+set request_nand ""
+foreach pin {A B} {
+  set net [pin_net $decode $pin]
+  set inst [source_inst $net]
+  if {$inst ne "NULL" && [string match *__nand3_* [[$inst getMaster] getName]]} {
+    set request_nand $inst
+  } else {
+    set word_nonzero $net
+  }
+}
+if {$request_nand eq "" || $word_nonzero eq ""} {
+  error "eco: the CONTROL decode has another structure"
+}
+set request_valid ""
+set request_write ""
+set local_hit ""
+foreach pin {A B C} {
+  set net [pin_net $request_nand $pin]
+  set inst [source_inst $net]
+  set name [expr {$inst eq "NULL" ? "" : [$inst getName]}]
+  switch -- $name {
+    reg_req_valid {set request_valid $net}
+    reg_req_write {set request_write $net}
+    default {set local_hit $net}
+  }
+}
+if {$request_valid eq "" || $request_write eq "" || $local_hit eq ""} {
+  error "eco: the CONTROL write decode has another structure"
+}
+puts "eco: config_write\[0\] [$config_write getName], word != 0 [$word_nonzero getName], local_hit [$local_hit getName]"
+
+# Pick the place of the new register
+# Lanes first, so that the register sits between the select cells that it feeds.
+set lane_muxes [dict create]
+set select_points {}
+foreach {lane port} $lane_ports {
+  lassign $port role bus
+  set macro [macro_by_role $role]
+  set macro_box [$macro getBBox]
+  set points {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set low_term [$macro findITerm "$bus\[$bit\]"]
+    set high_term [$macro findITerm "$bus\[[expr {$bit + 16}]\]"]
+    lassign [center $low_term] low_x low_y
+    lassign [center $high_term] high_x high_y
+    set x [expr {($low_x + $high_x) / 2.0 / $dbu}]
+    if {abs($low_y - [$macro_box yMin]) < abs($low_y - [$macro_box yMax])} {
+      set y [expr {[$macro_box yMin] / double($dbu) - $room_step}]
+    } else {
+      set y [expr {[$macro_box yMax] / double($dbu) + $room_step}]
+    }
+    dict set lane_muxes $lane $bit [list $low_term $high_term $x $y]
+    lappend points [list $x $y]
+  }
+  set mean_x [expr {([lindex $points 0 0] + [lindex $points end 0]) / 2.0}]
+  lappend select_points [list $mean_x [lindex $points 0 1]]
+}
+set anchor [list [expr {round([tcl::mathop::+ {*}[lmap point $select_points {lindex $point 0}]] / 4.0 * $dbu)}] \
+  [expr {round([tcl::mathop::+ {*}[lmap point $select_points {lindex $point 1}]] / 4.0 * $dbu)}]]
+
+# Tell an ungated clk leaf: clock buffers only up to the port, and no clock gate among its loads
+proc free_clk_leaf {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match *dlclkp* [[[$term getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+  return 0
+}
+
+# Tell whether a point lies in an ECO room
+set rooms {}
+foreach role {SP0 SP1} {
+  set box [[macro_by_role $role] getBBox]
+  set depth [expr {round($eco_room_depth * $dbu)}]
+  lappend rooms [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  lappend rooms [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+}
+proc in_room {point} {
+  global rooms
+  lassign $point x y
+  foreach room $rooms {
+    lassign $room x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Choose the chain position: a scan flop in a room on an ungated clk leaf, whose SCD comes from another scan flop
+set leaf_verdicts [dict create]
+set next_flop ""
+set best 0
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} {
+    continue
+  }
+  set point [center $inst]
+  if {![in_room $point]} {
+    continue
+  }
+  set previous [[$scan_data getNet] getFirstOutput]
+  if {$previous eq "NULL" || [[$previous getInst] findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set clock [pin_net $inst CLK]
+  set leaf [$clock getName]
+  if {![dict exists $leaf_verdicts $leaf]} {
+    dict set leaf_verdicts $leaf [free_clk_leaf $clock]
+  }
+  if {![dict get $leaf_verdicts $leaf]} {
+    continue
+  }
+  set gap [distance $point $anchor]
+  if {$next_flop eq "" || $gap < $best} {
+    set next_flop $inst
+    set best $gap
+  }
+}
+if {$next_flop eq ""} {
+  error "eco: no scan flop on an ungated clk leaf in the ECO rooms"
+}
+set previous_flop [[[$next_flop findITerm SCD] getNet] getFirstOutput]
+puts "eco: chain position [[$previous_flop getInst] getName] -> $flop_name -> [$next_flop getName], leaf [[pin_net $next_flop CLK] getName]"
+
+# Take the reset from the nearest buffer of intake_enable's reset tree
+set reset_root [source_net [pin_net [find_inst intake_enable] RESET_B]]
+set flop_point [center $next_flop]
+set reset_net ""
+set nearest 0
+foreach inst [$block getInsts] {
+  set term [$inst findITerm RESET_B]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set gap [distance [center $inst] $flop_point]
+  if {$reset_net ne "" && $gap >= $nearest} {
+    continue
+  }
+  if {[source_net [$term getNet]] eq $reset_root} {
+    set reset_net [$term getNet]
+    set nearest $gap
+  }
+}
+puts "eco: reset from [$reset_net getName]"
+
+# Add the CONTROL[1] register and stitch it into the chain
+set pricing [new_net eco_write_pricing]
+set pricing_next [new_net eco_write_pricing_next]
+lassign [center $next_flop] flop_x flop_y
+set flop [add_cell $flop_cell $flop_name [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}] [dict create \
+  CLK [pin_net $next_flop CLK] D $pricing_next SCD [pin_net $next_flop SCD] SCE [pin_net $next_flop SCE] \
+  RESET_B $reset_net Q $pricing]]
+[$next_flop findITerm SCD] connect $pricing
+
+# Load it when CONTROL is written with byte 0 enabled
+lassign [center $control_gate] gate_x gate_y
+set gate_x [expr {$gate_x / double($dbu)}]
+set gate_y [expr {$gate_y / double($dbu)}]
+set load [new_net eco_write_pricing_load]
+add_cell sky130_fd_sc_hd__and2_1 eco_pricing_load $gate_x $gate_y [dict create \
+  A $config_write B [pin_net [find_inst {reg_req_wstrb[0]}] Q] X $load]
+add_cell sky130_fd_sc_hd__mux2_1 eco_pricing_mux $gate_x $gate_y [dict create \
+  A0 $pricing A1 [pin_net [find_inst {append_write_value[1]}] Q] S $load X $pricing_next]
+
+# Read it back in CONTROL bit 1
+# A local read of CONTROL gave 0 in bit 1, so OR the register into the response flop's next state under that read.
+set response [find_inst {reg_rsp_rdata[1]}]
+set response_next [pin_net $response D]
+set control_read [new_net eco_control_read]
+set response_merged [new_net eco_response_bit1]
+lassign [center $decode] decode_x decode_y
+add_cell sky130_fd_sc_hd__and4bb_1 eco_control_decode [expr {$decode_x / double($dbu)}] [expr {$decode_y / double($dbu)}] [dict create \
+  A_N $word_nonzero B_N $request_write C $local_hit D $request_valid X $control_read]
+lassign [center $response] response_x response_y
+[$response findITerm D] disconnect
+add_cell sky130_fd_sc_hd__a21o_1 eco_response_merge [expr {$response_x / double($dbu)}] [expr {$response_y / double($dbu)}] [dict create \
+  A1 $control_read A2 $pricing B1 $response_next X $response_merged]
+[$response findITerm D] connect $response_merged
+
+# Put a half select in front of each seek_q bit
+# The mux goes where the lane's own path leaves the macro net, so that the read-back flops on SP0's dout0 keep the raw word.
+set index 0
+foreach {lane port} $lane_ports {
+  set select [new_net eco_write_half_$lane]
+  set kind0 [pin_net [find_inst u_lane$lane.l1_kind_q\[0\]] Q]
+  set kind1 [pin_net [find_inst u_lane$lane.l1_kind_q\[1\]] Q]
+  lassign [lindex $select_points $lane] select_x select_y
+  add_cell $select_cell eco_lane_select_$lane $select_x $select_y [dict create A_N $kind1 B $kind0 C $pricing X $select]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lassign [dict get $lane_muxes $lane $bit] low_term high_term x y
+    set entry [[find_inst u_lane$lane.seek_q\[$bit\]] findITerm D]
+    while {1} {
+      set net [$entry getNet]
+      set driver [$net getFirstOutput]
+      if {[llength [$net getITerms]] != 2 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        break
+      }
+      set entry [[$driver getInst] findITerm A]
+    }
+    set low [$entry getNet]
+    if {[$low getFirstOutput] ne $low_term} {
+      lassign [center [$entry getInst]] x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      puts [format "eco: lane %d bit %d leaves the macro net at %s, so its mux goes there (%.1f %.1f)" $lane $bit [[$entry getInst] getName] $x $y]
+    }
+    set high [$high_term getNet]
+    if {$high eq "NULL"} {
+      set high [new_net eco_seek_word_${lane}_[expr {$bit + 16}]]
+      $high_term connect $high
+    }
+    set selected [new_net eco_seek_select_${lane}_$bit]
+    $entry disconnect
+    add_cell $mux_cell eco_seek_mux_${lane}_$bit $x $y [dict create A0 $low A1 $high S $select X $selected]
+    $entry connect $selected
+  }
+}
+puts "eco: added [llength $added] cells"
+
+# Legalize new cells with every other cell locked
+proc legalize {cells} {
+  set block [ord::get_db_block]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+  pad_cells
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Take the wires off every net whose pins changed or moved, and return those nets
+proc clear_changed {before} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# Route in detail
+# Some base wires stop the router as it reads them: a corner that ends in an extended point (DRT-1010, about 70 nets
+# of the base) and a pin without access (DRT-1231). Take the wires off each net that an error names and try again.
+proc route_eco {report} {
+  global eco_route_iterations
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $eco_route_iterations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets [dict create]
+    foreach line [split $output "\n"] {
+      if {![string match {\[ERROR DRT-*} $line]} {
+        continue
+      }
+      if {[regexp {on net (\S+)} $line match name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          dict set nets $net 1
+        }
+      }
+      foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([A-Za-z_0-9\\\[\]]+)} $line] {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+          dict set nets [[$inst findITerm $pin_name] getNet] 1
+        }
+      }
+    }
+    set cleared 0
+    foreach net [dict keys $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: detailed_route stopped ($message), wires taken off $cleared nets"
+    if {!$cleared} {
+      error $message
+    }
+  }
+  error "eco: detailed_route stopped four times"
+}
+
+# Tell whether a wire has a corner that ends in an extended point, which the router can not read back (DRT-1010)
+proc has_extended_corner {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set points [lrange [concat $points [list [lrange [$decoder getPoint] 0 1]]] end-2 end]
+      if {$op == $::odb::dbWireDecoder_POINT_EXT && [llength $points] == 3} {
+        lassign $points first middle last
+        if {([lindex $first 0] == [lindex $middle 0]) != ([lindex $middle 0] == [lindex $last 0])} {
+          return 1
+        }
+      }
+    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set points {}
+    }
+  }
+  return 0
+}
+
+legalize $added
+set rerouted [clear_changed $before]
+puts "eco: [llength $rerouted] nets to route"
+
+# Take the base wires that the router would stop on, so that it routes those nets again from their guides
+set unreadable 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [has_extended_corner [$net getWire]]} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
+    incr unreadable
+  }
+}
+puts "eco: $unreadable base nets with wires that the router can not read, to route again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# Keep guides only on the nets to route
+# With the base guides left in place the router routed every net again over its old wires (2,074,551 violations
+# after the first pass). A net without guides keeps its wires.
+proc keep_guides {nets} {
+  set keep [dict create]
+  foreach net $nets {
+    dict set keep $net 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $keep $net]} {
+      $net clearGuides
+    }
+  }
+}
+keep_guides $rerouted
+set route_start [clock seconds]
+route_eco $out/drc.rpt
+puts "eco: routed in [expr {[clock seconds] - $route_start}] s"
+
+# Protect the changed nets from antennas, a diode at each sink
+# repair_antennas would also work on every violating net of the base, so diodes go on the changed nets by hand.
+for {set round 1} {1} {incr round} {
+  set violators {}
+  foreach net $rerouted {
+    if {[check_antennas -net [$net getName]] > 0} {
+      lappend violators $net
+    }
+  }
+  puts "eco: antenna check $round, [llength $violators] routed nets violate"
+  if {![llength $violators] || $round > $eco_antenna_rounds} {
+    break
+  }
+  set before [signatures]
+  global_route -start_incremental
+  set diodes {}
+  foreach net $violators {
+    set sinks [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    foreach term $sinks {
+      lassign [center [$term getInst]] x y
+      set diode [add_cell $diode_cell eco_diode_[llength $added] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict create]]
+      [$diode findITerm DIODE] connect $net
+      lappend diodes $diode
+    }
+  }
+  legalize $diodes
+  clear_changed $before
+  global_route -end_incremental
+  route_eco $out/drc_$round.rpt
+}
+puts "eco: added [llength $added] cells"
+
+# Fill, connect supplies and save
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
