@@ -112,7 +112,7 @@ route_detail: route_global
 # Repair on extracted parasitics, and route the changes
 route_repair: route_detail
 	@$(STAMP) $(OUT)/route/repair.stamp --name route_repair $(ECHO) detail: repair: routed: repaired: \
-		--inputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt flow/lib/route_repair.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt flow/lib/route_repair.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_repaired.odb \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/repair.log flow/lib/route_repair.tcl
 

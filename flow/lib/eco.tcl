@@ -1,6 +1,7 @@
 # Functional ECO of revision mcs_eco
 
 source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/lib/reroute.tcl
 set out $::env(STAGE_OUT)
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
@@ -78,29 +79,6 @@ proc add_cell {master name x y pins} {
 
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
-}
-
-# Give each net a signature of its pins and their places
-proc net_signature {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lappend pins [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
-  }
-  foreach term [$net getBTerms] {
-    lappend pins [$term getName]
-  }
-  return [lsort $pins]
-}
-
-proc signatures {} {
-  set result [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set result [$net getName] [net_signature $net]
-    }
-  }
-  return $result
 }
 
 # Find the seek copies and the faces of their dout pins
@@ -385,25 +363,6 @@ proc legalize {cells} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-}
-
-# Take the wires off every net whose pins changed or moved, and return those nets
-proc clear_changed {before} {
-  set changed {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend changed $net
-    }
-  }
-  return $changed
 }
 
 # Route in detail

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/util.tcl
 source $::env(FLOW_DIR)/lib/route_rounds.tcl
+source $::env(FLOW_DIR)/lib/reroute.tcl
 set out $::env(STAGE_OUT)
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
@@ -36,19 +37,6 @@ proc report_routed {name} {
     [expr {[sta::worst_slack_cmd min] * 1e9}] $slew $cap]
 }
 
-# Give each net a signature of its pins and their places
-proc net_signature {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lappend pins [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
-  }
-  foreach term [$net getBTerms] {
-    lappend pins [$term getName]
-  }
-  return [lsort $pins]
-}
-
 extract_routed routed
 report_routed routed
 
@@ -66,12 +54,7 @@ if {$violations > 0} {
 }
 
 # Remember every signal net's pins before the repair
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_signature $net]
-  }
-}
+set before [signatures]
 
 # Repair
 global_route -start_incremental
@@ -85,20 +68,7 @@ detailed_placement
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved, so that the router redoes them
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
+set rerouted [llength [clear_changed $before]]
 puts "repair: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
 
