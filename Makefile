@@ -43,8 +43,13 @@ outline: synth
 		--macro build/mcs/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef:sky130_sram_2kbyte_1rw1r_32x512_8:6 \
 		--macro build/mcs/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef:sky130_sram_1kbyte_1rw1r_32x256_8:2
 
-# Rebuild from a clean checkout and run the whole sign-off
+# Rebuild both revisions from a clean checkout and sign each off
+# The two runs go one after the other, since each with --record rewrites runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
-signoff: final
-	$(MAKE) --no-print-directory scan-shift
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+SIGNOFF_FLAGS ?=
+ECO_CONFIG := signoff/mcs_eco.toml
+signoff: final eco-final
+	$(MAKE) --no-print-directory scan-shift eco-scan-shift
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); base=$$?; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); eco=$$?; \
+	test $$base -eq 0 -a $$eco -eq 0

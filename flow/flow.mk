@@ -54,7 +54,7 @@ scan: floorplan
 # Global placement and chain stitching
 place_global: scan
 	@$(STAMP) $(OUT)/place/global.stamp --name place_global $(ECHO) \
-		--inputs $(OUT)/scan/$(DESIGN).odb flow/lib/place_global.tcl flow/lib/scan_stitch.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/scan/$(DESIGN).odb flow/lib/place_global.tcl flow/lib/anchors.tcl flow/lib/scan_stitch.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/place/$(DESIGN)_global.odb \
 		-- env STAGE_IN=$(OUT)/scan/$(DESIGN).odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/global.log flow/lib/place_global.tcl
 

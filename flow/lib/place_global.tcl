@@ -1,16 +1,19 @@
 # Global placement
 
 source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/lib/anchors.tcl
 set out $::env(STAGE_OUT)
 open_stage $::env(STAGE_IN)
 
 # Place
 pad_cells
+set anchored [place_anchors $anchor_boxes]
 set options {}
 if {$place_routability} {
   lappend options -routability_driven
 }
 global_placement -density $place_density -pad_left $place_pad_global -pad_right $place_pad_global {*}$options
+release_anchors $anchored
 
 # Stitch the chains in placement order
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl

@@ -101,6 +101,11 @@ set thread_count 8
 # cluster and overflowed global routing there (run first-tree), so the placer spreads it further.
 set place_density 0.35
 set place_routability 0
+# Registers held in boxes during global placement, as a pattern and a box in um for each unit
+# Anchoring the lanes at their seek copies' dout faces and the select between them took the lane-to-select path from
+# -25.4 to -4.4 ns before repair, but global-route overflow rose from 1,131 to 3,653, and to 4,694 with every lane
+# north of the copies (closure trials), so no unit is anchored.
+set anchor_boxes {}
 # Cell padding in sites on each side, for global placement and for every legalization
 # Padding of 2 and 1 sites cut the detailed router's violations after two rounds from 130,679 to 73,661 (run pad-trial).
 set place_pad_global 2

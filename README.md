@@ -81,7 +81,7 @@ You need the `signoff` command (the project's sign-off tool, installed on the bu
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make final` | The flow on to the clock tree, routing, repair on the routed database (only once the route is clean), fill, the final database, DEF, netlist and GDS |
-| `make signoff` | `make final`, the scan-shift check on the final netlist, then the full `signoff run signoff/mcs.toml`; it stops at any global-route overflow |
+| `make signoff` | `make final` and `make eco-final`, the scan-shift check on both final netlists, then the full `signoff run` of `signoff/mcs.toml` and of `signoff/mcs_eco.toml` (`SIGNOFF_FLAGS` adds `--release` or `--record`); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
 | `make scan-shift` | Shifts a pattern through all eight chains of the final netlist (`scan-shift-placed` does so after global placement, `scan-shift-bad` on two broken chains) |
 | `make outline` | Core and die outline at 46% and 3:1 from the synthesized area (the floorplan uses the frozen figures) |
 | `make views` | Hand-off views of the final database: GDS, LEF abstract, Liberty at ss, tt and ff, netlist, SPEF and mode SDCs (`make views-check` reads them back) |
