@@ -72,3 +72,10 @@ views-check:
 			grep '^check_sdc_view: .* setup' $$log; \
 		done; \
 	done
+
+# Views of revision mcs_eco, from the ECO stage's final database
+.PHONY: eco-views eco-views-check
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_OUT)/final/$(DESIGN).odb VIEWS_GDS=$(ECO_OUT)/final/$(DESIGN).gds VIEWS_OUT=$(ECO_OUT)/views
+eco-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS_ODB=$(ECO_OUT)/final/$(DESIGN).odb VIEWS_GDS=$(ECO_OUT)/final/$(DESIGN).gds VIEWS_OUT=$(ECO_OUT)/views

@@ -75,6 +75,92 @@ to place the L2 registers in front of the ``dout`` pins and the select
 registers between the copies before global placement, fixed, so that the
 rest of each unit follows them.
 
+Register anchors
+----------------
+
+Global placement was run again from the scan database of run3 with the
+registers of each lane and of the select fixed in boxes while the placer ran
+(``anchor_boxes`` in the setup, ``flow/lib/anchors.tcl``), and released to
+legalization afterwards. The global router then ran on the unrepaired
+placement at the flow's derates (met1 0.15, met2 0.10). Slack is the worst
+path from a lane register to a select register, at ss on the unrepaired
+placement, so it compares only between these trials.
+
+========== ========================================= ========= ============ ============ ============
+Trial      Lane and select boxes                      HPWL m    Overflow     Lane to      Lane to
+                                                                 (zero cap)   select,      select,
+                                                                              placed       global route
+========== ========================================= ========= ============ ============ ============
+base       none                                       6.02      1,131 (757)  -25.383 ns   -49.954 ns
+anch       lanes 0 and 2 below, 1 and 3 above their   6.35      3,653        -4.439 ns    -7.369 ns
+           seek copy's ``dout`` face, select above               (3,060)
+           the lane channel
+north      every lane and the select above the        6.37      4,694        -6.462 ns    -9.862 ns
+           seek copies                                           (2,699)
+sel        select above the lane channel only         n/a       stopped      n/a          n/a
+                                                                 (GRT-0229)
+========== ========================================= ========= ============ ============ ============
+
+Anchoring shortens the running minimum by a factor of five to seven, as
+expected, but triples the overflow. In trial anch the lanes below the seek
+copies send their results and receive the queue's candidate words through
+the lane channel and over the copies on met5, and the overflow gathers over
+SP0, SP1 and the lane channel (x 1,800 to 2,600 um, y 100 to 500 um). With
+every lane above the copies it moves to a column from SP1's east face up to
+the north edge (x 2,500 to 2,800 um), where the lanes' register and port
+nets leave. The flow keeps the anchor list empty.
+
+Band heights
+------------
+
+The same trial on floorplans with other shares of the free height between
+the north, centre and south bands, at the flow's derates:
+
+=================== =============== ========= ============ ==============
+Bands (shares)      Extent row at   HPWL m    Overflow     Zero capacity
+=================== =============== ========= ============ ==============
+110, 290, 110       y 826.26        6.02      1,131        757
+140, 200, 130       y 784.86        6.07      820          710
+125, 245, 120       y 805.56        6.03      1,679        1,294
+=================== =============== ========= ============ ==============
+
+The overflow does not follow the shares in one direction, and in every case
+most of it lies on gcells of zero capacity inside the macro footprints. Why
+those gcells have no met5 capacity left was not found. No share reaches zero, so the floorplan keeps
+110, 290 and 110.
+
+Layer use
+---------
+
+One congestion round of the global router on trial base (``-verbose``)
+reports the layers as follows:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            777709        316829           40.74%            10 /  2 / 6805
+   met2            855863        270003           31.55%             2 /  8 / 912
+   met3            711724        346679           48.71%             5 /  1 / 3068
+   met4            503759         44638            8.86%             1 /  3 / 3798
+   met5            129368         55519           42.92%             2 /  1 / 2036
+
+met4 carries less than a tenth of its tracks, yet its overflow is the second
+largest, all of it on the macros' blocked gcells, where vertical runs cut
+through the SRAMs instead of turning into the channels. The horizontal
+layers carry 41 to 49% on average, so the shortage is local to the bands'
+worst cuts and the macro rows rather than global. Five congestion rounds
+bring the total from 16,619 down to the 1,131 of the table above, 15 rounds
+to 456 and 30 rounds to 621, so the flow's global route now takes 15.
+
+============ ======== ======== ======== ======== ======== ======== ============
+Rounds       met1     met2     met3     met4     met5     Total    Wire length
+============ ======== ======== ======== ======== ======== ======== ============
+1            6,805    912      3,068    3,798    2,036    16,619   8.40 m
+5            .        .        .        .        .        1,131    .
+15           153      153      26       108      16       456      8.97 m
+30           227      245      52       85       12       621      9.08 m
+============ ======== ======== ======== ======== ======== ======== ============
+
 Not done
 --------
 
