@@ -26,6 +26,11 @@ proc route_detail_rounds {prefix} {
   set report $out/${prefix}drc.rpt
   detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter $route_detail_iterations -verbose 1
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set left [count_violations $report]
+    if {$left} {
+      puts "detail: $left router violations remain, so antenna repair waits for a clean route"
+      break
+    }
     set violations [check_antennas -report_file $out/${prefix}antenna_$round.rpt]
     puts "detail: antenna round $round, $violations nets violate"
     if {!$violations} {
