@@ -156,10 +156,27 @@ to 456 and 30 rounds to 621, so the flow's global route now takes 15.
 Rounds       met1     met2     met3     met4     met5     Total    Wire length
 ============ ======== ======== ======== ======== ======== ======== ============
 1            6,805    912      3,068    3,798    2,036    16,619   8.40 m
-5            .        .        .        .        .        1,131    .
 15           153      153      26       108      16       456      8.97 m
 30           227      245      52       85       12       621      9.08 m
 ============ ======== ======== ======== ======== ======== ======== ============
+
+The five-round figure of 1,131 comes from the probe without ``-verbose``, so
+its layers were not printed. On the tree database of run3, where the flow
+had routed with 5 rounds (its global route log was not kept), the same
+router gave:
+
+============ ======== ======== ======== ======== ======== ======== ============
+Rounds       met1     met2     met3     met4     met5     Total    Wire length
+============ ======== ======== ======== ======== ======== ======== ============
+5 (run3)     n/a      n/a      n/a      n/a      n/a      1,623    n/a
+15           8        1        159      1        25       194      10.13 m
+20           3        0        142      1        15       161      10.23 m
+25           1        0        130      0        15       146      10.28 m
+============ ======== ======== ======== ======== ======== ======== ============
+
+At 15 rounds only two gcells of the remaining 194 lie inside a macro. With
+15 rounds the anchored placement of trial anch still overflows by 2,443,
+against 456 for trial base.
 
 Not done
 --------
