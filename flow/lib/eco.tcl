@@ -2,12 +2,13 @@
 
 source $::env(FLOW_DIR)/lib/util.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
+source $::env(FLOW_DIR)/lib/eco_wires.tcl
+set_thread_count $::env(ECO_THREADS)
 set out $::env(STAGE_OUT)
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set eco_route_iterations $::env(ECO_ROUTE_ITERATIONS)
 set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
 
 set mux_cell sky130_fd_sc_hd__mux2_2
@@ -97,8 +98,6 @@ set room_step [expr {$eco_room_depth / 2.0}]
 
 # Record every signal net's pins before the edit
 set before [signatures]
-
-global_route -start_incremental
 
 # Find the sources of the CONTROL[1] register's load enable and read-back
 # The gate of the CONTROL clock holds config_write[0] = valid & write & local_hit & (word == 0), as NOR(word != 0, NAND3(...)).
@@ -365,139 +364,199 @@ proc legalize {cells} {
   check_placement -verbose
 }
 
-# Route in detail
-# Some base wires stop the router as it reads them: a corner that ends in an extended point (DRT-1010, about 70 nets
-# of the base) and a pin without access (DRT-1231). Take the wires off each net that an error names and try again.
-proc route_eco {report} {
-  global eco_route_iterations
+# Name the nets of the pins and nets that router errors cite
+proc cited_nets {output} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter $eco_route_iterations -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  set nets [dict create]
+  foreach line [split $output "\n"] {
+    if {![string match {*ERROR DRT-*} $line]} {
+      continue
     }
-    set nets [dict create]
-    foreach line [split $output "\n"] {
-      if {![string match {\[ERROR DRT-*} $line]} {
-        continue
-      }
-      if {[regexp {on net (\S+)} $line match name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-          dict set nets $net 1
-        }
-      }
-      foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([A-Za-z_0-9\\\[\]]+)} $line] {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-          dict set nets [[$inst findITerm $pin_name] getNet] 1
-        }
-      }
+    if {[regexp {on net (\S+)} $line match name] && [set net [$block findNet $name]] ne "NULL"} {
+      dict set nets $net 1
     }
-    set cleared 0
-    foreach net [dict keys $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([A-Za-z_0-9\\\[\]]+)} $line] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+        dict set nets [[$inst findITerm $pin_name] getNet] 1
       }
-    }
-    puts "eco: detailed_route stopped ($message), wires taken off $cleared nets"
-    if {!$cleared} {
-      error $message
     }
   }
-  error "eco: detailed_route stopped four times"
+  return [dict keys $nets]
 }
 
-# Tell whether a wire has a corner that ends in an extended point, which the router can not read back (DRT-1010)
-proc has_extended_corner {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points {}
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-      set points [lrange [concat $points [list [lrange [$decoder getPoint] 0 1]]] end-2 end]
-      if {$op == $::odb::dbWireDecoder_POINT_EXT && [llength $points] == 3} {
-        lassign $points first middle last
-        if {([lindex $first 0] == [lindex $middle 0]) != ([lindex $middle 0] == [lindex $last 0])} {
-          return 1
+# Count the router's violations, and those that touch the given nets
+proc count_report {report nets} {
+  set names [dict create]
+  foreach net $nets {
+    dict set names [$net getName] 1
+  }
+  set total 0
+  set touching 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr total
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {[dict exists $names $name]} {
+          incr touching
+          break
         }
       }
-    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set points {}
     }
   }
-  return 0
+  close $handle
+  return [list $total $touching]
+}
+
+# Route nets in a scratch session that holds every other net's wires, and copy their new wires in
+# Routing this database in place reworks every violation of the unconverged base (about 47,700 nets in run
+# eco-trial). Nets with wires over the given new cells are routed again too, and so is the net of a pin that the
+# router can not reach (DRT-1231).
+proc route_held {nets cells name} {
+  global out
+  set block [ord::get_db_block]
+  set scratch $out/held_$name
+  file mkdir $scratch
+
+  # Write the patched database as DEF
+  # The DEF reader refuses SOFT beside PARTIAL on a placement blockage, which the writer puts there, so the
+  # scratch copy drops SOFT. Placement blockages do not bear on routing.
+  write_def $scratch/patched.def
+  set handle [open $scratch/patched.def]
+  set text [read $handle]
+  close $handle
+  set handle [open $scratch/patched.def w]
+  puts -nonewline $handle [string map {"+ SOFT + PARTIAL" "+ PARTIAL"} $text]
+  close $handle
+  unset text
+
+  # Route, freeing cited nets
+  set ::env(ECO_DEF) $scratch/patched.def
+  set ::env(ECO_NETS) $scratch/nets.txt
+  set ::env(ECO_SCRATCH) $scratch
+  set ::env(ECO_REPORT) $scratch/drc.rpt
+  set ::env(ECO_ROUTED) $scratch/routed.def
+  set ::env(ECO_FREED) $scratch/freed.txt
+  set ::env(ECO_CELLS) $scratch/cells.txt
+  set handle [open $scratch/cells.txt w]
+  foreach inst $cells {
+    puts $handle [$inst getName]
+  }
+  close $handle
+  set start [clock seconds]
+  for {set attempt 1} {1} {incr attempt} {
+    set handle [open $scratch/nets.txt w]
+    foreach net $nets {
+      puts $handle [$net getName]
+    }
+    close $handle
+    set failed [catch {exec openroad -exit -no_init -no_splash $::env(FLOW_DIR)/lib/eco_route.tcl >& $scratch/route_$attempt.log}]
+    set handle [open $scratch/route_$attempt.log]
+    set output [read $handle]
+    close $handle
+    foreach line [split $output "\n"] {
+      if {[string match "eco_route:*" $line]} {
+        puts $line
+      }
+    }
+    if {!$failed} {
+      break
+    }
+    set cited [lmap net [cited_nets $output] {expr {$net in $nets ? [continue] : $net}}]
+    puts "eco: the scratch route stopped (attempt $attempt, see $scratch/route_$attempt.log), [llength $cited] more nets freed"
+    if {![llength $cited] || $attempt >= 4} {
+      error "eco: the scratch route stopped, see $scratch/route_$attempt.log"
+    }
+    lappend nets {*}$cited
+  }
+
+  # Copy the routed wires in
+  set handle [open $scratch/freed.txt]
+  while {[gets $handle line] >= 0} {
+    lappend nets [$block findNet $line]
+  }
+  close $handle
+  set wiring [read_def_wiring $scratch/routed.def [lmap net $nets {$net getName}]]
+  foreach net $nets {
+    if {[dict exists $wiring [$net getName]] && [llength [dict get $wiring [$net getName]]]} {
+      put_wiring $net [dict get $wiring [$net getName]]
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lassign [count_report $scratch/drc.rpt $nets] total touching
+  puts "eco: $name, [llength $nets] nets routed in [expr {[clock seconds] - $start}] s, $touching router violations on them ($total in the report)"
+  return $nets
 }
 
 legalize $added
 set rerouted [clear_changed $before]
 puts "eco: [llength $rerouted] nets to route"
+set rerouted [route_held $rerouted $added route]
 
-# Take the base wires that the router would stop on, so that it routes those nets again from their guides
-set unreadable 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [has_extended_corner [$net getWire]]} {
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
-    incr unreadable
-  }
-}
-puts "eco: $unreadable base nets with wires that the router can not read, to route again"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-
-# Keep guides only on the nets to route
-# With the base guides left in place the router routed every net again over its old wires (2,074,551 violations
-# after the first pass). A net without guides keeps its wires.
-proc keep_guides {nets} {
-  set keep [dict create]
-  foreach net $nets {
-    dict set keep $net 1
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {![dict exists $keep $net]} {
-      $net clearGuides
+# Name the pins of a net that break an antenna rule
+proc antenna_pins {net report} {
+  set block [ord::get_db_block]
+  check_antennas -net [$net getName] -report_file $report
+  set pins [dict create]
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line match inst_name pin_name]} {
+      set term [[$block findInst $inst_name] findITerm $pin_name]
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      dict set pins $term 1
     }
   }
+  close $handle
+  return [dict keys $pins]
 }
-keep_guides $rerouted
-set route_start [clock seconds]
-route_eco $out/drc.rpt
-puts "eco: routed in [expr {[clock seconds] - $route_start}] s"
 
-# Protect the changed nets from antennas, a diode at each sink
+# Protect the routed nets from antennas, a diode beside each violating pin
 # repair_antennas would also work on every violating net of the base, so diodes go on the changed nets by hand.
+# A pin that still violates with its diode gets no second one, because a diode at the same place changes nothing.
+set protected [dict create]
 for {set round 1} {1} {incr round} {
-  set violators {}
+  set violators [dict create]
   foreach net $rerouted {
-    if {[check_antennas -net [$net getName]] > 0} {
-      lappend violators $net
+    set pins [antenna_pins $net $out/antenna.rpt]
+    if {[llength $pins]} {
+      dict set violators $net $pins
     }
   }
-  puts "eco: antenna check $round, [llength $violators] routed nets violate"
-  if {![llength $violators] || $round > $eco_antenna_rounds} {
+  set open_pins [lmap pin [concat {*}[dict values $violators]] {expr {[dict exists $protected $pin] ? [continue] : $pin}}]
+  puts "eco: antenna check $round, [dict size $violators] routed nets violate, [llength $open_pins] pins without a diode"
+  if {![llength $open_pins] || $round > $eco_antenna_rounds} {
     break
   }
   set before [signatures]
-  global_route -start_incremental
   set diodes {}
-  foreach net $violators {
-    set sinks [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    foreach term $sinks {
-      lassign [center [$term getInst]] x y
-      set diode [add_cell $diode_cell eco_diode_[llength $added] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict create]]
-      [$diode findITerm DIODE] connect $net
-      lappend diodes $diode
-    }
+  foreach term $open_pins {
+    lassign [center [$term getInst]] x y
+    set diode [add_cell $diode_cell eco_diode_[llength $added] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict create]]
+    [$diode findITerm DIODE] connect [$term getNet]
+    lappend diodes $diode
+    dict set protected $term 1
   }
   legalize $diodes
-  clear_changed $before
-  global_route -end_incremental
-  route_eco $out/drc_$round.rpt
+  foreach net [route_held [clear_changed $before] $diodes antenna_$round] {
+    if {$net ni $rerouted} {
+      lappend rerouted $net
+    }
+  }
+}
+dict for {net pins} $violators {
+  puts "eco: [$net getName] still breaks the antenna rule at [join [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] {, }]"
 }
 puts "eco: added [llength $added] cells"
+
+# List the nets that got new wires
+set handle [open $out/routed_nets.txt w]
+foreach net $rerouted {
+  puts $handle [$net getName]
+}
+close $handle
 
 # Fill, connect supplies and save
 filler_placement $fill_cells

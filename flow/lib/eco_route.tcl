@@ -1,0 +1,177 @@
+# Held-net routing of the ECO
+
+source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/lib/eco_wires.tcl
+set_thread_count $::env(ECO_THREADS)
+set ::clock_tree_built 1
+read_views
+read_def -continue_on_errors $::env(ECO_DEF)
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# Read the nets to route
+set to_route [dict create]
+set handle [open $::env(ECO_NETS)]
+while {[gets $handle name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: no net $name in $::env(ECO_DEF)"
+  }
+  dict set to_route $net 1
+}
+close $handle
+
+# Bin the new cells by place, 10 um to a bin
+set bin_size 10000
+set cell_bins [dict create]
+set handle [open $::env(ECO_CELLS)]
+while {[gets $handle name] >= 0} {
+  set box [[$block findInst $name] getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+      dict lappend cell_bins $x,$y $cell
+    }
+  }
+}
+close $handle
+
+# Tell whether a box meets a new cell
+proc on_new_cell {x1 y1 x2 y2} {
+  global bin_size cell_bins
+  for {set x [expr {$x1 / $bin_size}]} {$x <= $x2 / $bin_size} {incr x} {
+    for {set y [expr {$y1 / $bin_size}]} {$y <= $y2 / $bin_size} {incr y} {
+      if {![dict exists $cell_bins $x,$y]} {
+        continue
+      }
+      foreach cell [dict get $cell_bins $x,$y] {
+        lassign $cell cell_x1 cell_y1 cell_x2 cell_y2
+        if {$x1 < $cell_x2 && $x2 > $cell_x1 && $y1 < $cell_y2 && $y2 > $cell_y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Give the shapes of a regular wire, or "free" when one on li1 or met1 meets a new cell
+# Segments come from the database's own geometry (dbWire getShape at each point's id), so that default and explicit
+# extensions come out exactly as the router would read them. Patch rectangles come back as "patch".
+# A held wire over a new cell's pins shorts them, and the router can not move it, so such a net is routed again.
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set started 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - \
+      $::odb::dbWireDecoder_SHORT - $::odb::dbWireDecoder_VWIRE {
+        set started 0
+      } \
+      $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+        if {$started} {
+          set shape [$wire getShape [$decoder getJunctionId]]
+          set layer [$shape getTechLayer]
+          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {[$layer getName] in {li1 met1} && [on_new_cell {*}$box]} {
+            return free
+          }
+          lappend shapes [list $layer {*}$box]
+        }
+        set started 1
+      } \
+      $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
+        lassign [$decoder getPoint] x y
+        set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {[[$via getBottomLayer] getName] eq "li1" && [on_new_cell $x $y $x $y]} {
+          return free
+        }
+        lappend shapes [list $via $x $y]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        lappend shapes patch
+      }
+  }
+  return $shapes
+}
+
+# Hold every other signal net as special wiring, which the router keeps as fixed shapes
+# Each held segment is also an obstruction while the global router runs, so that it routes around the held wires.
+set start [clock seconds]
+set held 0
+set freed {}
+set patched {}
+set obstructions {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $to_route $net] && [$net getWire] ne "NULL"} {
+    set shapes [wire_shapes [$net getWire]]
+    if {$shapes eq "free"} {
+      dict set to_route $net 1
+      lappend freed [$net getName]
+    }
+  }
+  if {[dict exists $to_route $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {$shape eq "patch"} {
+        lappend patched [$net getName]
+      } elseif {[llength $shape] == 3} {
+        odb::dbSBox_create $swire {*}$shape NONE
+      } else {
+        odb::dbSBox_create $swire {*}$shape NONE
+        lappend obstructions [odb::dbObstruction_create $block {*}$shape]
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr held
+  }
+  $net setSpecial
+}
+set patched [lsort -unique $patched]
+
+# Add the patch rectangles of held nets from the DEF text
+dict for {name ops} [read_def_wiring $::env(ECO_DEF) $patched] {
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  foreach rect [wiring_rects $ops] {
+    odb::dbSBox_create $swire {*}$rect NONE
+  }
+}
+puts "eco_route: [dict size $to_route] nets to route ([llength $freed] with wires over new cells), $held nets held ([llength $patched] with patches), in [expr {[clock seconds] - $start}] s"
+
+# Route the free nets
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set start [clock seconds]
+global_route -allow_congestion -verbose -congestion_report_file $::env(ECO_SCRATCH)/congestion.rpt
+puts "eco_route: global route in [expr {[clock seconds] - $start}] s"
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set vias_before [llength [$block getVias]]
+set start [clock seconds]
+detailed_route -output_drc $::env(ECO_REPORT) -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+puts "eco_route: detailed route in [expr {[clock seconds] - $start}] s"
+if {[llength [$block getVias]] != $vias_before} {
+  error "eco_route: the router made block vias, which the stage's database does not have"
+}
+
+# Write the routed nets for the stage to copy, and name those freed here
+write_def $::env(ECO_ROUTED)
+set handle [open $::env(ECO_FREED) w]
+foreach name $freed {
+  puts $handle $name
+}
+close $handle
