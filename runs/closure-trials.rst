@@ -178,6 +178,19 @@ At 15 rounds only two gcells of the remaining 194 lie inside a macro. With
 15 rounds the anchored placement of trial anch still overflows by 2,443,
 against 456 for trial base.
 
+Pair-channel mouths
+-------------------
+
+The router's violations of run3 and of the next run gather at the mouth of
+the EM0/EM1 pair channel above BT0's east end (x 600 to 1,000 um, y 400 to
+800 um), where the box from x 600 to 800 um and y 600 to 800 um holds 1,301
+cells at 29% of its area, mostly the queue's ``entry_lba`` registers with
+their XOR and NAND comparators. A trial held both pair-channel mouths in the
+centre band (x 560 to 1,000 um and 3,050 to 3,490 um, y 560 to 820 um) to
+20% of the placement density, and routed globally with 15 rounds. Its
+overflow was 853 against 456 for trial base at 15 rounds, with no less at
+that mouth, so the floorplan does not take it.
+
 Not done
 --------
 
