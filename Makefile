@@ -52,4 +52,5 @@ signoff: final eco-final
 	$(MAKE) --no-print-directory scan-shift eco-scan-shift
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); base=$$?; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); eco=$$?; \
-	test $$base -eq 0 -a $$eco -eq 0
+	$(MAKE) --no-print-directory eco-dout-load; load=$$?; \
+	test $$base -eq 0 -a $$eco -eq 0 -a $$load -eq 0

@@ -6,7 +6,7 @@ ECO_OUT ?= build/eco
 ECO_SOURCE := $(ECO_OUT)/src
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 
-.PHONY: eco-rtl eco-bench eco-synth eco-final eco-scan-shift
+.PHONY: eco-rtl eco-bench eco-synth eco-final eco-scan-shift eco-dout-load
 
 # Copy the base sources and apply the ECO patches
 # The design file is written last, so a patch that fails leaves none for sign-off to run on the base sources.
@@ -58,3 +58,11 @@ eco-final: eco-synth
 # Shift through every chain of the present ECO netlist, the lengthened one included
 eco-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_OUT)/final/$(DESIGN).v --out $(ECO_OUT)/scan_shift
+
+# Check the load on the seek copies' dout pins after the ECO against their Liberty limit (27.56 fF)
+# The wires come from the ss extraction of the mcs_eco sign-off run, so run it after that run.
+ECO_DOUT_SPEF ?= build/signoff/mcs_eco/parasitics/ss_100C_1v60.spef
+ECO_DOUT_LIMIT_FF ?= 27.56
+eco-dout-load:
+	env FLOW_SETUP=$(FLOW_SETUP) DOUT_ODB=$(ECO_OUT)/final/$(DESIGN).odb DOUT_SPEF=$(ECO_DOUT_SPEF) DOUT_LIMIT_FF=$(ECO_DOUT_LIMIT_FF) \
+		$(OPENROAD) -log $(ECO_OUT)/dout_load.log scripts/dout_load.tcl
