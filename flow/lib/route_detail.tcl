@@ -8,11 +8,11 @@ open_stage $::env(STAGE_IN)
 source $::env(ROUTE_SETUP)
 set_propagated_clock [all_clocks]
 
-# Give this stage 20 rounds, and two antenna rounds once the route is clean, over the route setup's 8 and none
-# The route setup's cap came from run pad-trial, whose 5,207 overflow left the router losing only a tenth of its
-# violations a round by the eighth. With 15 rip-up rounds the global route after the tree of run3 kept 194 overflow
-# instead of 1,623, so the router gets room to finish, and it stops early when nothing is left.
-set route_detail_iterations 20
+# Give this stage 11 rounds, and two antenna rounds once the route is clean, over the route setup's 8 and none
+# From the global route of 15 rip-up rounds (112 overflow) the violations fell to 639 after the eleventh round, and
+# then to 501, 341 and 332 in rounds that each took 16 to 30 minutes on one thread, since all that was left lay in one
+# box at the mouth of the EM0/EM1 pair channel (run run4). Those rounds are left to a repair of that box.
+set route_detail_iterations 11
 set antenna_rounds 2
 
 # Route, and repair antennas that the routed wires leave
