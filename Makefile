@@ -59,6 +59,6 @@ signoff-base:
 
 signoff-eco:
 	$(MAKE) --no-print-directory eco-final
-	$(MAKE) --no-print-directory eco-scan-shift
+	$(MAKE) --no-print-directory eco-held-wires eco-scan-shift
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); eco=$$?; \
 	$(MAKE) --no-print-directory eco-dout-load && test $$eco -eq 0

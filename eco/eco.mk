@@ -6,7 +6,7 @@ ECO_OUT ?= build/eco
 ECO_SOURCE := $(ECO_OUT)/src
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 
-.PHONY: eco-rtl eco-bench eco-synth eco-final eco-scan-shift eco-dout-load
+.PHONY: eco-rtl eco-bench eco-synth eco-final eco-scan-shift eco-dout-load eco-held-wires
 
 # Copy the base sources and apply the ECO patches
 # The design file is written last, so a patch that fails leaves none for sign-off to run on the base sources.
@@ -66,3 +66,8 @@ ECO_DOUT_LIMIT_FF ?= 27.56
 eco-dout-load:
 	env FLOW_SETUP=$(FLOW_SETUP) DOUT_ODB=$(ECO_OUT)/final/$(DESIGN).odb DOUT_SPEF=$(ECO_DOUT_SPEF) DOUT_LIMIT_FF=$(ECO_DOUT_LIMIT_FF) \
 		$(OPENROAD) -log $(ECO_OUT)/dout_load.log scripts/dout_load.tcl
+
+# Hold every base net that the ECO did not route to its base wires, word for word
+eco-held-wires:
+	$(OPENROAD_PY) scripts/compare_wires.py --base $(ECO_BASE) --result $(ECO_OUT)/final/$(DESIGN).odb \
+		--routed $(ECO_OUT)/final/routed_nets.txt

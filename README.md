@@ -81,12 +81,13 @@ You need the `signoff` command (the project's sign-off tool, installed on the bu
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make final` | The flow on to the clock tree, routing, repair on the routed database (only once the route is clean), fill, the final database, DEF, netlist and GDS |
-| `make signoff` | `make final`, then side by side: the scan-shift check and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its scan-shift check, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load` (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
+| `make signoff` | `make final`, then side by side: the scan-shift check and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load` (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
 | `make scan-shift` | Shifts a pattern through all eight chains of the final netlist (`scan-shift-placed` does so after global placement, `scan-shift-bad` on two broken chains) |
 | `make outline` | Core and die outline at 46% and 3:1 from the synthesized area (the floorplan uses the frozen figures) |
 | `make views` | Hand-off views of the final database: GDS, LEF abstract, Liberty at ss, tt and ff, netlist, SPEF and mode SDCs (`make views-check` reads them back) |
 | `make eco-bench` | Applies the ECO patches to copies under `build/eco/src` and runs bench, mutants and coverage on them |
 | `make eco-final` | Synthesizes the patched RTL and applies the ECO to the routed base database, routing only its nets with every other wire held (`eco-scan-shift` shifts its chains) |
+| `make eco-held-wires` | Compares every base net that the ECO did not route with its base wires, word for word |
 | `make eco-dout-load` | Loads of the seek copies' `dout` pins after the ECO, from the `mcs_eco` sign-off's ss extraction, against their 27.56 fF limit |
 | `make eco-views` | The hand-off views of `mcs_eco` under `build/eco/views` (`eco-views-check` reads them back) |
 
