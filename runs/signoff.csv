@@ -4,16 +4,34 @@ mcs,bench_cycles,32712
 mcs,bench_issue_latency_cycles,5
 mcs,bench_queue_depth,24
 mcs,bench_rerank_cycles,11
-mcs,cell_area_um2,733970
+mcs,cell_area_um2,746994
 mcs,core_area_um2,5.39243e+06
 mcs,die_area_um2,5.5616e+06
 mcs,excepted_endpoints,360
 mcs,exceptions,13
-mcs,hold_slack_ns,-1.00579
+mcs,hold_slack_ns,-1.62515
 mcs,max_delays_ns,10
 mcs,period_ns,13.333
 mcs,rerank_cycles_beyond_sweep,5
-mcs,setup_slack_ns,-3.01418
+mcs,setup_slack_ns,-6.14774
 mcs,synth_cells,50938
 mcs,timed_endpoints,47857
-mcs,wire_length_um,8.06439e+06
+mcs,wire_length_um,8.63481e+06
+mcs_eco,bench_accepts_per_cycle,1
+mcs_eco,bench_cycles,32712
+mcs_eco,bench_issue_latency_cycles,5
+mcs_eco,bench_queue_depth,24
+mcs_eco,bench_rerank_cycles,11
+mcs_eco,cell_area_um2,747927
+mcs_eco,core_area_um2,5.39243e+06
+mcs_eco,die_area_um2,5.5616e+06
+mcs_eco,excepted_endpoints,360
+mcs_eco,exceptions,13
+mcs_eco,hold_slack_ns,-1.64097
+mcs_eco,max_delays_ns,10
+mcs_eco,period_ns,13.333
+mcs_eco,rerank_cycles_beyond_sweep,5
+mcs_eco,setup_slack_ns,-6.40339
+mcs_eco,synth_cells,50120
+mcs_eco,timed_endpoints,47864
+mcs_eco,wire_length_um,8.6654e+06

@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run3.png)
+![Routed block](runs/run4.png)
 
-The picture is the final database of run run3 (`scripts/layout_png.py`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. The wires drawn across SP0, SP1, EM1, EM2 and BT0 are global routes through the macro footprints, which the router has not cleared. North is up.
+The picture is the final database of run run4 (`scripts/layout_png.py`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
 
 ## RTL freeze and outline
 
@@ -21,17 +21,17 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Targets and results
 
-Figures of the base revision `mcs` come from run signoff-third: the full `signoff run` of both modes at ss, tt and ff (signoff 1.6d) on the database that the flow of commit b0cc0da builds (run run3, `runs/run3.rst`). That run used a copy of `signoff/mcs.toml` pointed at the run's folder, so it is not in `runs/signoff.csv` and its verdict was SIGNOFF FAIL on the record check besides the open classes below. The last recorded run, signoff-second (flow of 91eeab5), was SIGNOFF OPEN. The block is not signed off: global routing still overflows and detailed routing does not converge. Every open item is in `signoff/pending`.
+Figures of both revisions come from run run4 (`runs/run4.rst`): `make signoff` from a clean checkout, moved forward to commit 1bb6b15 during the run with every base stage on that commit's inputs, with `ROUTE_ALLOW_OVERFLOW=1` and `--record` (signoff 1.6d, both modes at ss, tt and ff). The base's verdict was SIGNOFF OPEN with 18 checks passed, and `mcs_eco`'s SIGNOFF FAIL on the same ten classes, whose pending rows now cover both revisions. Neither revision is signed off, release 1.0 is not declared, and no `--release` run was made. The rows below that name earlier runs were not rerun by run4. Every open item is in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -6.635 ns (`lane_index[3]` to `u_select.candidate_index[22]`); -3.014 ns in signoff-second | signoff-third |
-| Hold, both modes | not negative | -0.568 ns at ss, -0.312 at tt, -0.185 at ff | signoff-third |
+| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -6.148 ns (`lane_index[2]` to `u_select.final_index_q[1]`); -6.403 ns in `mcs_eco` | run4 |
+| Hold, both modes | not negative | -1.625 ns at ss, -0.984 at tt, -0.567 at ff (`arrive_lba` into `entry_lba`) | run4 |
 | `rst_n` recovery in `func` (10 ns bound) | not negative | -2.316 ns, from shift-mode hold cells on the port net (fixed in the flow since, not yet rerun) | signoff-third |
-| Removal in `shift` | not negative | met (-1.006 ns in signoff-second) | signoff-third |
+| Removal in `shift` | not negative | -0.641 ns at ss on the four reset synchronizer flops | run4 |
 | Port registers' spread from the mean arrival | 1.2 ns | 1.307 ns in `shift` at ss (`u_lane0.prefetch_ok_q`) | signoff-third |
-| Clock-pin slew at tt | 150 ps | 404.0 ps (1,003.6 ps in signoff-second) | signoff-third |
-| Slew and capacitance | 0.75 ns (SDC), Liberty | 1,980 pins over at ss, worst 2.535 ns; 45 over capacitance | signoff-third |
+| Clock-pin slew at tt | 150 ps | 1,583.7 ps (404.0 ps in run3) | run4 |
+| Slew and capacitance | 0.75 ns (SDC), Liberty | 2,434 pins over at ss, worst 3.9 ns; 62 over capacitance | run4 |
 | Die area | 5,550,000 to 5,573,000 um2 | 5,561,600 um2 | signoff-third |
 | Cells (planned about 36,000, ceiling 72,000) | `QUEUE_DEPTH` nearest 36,000 | 50,938 synthesized at depth 24 (61,813 at 32) | signoff-third, queue-depth |
 | Commands accepted per cycle | at least 1.0 | 1.000 | signoff-third (bench `test=workload,seed=1`) |
@@ -41,8 +41,8 @@ Figures of the base revision `mcs` come from run signoff-third: the full `signof
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-second, CI |
 | Structure, equivalence, gate simulation, crossings, grid, placement, macros, corners, SDC, exceptions | pass | pass | signoff-third |
 | Scan | 7 balanced `clk` chains, 1 `axi_clk` chain, shifting | 7 x 1,241 and 1 x 94 flops; 256 bits through each with no mismatch on the final netlist | run3 |
-| Global routing before detailed routing | no overflow | 1,623 after the tree, 938 of it inside the macro footprints (5,207 in pad-route) | run3 |
-| Detailed routing, antennas, DRC, LVS | clean | 12,022 router violations after nine rounds (19,324 in pad-route), 1,554 antenna nets, 150 LVS shorts, 187 macro-edge faults (2,559 before) | run3, signoff-third |
+| Global routing before detailed routing | no overflow | 112 after the tree, none inside a macro (1,623 in run3) | run4 |
+| Detailed routing, antennas, DRC, LVS | clean | 639 router violations after eleven rounds (12,022 in run3), 597 of them in one box at the EM0/EM1 pair-channel mouth; 1,657 antenna nets; 60 LVS shorts; no macro-edge fault (187 in run3) | run4 |
 | Static IR drop per rail, fed at the met5 strap ends on the west and east edges | at most 3% | not measured: the power analysis stops on the open port nets' parasitics | signoff-third |
 
 Revision `mcs_eco` (the write-pricing ECO, `eco/`) has its own configuration, `signoff/mcs_eco.toml`:
@@ -53,7 +53,7 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) has its own configuration, `s
 | Coverage and mutants on the patched RTL | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 18 of 20 | eco-bench, CI |
 | Instances added and moved | at most 150 and 300 | 73 and 0 | eco-trial |
 | Equivalence with the patched RTL, structure, frozen ports, pins, outline, tree and placement | pass | pass | eco-trial |
-| Routing of the change | clean | not usable: the incremental route reworks about 47,700 nets of the unconverged base | eco-trial |
+| Routing of the change | clean | only the ECO's nets rerouted, every other wire held word for word (`make eco-held-wires` passes); 16 of 128 `dout` pins over 27.56 fF, worst 39.66 fF | run4, eco-held |
 
 ## What is closed and what is open
 
