@@ -1,6 +1,7 @@
 # Global routing, timing repair on the routed estimate, and antenna repair
 
 source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/lib/route_rounds.tcl
 set out $::env(STAGE_OUT)
 
 # Read the constraints against the built tree
@@ -22,30 +23,50 @@ global_route -congestion_iterations $route_congestion_iterations -congestion_rep
 estimate_parasitics -global_routing
 
 # Stop ahead of repair and detailed routing while any overflow remains
-set congested [expr {[file exists $out/congestion.rpt] && [file size $out/congestion.rpt] > 0}]
-if {$congested && !$route_overflow_allowed} {
-  error "route: global routing overflows, see $out/congestion.rpt"
-} elseif {$congested} {
-  puts "route: global routing overflows, and detailed routing is allowed to start on it"
+proc overflow_count {report} {
+  if {![file exists $report] || [file size $report] == 0} {
+    return 0
+  }
+  set count [count_violations $report]
+  if {!$count} {
+    error "route: $report is not empty but lists no congested gcell"
+  }
+  return $count
+}
+set overflow [overflow_count $out/congestion.rpt]
+if {$overflow && !$route_overflow_allowed} {
+  error "route: global routing overflows in $overflow gcells, see $out/congestion.rpt"
+} elseif {$overflow} {
+  puts "route: global routing overflows in $overflow gcells, and detailed routing is allowed to start on it"
 }
 
 # Repair on the routed estimate, and route the changed nets again
-# The resizer rebuilds a net from its global route, so rebuffering has to run here, in the session that holds the routes.
-if {!$congested} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 5
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
-  estimate_parasitics -global_routing
-  foreach report {congestion_design congestion_timing} {
-    if {[file exists $out/$report.rpt] && [file size $out/$report.rpt] > 0} {
-      error "route: the incremental route after repair overflows, see $out/$report.rpt"
-    }
+# The resizer rebuilds a net from its global route, so rebuffering has to run here, in the session that holds the
+# routes. A diagnostic run with some overflow left repairs too: in run run4, which skipped it at 112 overflow, the
+# routed block missed setup by 6.1 ns (-3.9 ns on this estimate) with 2,434 pins over the slew limit, and the
+# repair after detailed routing waits for a clean route.
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/global_before.rpt
+puts "route: before repair, wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+pad_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 5
+global_route -start_incremental
+pad_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+estimate_parasitics -global_routing
+foreach report {congestion_design congestion_timing} {
+  set after [overflow_count $out/$report.rpt]
+  puts "route: $after gcells overflow after the incremental route of $report"
+  if {$after > $overflow && !$route_overflow_allowed} {
+    error "route: the incremental route after repair overflows, see $out/$report.rpt"
+  } elseif {$after > $overflow} {
+    puts "route: the incremental route after repair overflows in more gcells than the first route"
   }
 }
 
