@@ -22,7 +22,7 @@ export FUNC_SDC
 export FLOW_SDC
 export ROUTE_SETUP
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_repair final ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
 	check-sdc check-floorplan check-place check-floorplan-bad early
 
@@ -98,7 +98,7 @@ cts: place_detail
 # Global routing on met1 to met5
 route_global: cts
 	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: \
-		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_global.odb \
 		-- env STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
 
@@ -109,12 +109,19 @@ route_detail: route_global
 		--outputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_global.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/detail.log flow/lib/route_detail.tcl
 
+# Spread the cells where router violations gather, and route their nets again
+route_box: route_detail
+	@$(STAMP) $(OUT)/route/box.stamp --name route_box $(ECHO) detail: box: \
+		--inputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt flow/lib/route_box.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN)_box.odb $(OUT)/route/box_violations.txt \
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/box.log flow/lib/route_box.tcl
+
 # Repair on extracted parasitics, and route the changes
-route_repair: route_detail
+route_repair: route_box
 	@$(STAMP) $(OUT)/route/repair.stamp --name route_repair $(ECHO) detail: repair: routed: repaired: \
-		--inputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt flow/lib/route_repair.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_box.odb $(OUT)/route/box_violations.txt flow/lib/route_repair.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_repaired.odb \
-		-- env STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/repair.log flow/lib/route_repair.tcl
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_box.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/repair.log flow/lib/route_repair.tcl
 
 # Fill, final database, DEF and GDS
 KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \

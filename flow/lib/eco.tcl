@@ -340,30 +340,6 @@ foreach {lane port} $lane_ports {
 }
 puts "eco: added [llength $added] cells"
 
-# Legalize new cells with every other cell locked
-proc legalize {cells} {
-  set block [ord::get_db_block]
-  set statuses [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
-      dict set statuses $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  foreach inst $cells {
-    $inst setPlacementStatus PLACED
-  }
-  pad_cells
-  detailed_placement
-  dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
-  }
-  foreach inst $cells {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
 # Name the nets of the pins and nets that router errors cite
 proc cited_nets {output} {
   set block [ord::get_db_block]

@@ -41,3 +41,34 @@ proc clear_changed {before} {
   }
   return $changed
 }
+
+# Legalize some cells with every other cell locked
+# Every other cell keeps its place, and the given cells are left PLACED. A padding in sites, if given, widens the
+# given cells beyond the detail padding for this legalization.
+proc legalize {cells {pad 0}} {
+  set block [ord::get_db_block]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+  pad_cells
+  if {$pad > 0} {
+    foreach inst $cells {
+      dpl::set_padding_inst $inst $pad $pad
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}

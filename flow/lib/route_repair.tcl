@@ -42,10 +42,10 @@ report_routed routed
 
 # Repair only a clean route
 # On a route with violations the incremental router would rework every one of them, so the database passes unchanged.
-set violations [string trim [read [set handle [open $out/violations.txt]]]]
+set violations [string trim [read [set handle [open $out/box_violations.txt]]]]
 close $handle
 if {![string is integer -strict $violations]} {
-  error "repair: $out/violations.txt holds no count"
+  error "repair: $out/box_violations.txt holds no count"
 }
 if {$violations > 0} {
   puts "repair: the route has $violations router violations, so repair waits for a clean route"

@@ -19,7 +19,8 @@ proc count_violations {report} {
 # Route in detail, then repair antennas and route the diodes in, for some rounds
 # Reports go to STAGE_OUT as PREFIXdrc.rpt, and PREFIXantenna_N.rpt and PREFIXdrc_N.rpt for round N; the router
 # also writes its report every second round while it works. PREFIXviolations.txt keeps the count of the last report,
-# which lists at most 10,000 of each kind, so it tells a clean route from a dirty one but may fall short of the log's.
+# which lists at most 10,000 of each kind, so it tells a clean route from a dirty one but may fall short of the log's,
+# and PREFIXreport.txt names that report.
 proc route_detail_rounds {prefix} {
   global route_detail_iterations antenna_rounds
   set out $::env(STAGE_OUT)
@@ -44,6 +45,9 @@ proc route_detail_rounds {prefix} {
   set count [count_violations $report]
   set handle [open $out/${prefix}violations.txt w]
   puts $handle $count
+  close $handle
+  set handle [open $out/${prefix}report.txt w]
+  puts $handle [file tail $report]
   close $handle
   puts "detail: $report lists $count router violations"
   return $count

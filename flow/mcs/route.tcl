@@ -9,11 +9,23 @@ set route_overflow_allowed [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $
 # On the unrepaired placement of trial base, 5 rounds left 1,131 overflow, 15 left 456 and 30 left 621 (closure trials).
 set route_congestion_iterations 15
 
-# Cap detailed routing at 8 rounds, with antenna repair left for a converged route
+# Cap detailed routing at 11 rounds, with two antenna rounds once the route is clean
 # In run pad-trial the violations fell from 114,622 after the first round to 11,222 after the eighth, by about a tenth
-# in each of the last two, so more rounds do not clear such a placement. These values replace the setup's 64 rounds and three antenna rounds,
-# and 14 threads its 8.
-set route_detail_iterations 8
-set antenna_rounds 0
+# in each of the last two. From the global route of 15 rip-up rounds (112 overflow) they fell to 639 after the
+# eleventh round, and then to 501, 341 and 332 in rounds that each took 16 to 30 minutes on one thread, since all that
+# was left lay in one box at the mouth of the EM0/EM1 pair channel (run run4). Those rounds are left to the box repair
+# below. These values replace the setup's 64 rounds and three antenna rounds, and 14 threads its 8.
+set route_detail_iterations 11
+set antenna_rounds 2
 set thread_count 14
 set_thread_count $thread_count
+
+# Repair boxes where violations gather after detailed routing
+# Violations are counted in tiles of 40 um; a tile with ten or more joins a box, which grows by 20 um on each side.
+# The standard cells in a box are legalized again with three sites of padding on each side, where detailed routing
+# uses one, and their nets and the nets cited in the box are routed again for up to 11 rounds.
+set box_tile 40.0
+set box_min_count 10
+set box_margin 20.0
+set box_pad 3
+set box_route_iterations 11
