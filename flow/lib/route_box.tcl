@@ -183,7 +183,7 @@ foreach violation $violations {
   }
 }
 puts "box: wires taken off [dict size $cleared] nets, $moved of them with moved pins"
-global_route -end_incremental -congestion_report_file $out/box_congestion.rpt
+end_incremental_route $out/box_congestion.rpt
 
 # Route them again
 set route_detail_iterations $box_route_iterations

@@ -51,14 +51,14 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 pad_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+end_incremental_route $out/congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 5
 global_route -start_incremental
 pad_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+end_incremental_route $out/congestion_timing.rpt
 estimate_parasitics -global_routing
 foreach report {congestion_design congestion_timing} {
   set after [overflow_count $out/$report.rpt]

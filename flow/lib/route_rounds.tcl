@@ -52,3 +52,15 @@ proc route_detail_rounds {prefix} {
   puts "detail: $report lists $count router violations"
   return $count
 }
+
+# End an incremental global route
+# A diagnostic run that lets overflow stand (ROUTE_ALLOW_OVERFLOW=1) lets the incremental route keep it too: without
+# -allow_congestion the router stops with GRT-0232 on the first overflow that the repair leaves (run run5, 31 gcells).
+proc end_incremental_route {report} {
+  global route_overflow_allowed
+  if {$route_overflow_allowed} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+  } else {
+    global_route -end_incremental -congestion_report_file $report
+  }
+}
