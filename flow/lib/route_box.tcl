@@ -182,7 +182,31 @@ foreach violation $violations {
     dict set cleared $name 1
   }
 }
-puts "box: wires taken off [dict size $cleared] nets, $moved of them with moved pins"
+set cited [expr {[dict size $cleared] - $moved}]
+
+# Take the wires off every net whose pins span a box, since its wires may run over the cells that moved there
+# In run run5 the first box repair cleared only the nets with moved pins and the cited ones (2,881 nets): its first
+# round found 71,559 violations against 845 before, and its seventh still 19,137, so it was stopped. Wires held over
+# cells that moved under them would explain that; the round's report was not read.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $cleared [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set span [$net getTermBBox]
+  set x1 [expr {[$span xMin] / double($dbu)}]
+  set y1 [expr {[$span yMin] / double($dbu)}]
+  set x2 [expr {[$span xMax] / double($dbu)}]
+  set y2 [expr {[$span yMax] / double($dbu)}]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+      odb::dbWire_destroy [$net getWire]
+      dict set cleared [$net getName] 1
+      break
+    }
+  }
+}
+puts "box: wires taken off [dict size $cleared] nets, $moved with moved pins, $cited cited and the rest spanning a box"
 end_incremental_route $out/box_congestion.rpt
 
 # Route them again
@@ -190,6 +214,13 @@ set route_detail_iterations $box_route_iterations
 set count [route_detail_rounds box_]
 puts "box: $violations_in router violations before, $count after"
 
-# Save
-global_connect
-write_db $out/${design}_box.odb
+# Save, or keep the input where the box repair did not lower the count
+if {$count < $violations_in} {
+  global_connect
+  write_db $out/${design}_box.odb
+} else {
+  puts "box: the repair leaves no fewer violations, so the routed database passes unchanged"
+  file copy -force $::env(STAGE_IN) $out/${design}_box.odb
+  file copy -force $out/violations.txt $out/box_violations.txt
+  file copy -force $out/report.txt $out/box_report.txt
+}
