@@ -34,3 +34,6 @@ lo,route_global (trial),,,,1131,,,50938,390994,,blocked channels and pin-face st
 ta,route_global (trial),,,,23231,,,50938,390994,76,as lo with derates 0.45/0.35/0.1/0.1/0.1
 run3,route_global,-3.430,-208.292,-0.357,1623,,,50938,390994,,flow of b0cc0da; no repair on the overflowing route
 run3,route_detail,,,,,,,50938,390994,72,router violations by round 118257 74666 71541 28611 19166 15857 14421 13627 12022 on 14 threads over 9 cores
+run5,route_global,-2.011,-83.225,0.059,112,2910953,54,50946,390994,26,flow of 6e52524; repair on the global route (before repair -3.903 ns; 1099 to 161 slew pins); overflow after the incremental routes not counted
+run5,route_detail,,,,,,,50946,390994,70,router violations by round 112926 70755 64005 21327 11219 8267 6935 5790 4615 3236 1597 845 on 14 threads
+run5,signoff (trial5),-5.060,,-0.004,,,,50946,390994,,signoff of the route stage's final database in a scratch configuration; SIGNOFF OPEN with 18 checks passed

@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run4.png)
+![Routed block](runs/run5.png)
 
-The picture is the final database of run run4 (`scripts/layout_png.py`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
+The picture is the final database of run run5 (`scripts/layout_png.py`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
 
 ## RTL freeze and outline
 
@@ -21,17 +21,17 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Targets and results
 
-Figures of both revisions come from run run4 (`runs/run4.rst`): `make signoff` from a clean checkout, moved forward to commit 1bb6b15 during the run with every base stage on that commit's inputs, with `ROUTE_ALLOW_OVERFLOW=1` and `--record` (signoff 1.6d, both modes at ss, tt and ff). The base's verdict was SIGNOFF OPEN with 18 checks passed, and `mcs_eco`'s SIGNOFF FAIL on the same ten classes, whose pending rows now cover both revisions. Neither revision is signed off, release 1.0 is not declared, and no `--release` run was made. The rows below that name earlier runs were not rerun by run4. Every open item is in `signoff/pending`.
+Figures of the base revision come from run run5 (`runs/run5.rst`): `make final` on a new machine with an empty build folder, with `ROUTE_ALLOW_OVERFLOW=1`, from commit 6e52524 through detailed routing, and the full `signoff run` (signoff 1.6d, both modes at ss, tt and ff) of that route's final database in a scratch copy of `signoff/mcs.toml` whose files point at it (run trial5). The box repair that follows detailed routing made the route worse and was changed twice during the run; its last form keeps the routed database unchanged when the count does not fall. The base's verdict is SIGNOFF OPEN (18 checks passed, 10 open, all listed in `signoff/pending`). The figures of `mcs_eco` are run4's, since the ECO was not rerun on run5. Neither revision is signed off, release 1.0 is not declared, and no `--release` run was made. Rows that name earlier runs were not rerun by run5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -6.148 ns (`lane_index[2]` to `u_select.final_index_q[1]`); -6.403 ns in `mcs_eco` | run4 |
-| Hold, both modes | not negative | -1.625 ns at ss, -0.984 at tt, -0.567 at ff (`arrive_lba` into `entry_lba`) | run4 |
+| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -5.060 ns (`lane_index[2]` to `u_select.candidate_index[24]`, about 1.6 ns of it the lane clock branch's late arrival); -6.403 ns in `mcs_eco` (run4) | run5 |
+| Hold, both modes | not negative | met at ss and ff; -0.004 ns at tt on one endpoint (`entry_located[1]` to `u_lane1.prefetch_ok_q`) | run5 |
 | `rst_n` recovery in `func` (10 ns bound) | not negative | -2.316 ns, from shift-mode hold cells on the port net (fixed in the flow since, not yet rerun) | signoff-third |
-| Removal in `shift` | not negative | -0.641 ns at ss on the four reset synchronizer flops | run4 |
+| Removal in `shift` | not negative | -0.641 ns at ss on the four reset synchronizer flops | run5 |
 | Port registers' spread from the mean arrival | 1.2 ns | 1.307 ns in `shift` at ss (`u_lane0.prefetch_ok_q`) | signoff-third |
-| Clock-pin slew at tt | 150 ps | 1,583.7 ps (404.0 ps in run3) | run4 |
-| Slew and capacitance | 0.75 ns (SDC), Liberty | 2,434 pins over at ss, worst 3.9 ns; 62 over capacitance | run4 |
+| Clock-pin slew at tt | 150 ps | 1,535 ps (`entry_lba[23]/CLK`, 2,401 pins over; 404.0 ps in run3) | run5 |
+| Slew and capacitance | 0.75 ns (SDC), Liberty | 1,035 pins over at ss (2,434 in run4), worst 5.35 ns at a setup-repair buffer; 8 over capacitance | run5 |
 | Die area | 5,550,000 to 5,573,000 um2 | 5,561,600 um2 | signoff-third |
 | Cells (planned about 36,000, ceiling 72,000) | `QUEUE_DEPTH` nearest 36,000 | 50,938 synthesized at depth 24 (61,813 at 32) | signoff-third, queue-depth |
 | Commands accepted per cycle | at least 1.0 | 1.000 | signoff-third (bench `test=workload,seed=1`) |
@@ -41,9 +41,9 @@ Figures of both revisions come from run run4 (`runs/run4.rst`): `make signoff` f
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-second, CI |
 | Structure, equivalence, gate simulation, crossings, grid, placement, macros, corners, SDC, exceptions | pass | pass | signoff-third |
 | Scan | 7 balanced `clk` chains, 1 `axi_clk` chain, shifting | 7 x 1,241 and 1 x 94 flops; 256 bits through each with no mismatch on the final netlist | run3 |
-| Global routing before detailed routing | no overflow | 112 after the tree, none inside a macro (1,623 in run3) | run4 |
-| Detailed routing, antennas, DRC, LVS | clean | 639 router violations after eleven rounds (12,022 in run3), 597 of them in one box at the EM0/EM1 pair-channel mouth; 1,657 antenna nets; 60 LVS shorts; no macro-edge fault (187 in run3) | run4 |
-| Static IR drop per rail, fed at the met5 strap ends on the west and east edges | at most 3% | not measured: the power analysis stops on the open port nets' parasitics | signoff-third |
+| Global routing before detailed routing | no overflow | 112 in 31 gcells after the tree, none inside a macro (1,623 in run3); the overflow left after repair is not counted (see run5) | run5 |
+| Detailed routing, antennas, DRC, LVS | clean | 845 router violations after eleven rounds (639 in run4), 645 of them in one box at the EM0/EM1 pair-channel mouth; 1,550 antenna nets; 94 LVS shorts; no macro-edge fault | run5 |
+| Static IR drop per rail, fed at the met5 strap ends on the west and east edges | at most 3% | not measured: the power analysis stops on the port nets' parasitics, whose coupling entries name nodes that the nets lack | run5 |
 
 Revision `mcs_eco` (the write-pricing ECO, `eco/`) has its own configuration, `signoff/mcs_eco.toml`:
 
@@ -61,9 +61,9 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records:
 
-- Routing. The routing budget (plan, section on the routing budget) shows the channels at most 27% used but the north and south bands 43% and 39% short of horizontal tracks at their worst cuts, so the firm derates that the router's violations support (met1 0.45, met2 0.35) leave 23,231 overflow (runs/closure-trials.rst). The flow still routes globally at 0.15 and 0.10, and `make signoff` now stops at any overflow (`ROUTE_ALLOW_OVERFLOW=1` lets a diagnostic run go on, as run3 did). Most of the remaining overflow lies inside the macro footprints, where the global router cuts through the SRAMs, and the LVS macro-edge faults (R10) follow those routes. 71% of the router's violations in run3 sit at the east end of BT0.
-- Timing. The lane registers sit east of SP1 and the select logic is split across the seek copies, which sets the -6.6 ns setup path; fencing them stopped the placer (GPL-0304), and placing the L2 registers before global placement is the next attempt. Repair on the global route and after routing waits for a clean route.
-- The ECO's incremental route on the routed base (R8), views of `mcs_eco`, and release 1.0 wait for a converged base.
+- Routing. The routing budget (plan, section on the routing budget) shows the channels at most 27% used but the north and south bands 43% and 39% short of horizontal tracks at their worst cuts, so the firm derates that the router's violations support (met1 0.45, met2 0.35) leave 23,231 overflow (runs/closure-trials.rst). The flow routes globally at 0.15 and 0.10 with 15 rip-up rounds, which leaves 112 overflow in 31 gcells at three cuts and none inside a macro, and `make signoff` stops at any overflow (`ROUTE_ALLOW_OVERFLOW=1` lets a diagnostic run go on, as run4 and run5 did). Detailed routing then leaves 639 to 845 violations, three quarters of them at the mouth of the EM0/EM1 pair channel above BT0's east end, among the queue's `entry_lba` registers and comparators. Re-legalizing that box with padding and routing it again made it worse (run5), so the next attempt there is at placement.
+- Timing. Repair on the global route now runs (run5: -3.903 to -2.011 ns, 1,099 to 161 slew pins). The routed setup miss of -5.060 ns starts at the lane registers, whose gated lane clock arrives about 1.6 ns after the select registers' (a delay cell of 0.706 ns and a tree buffer driving 0.573 pF on that branch); the tree stage balanced it on the placement estimate. The lane registers also sit east of SP1 with the select logic split across the seek copies; fencing them stopped the placer (GPL-0304). The repair on the routed database waits for a clean route. Shift-mode removal of the reset synchronizers misses by 0.641 ns, since the shift repair leaves the reset ports' nets alone, where hold cells once broke func recovery.
+- The ECO was not rerun on run5's base, so R8 rests on run4 (16 dout pins over); on run5's repaired global route the base's dout nets read at most 23.0 fF with one load each. Views of `mcs_eco` and release 1.0 wait for a converged base.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base (a write-half bit of seek copy 1, now caught by the ECO bench, and the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates.
 
