@@ -118,8 +118,8 @@ proc read_count {path} {
 }
 
 set violations_in [read_count $out/violations.txt]
-if {$violations_in == 0} {
-  puts "box: the route is clean, so no box is repaired"
+if {$violations_in == 0 || !$box_repair} {
+  puts [expr {$violations_in ? "box: box repair is off, so the routed database passes unchanged" : "box: the route is clean, so no box is repaired"}]
   file copy -force $out/violations.txt $out/box_violations.txt
   write_db $out/${design}_box.odb
   exit
@@ -207,7 +207,7 @@ foreach net [$block getNets] {
   }
 }
 puts "box: wires taken off [dict size $cleared] nets, $moved with moved pins, $cited cited and the rest spanning a box"
-end_incremental_route $out/box_congestion.rpt
+check_incremental_route [end_incremental_route $out/box_congestion.rpt] {the box repair}
 
 # Route them again
 set route_detail_iterations $box_route_iterations

@@ -18,8 +18,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 
 # Route
 pad_cells
+utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/congestion.rpt \
   -allow_congestion -verbose
+set congested [string match "*GRT-0115*" [utl::teeStringEnd]]
 estimate_parasitics -global_routing
 
 # Stop ahead of repair and detailed routing while any overflow remains
@@ -34,6 +36,9 @@ proc overflow_count {report} {
   return $count
 }
 set overflow [overflow_count $out/congestion.rpt]
+if {$congested != ($overflow > 0)} {
+  error "route: the router [expr {$congested ? {reports} : {does not report}}] congestion (GRT-0115), and $out/congestion.rpt lists $overflow congested gcells"
+}
 if {$overflow && !$route_overflow_allowed} {
   error "route: global routing overflows in $overflow gcells, see $out/congestion.rpt"
 } elseif {$overflow} {
@@ -51,24 +56,18 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 pad_cells
 detailed_placement
-end_incremental_route $out/congestion_design.rpt
+check_incremental_route [end_incremental_route $out/congestion_design.rpt] repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
+# Setup repair rebuffers without holding the slew limit: in run run5, 161 pins stood over it afterwards, the worst
+# the rebuffer cells' own inputs (2.70 ns at rebuffer13789/A), so the electrical repair runs again.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 5
 global_route -start_incremental
 pad_cells
 detailed_placement
-end_incremental_route $out/congestion_timing.rpt
+check_incremental_route [end_incremental_route $out/congestion_timing.rpt] repair_timing
 estimate_parasitics -global_routing
-foreach report {congestion_design congestion_timing} {
-  set after [overflow_count $out/$report.rpt]
-  puts "route: $after gcells overflow after the incremental route of $report"
-  if {$after > $overflow && !$route_overflow_allowed} {
-    error "route: the incremental route after repair overflows, see $out/$report.rpt"
-  } elseif {$after > $overflow} {
-    puts "route: the incremental route after repair overflows in more gcells than the first route"
-  }
-}
 
 # Leave antenna repair to detailed routing
 # On the routed estimate repair_antennas ran for over 25 minutes on the residual overflow without finishing.

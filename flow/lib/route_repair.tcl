@@ -70,7 +70,7 @@ check_placement -verbose
 # Take the wires off every net whose pins changed or moved, so that the router redoes them
 set rerouted [llength [clear_changed $before]]
 puts "repair: $rerouted nets to route again"
-end_incremental_route $out/repair_congestion.rpt
+check_incremental_route [end_incremental_route $out/repair_congestion.rpt] {the routed repair}
 
 # Route the changed nets, and repair antennas again
 route_detail_rounds repair_

@@ -53,14 +53,31 @@ proc route_detail_rounds {prefix} {
   return $count
 }
 
-# End an incremental global route
+# End an incremental global route, and tell whether it finished with congestion
 # A diagnostic run that lets overflow stand (ROUTE_ALLOW_OVERFLOW=1) lets the incremental route keep it too: without
 # -allow_congestion the router stops with GRT-0232 on the first overflow that the repair leaves (run run5, 31 gcells).
+# The incremental router writes no congestion report and prints no overflow table, only GRT-0115 when it ends with
+# congestion, so that warning is the only reading: in run run5 an empty report was counted as no overflow.
 proc end_incremental_route {report} {
   global route_overflow_allowed
+  utl::teeStringBegin
   if {$route_overflow_allowed} {
     global_route -end_incremental -allow_congestion -congestion_report_file $report
   } else {
     global_route -end_incremental -congestion_report_file $report
+  }
+  set text [utl::teeStringEnd]
+  return [string match "*GRT-0115*" $text]
+}
+
+# Stop on an incremental route that ends with congestion, unless a diagnostic run allows it
+proc check_incremental_route {congested step} {
+  global route_overflow_allowed
+  if {!$congested} {
+    puts "route: the incremental route after $step ends without congestion"
+  } elseif {$route_overflow_allowed} {
+    puts "route: the incremental route after $step ends with congestion (GRT-0115), which the incremental router does not count"
+  } else {
+    error "route: the incremental route after $step ends with congestion (GRT-0115)"
   }
 }

@@ -20,7 +20,12 @@ set antenna_rounds 2
 set thread_count 14
 set_thread_count $thread_count
 
-# Repair boxes where violations gather after detailed routing
+# Repair boxes where violations gather after detailed routing: off
+# In run run5 the box repair raised 845 violations to 19,137 after seven rounds, and in its second form, which also
+# takes the wires off every net spanning a box, to 18,407 after nine, from 83,417 in its first round. Re-legalizing
+# 2,390 cells in an already filled region sets the router back further than its rounds recover, so the stage passes
+# the routed database through unless box_repair is 1.
+set box_repair 0
 # Violations are counted in tiles of 40 um; a tile with ten or more joins a box, which grows by 20 um on each side.
 # The standard cells in a box are legalized again with three sites of padding on each side, where detailed routing
 # uses one, and their nets and the nets cited in the box are routed again for up to 11 rounds.
