@@ -114,10 +114,13 @@ the routed database unchanged when the count does not fall (commit 98a4cd1).
 
 The second box repair took the wires off 4,817 nets (2,760 with moved pins,
 121 cited, 1,936 spanning a box). Its rounds found 83,417, 37,439, 33,217,
-24,206 and 21,377 violations, close to the first try's. That points away from
-the held wires and at the re-legalization itself, which moved 2,390 cells
-with three sites of padding in a region that the placer had already filled.
-The stage was still in its rounds when this record was written.
+24,206, 21,377, 20,161, 19,247, 18,799 and 18,407 violations, close to the
+first try's, and the stage was stopped in its tenth round, so the run ends at
+the route stage. That points away from the held wires and at the
+re-legalization itself, which moved 2,390 cells with three sites of padding
+in a region that the placer had already filled. The box repair is now off by
+default (``box_repair`` in the route setup, commit 4da8c05), so the stage
+passes the routed database through.
 
 Sign-off
 --------
@@ -163,10 +166,23 @@ to 1,373.600 um). Its section in the SPEF has the nodes 8 and 14 and the
 port, while a coupling entry of another net names its node 12. The cause of
 that mismatch is not found yet.
 
+Mended after this run
+---------------------
+
+Commit 4da8c05, not yet run:
+
+- the incremental global routes are judged by the router's GRT-0115 warning,
+  which a diagnostic run lets stand and ``make signoff`` stops on, and the
+  first route stops when that warning and its congestion report disagree;
+- the electrical repair runs again after the setup repair on the global route,
+  for the 161 slew pins at the setup repair's own buffers;
+- the box repair is off.
+
 Not done
 --------
 
 The ECO was not rerun on run5's base, and neither the hand-off views nor the
 ``--release`` runs were made, since the box repair held the flow past the
-session's time. The repair on the routed database did not run, as the route
+session's time. The late lane clock branch and the shift-mode removal of the
+reset synchronizers are read but not yet worked on. The repair on the routed database did not run, as the route
 is not clean.
