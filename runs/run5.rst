@@ -125,20 +125,24 @@ passes the routed database through.
 Sign-off
 --------
 
-The base was signed off on the route stage's output, ahead of the box
+The base's sign-off ran on the route stage's output, ahead of the box
 repair: ``flow/lib/final.tcl`` and ``scripts/stream_gds.py`` wrote its final
 database and GDS into a scratch folder, and ``signoff run`` ran on a scratch
 copy of ``signoff/mcs.toml`` whose two layout files point there (run trial5,
-``-j 7``, signoff 1.6d, both modes at ss, tt and ff, not recorded in
-``runs/signoff.csv``). Its verdict is SIGNOFF OPEN: 18 checks pass, and the
-ten that fail are all on the pending list. The project's scan-shift check
+``-j 7``, signoff 1.6d, both modes at ss, tt and ff). Its verdict was SIGNOFF
+FAIL with 19 checks passed: the ten open classes are all on the pending list,
+and the record check failed since ``runs/signoff.csv`` still held run4's
+figures (setup -6.148 ns, hold -1.625 ns). The same configuration was then run
+again with ``--record`` (run trial5r, ``-j 14``), which wrote run5's figures
+into ``runs/signoff.csv`` and gave SIGNOFF OPEN with 19 checks passed and the
+same ten classes open. The project's scan-shift check
 passed on the same final netlist (8 chains, 8,781 scan flops, 2,048 bits
 compared, no mismatch).
 
 ======================================== =================== ===================
 Check                                    run4 (mcs)          run5 (trial5)
 ======================================== =================== ===================
-Verdict                                  OPEN, 18 passed     OPEN, 18 passed
+Verdict                                  OPEN, 18 passed     OPEN, 19 passed
 Setup at ss (func)                       -6.148 ns           -5.060 ns
 Setup endpoints missing at ss            n/a                 420 of 18,073
 Hold                                     -1.625 ns at ss     -0.004 ns at tt

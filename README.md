@@ -21,7 +21,7 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Targets and results
 
-Figures of the base revision come from run run5 (`runs/run5.rst`): `make final` on a new machine with an empty build folder, with `ROUTE_ALLOW_OVERFLOW=1`, from commit 6e52524 through detailed routing, and the full `signoff run` (signoff 1.6d, both modes at ss, tt and ff) of that route's final database in a scratch copy of `signoff/mcs.toml` whose files point at it (run trial5). The box repair that follows detailed routing made the route worse and was changed twice during the run; its last form keeps the routed database unchanged when the count does not fall. The base's verdict is SIGNOFF OPEN (18 checks passed, 10 open, all listed in `signoff/pending`). The figures of `mcs_eco` are run4's, since the ECO was not rerun on run5. Neither revision is signed off, release 1.0 is not declared, and no `--release` run was made. Rows that name earlier runs were not rerun by run5.
+Figures of the base revision come from run run5 (`runs/run5.rst`): `make final` on a new machine with an empty build folder, with `ROUTE_ALLOW_OVERFLOW=1`, from commit 6e52524 through detailed routing, and the full `signoff run` (signoff 1.6d, both modes at ss, tt and ff) of that route's final database in a scratch copy of `signoff/mcs.toml` whose files point at it (run trial5). The box repair that follows detailed routing made the route worse and was changed twice during the run; its last form keeps the routed database unchanged when the count does not fall. The base's verdict is SIGNOFF OPEN (19 checks passed, 10 open, all listed in `signoff/pending`; run trial5r, which recorded these figures in `runs/signoff.csv`). The flow has changed since (commit 4da8c05: the overflow reading of the incremental global routes, a second electrical repair there, and the box repair off), and that flow has not been run yet. The figures of `mcs_eco` are run4's, since the ECO was not rerun on run5. Neither revision is signed off, release 1.0 is not declared, and no `--release` run was made. Rows that name earlier runs were not rerun by run5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,7 +80,7 @@ You need the `signoff` command (the project's sign-off tool, installed on the bu
 | `make xcheck` | Four-state Icarus simulation: no control output is unknown after reset |
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make final` | The flow on to the clock tree, routing, repair on the routed database (only once the route is clean), fill, the final database, DEF, netlist and GDS |
+| `make final` | The flow on to the clock tree, global routing with repair on its estimate, detailed routing, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), fill, the final database, DEF, netlist and GDS |
 | `make signoff` | `make final`, then side by side: the scan-shift check and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load` (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
 | `make scan-shift` | Shifts a pattern through all eight chains of the final netlist (`scan-shift-placed` does so after global placement, `scan-shift-bad` on two broken chains) |
 | `make outline` | Core and die outline at 46% and 3:1 from the synthesized area (the floorplan uses the frozen figures) |
