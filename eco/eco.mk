@@ -42,7 +42,7 @@ ECO_ANTENNA_ROUNDS ?= 1
 ECO_THREADS ?= 4
 eco-final: eco-synth
 	@$(STAMP) $(ECO_OUT)/final/stamp --name eco_final --echo eco: detail: \
-		--inputs $(ECO_BASE) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/reroute.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(ECO_BASE) flow/lib/eco.tcl flow/lib/names.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/reroute.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(ECO_OUT)/final/$(DESIGN).odb $(ECO_OUT)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).v \
 		-- env STAGE_IN=$(ECO_BASE) STAGE_OUT=$(ECO_OUT)/final ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 		ECO_THREADS=$(ECO_THREADS) $(OPENROAD) -log $(ECO_OUT)/final/eco.log flow/lib/eco.tcl

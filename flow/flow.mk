@@ -129,7 +129,7 @@ KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 final: route_repair
 	@$(STAMP) $(OUT)/final/stamp --name final $(ECHO) \
-		--inputs $(OUT)/route/$(DESIGN)_repaired.odb flow/lib/final.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_repaired.odb flow/lib/final.tcl flow/lib/names.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/final/$(DESIGN).odb $(OUT)/final/$(DESIGN).def $(OUT)/final/$(DESIGN).v \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_repaired.odb STAGE_OUT=$(OUT)/final $(OPENROAD) -log $(OUT)/final/final.log flow/lib/final.tcl
 	@$(STAMP) $(OUT)/final/gds.stamp --name gds --echo stream_gds: \

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/lib/util.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
 source $::env(FLOW_DIR)/lib/eco_wires.tcl
+source $::env(FLOW_DIR)/lib/names.tcl
 set_thread_count $::env(ECO_THREADS)
 set out $::env(STAGE_OUT)
 set ::clock_tree_built 1
@@ -533,6 +534,9 @@ foreach net $rerouted {
   puts $handle [$net getName]
 }
 close $handle
+
+# Give the registers named after port bits names that the extraction reads back
+rename_port_registers
 
 # Fill, connect supplies and save
 filler_placement $fill_cells
