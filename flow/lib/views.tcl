@@ -58,28 +58,43 @@ switch $step {
     set lef $out/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
-    # Find met5's own extent in an exact abstract
+    # Find the straps' ends and met5's own shapes in an exact abstract
     # The bloated obstruction is one box round the shapes of every layer, and on this block it starts in the west
-    # margin, where met1 and met3 wires run, short of the strap ends. Its met5 box is cut back to met5's extent, so
-    # that the SoC's straps reach the supply pins without crossing an obstruction.
+    # margin, where met1 and met3 wires run, short of the strap ends. Its met5 box is cut back to the straps' ends,
+    # so that the SoC's straps reach the supply pins without crossing an obstruction. A met5 wire of the block that
+    # runs beyond the straps' ends (in run run5 net10615 ran on met5 to x 11.5 um, between two straps) stays
+    # obstructed by a box of its own there.
     set exact $run/${design}_exact.lef
     write_abstract_lef $exact
     set met5 {}
+    set straps {}
     foreach {section layer box} [lef_rects $exact] {
       if {$section eq "OBS" && $layer eq "met5"} {
         lappend met5 $box
+      } elseif {$section in {VDD VSS} && $layer eq "met5"} {
+        lappend straps $box
       }
     }
     file delete $exact
-    if {![llength $met5]} {
-      error "views: the exact abstract has no met5 obstruction"
+    if {![llength $met5] || ![llength $straps]} {
+      error "views: the exact abstract has no met5 obstruction or no met5 supply pin"
     }
-    set west [tcl::mathfunc::min {*}[lmap box $met5 {lindex $box 0}]]
-    set south [tcl::mathfunc::min {*}[lmap box $met5 {lindex $box 1}]]
-    set east [tcl::mathfunc::max {*}[lmap box $met5 {lindex $box 2}]]
-    set north [tcl::mathfunc::max {*}[lmap box $met5 {lindex $box 3}]]
+    set west [tcl::mathfunc::min {*}[lmap box $straps {lindex $box 0}]]
+    set east [tcl::mathfunc::max {*}[lmap box $straps {lindex $box 2}]]
+    set south [tcl::mathfunc::min {*}[lmap box [concat $met5 $straps] {lindex $box 1}]]
+    set north [tcl::mathfunc::max {*}[lmap box [concat $met5 $straps] {lindex $box 3}]]
+    set outside {}
+    foreach box $met5 {
+      lassign $box x1 y1 x2 y2
+      if {$x1 < $west} {
+        lappend outside [list $x1 $y1 [expr {min($x2, $west)}] $y2]
+      }
+      if {$x2 > $east} {
+        lappend outside [list [expr {max($x1, $east)}] $y1 $x2 $y2]
+      }
+    }
 
-    # Cut the met5 obstruction back
+    # Cut the met5 obstruction back, and obstruct each met5 shape beyond the straps' ends by itself
     set handle [open $lef]
     set text [read $handle]
     close $handle
@@ -88,18 +103,23 @@ switch $step {
       error "views: the bloated abstract has no obstructions"
     }
     set obstructions [string range $text $split end]
-    if {![regsub {(LAYER met5 ;\s*RECT\s+)[^;]*;} $obstructions "\\1$west $south $east $north ;" obstructions]} {
+    set boxes [join [lmap box [linsert $outside 0 [list $west $south $east $north]] {format "RECT %s %s %s %s ;" {*}$box}] "\n        "]
+    if {![regsub {(LAYER met5 ;\s*)RECT\s+[^;]*;} $obstructions "\\1$boxes" obstructions]} {
       error "views: the bloated abstract has no met5 obstruction"
     }
     set handle [open $lef w]
     puts -nonewline $handle "[string range $text 0 [expr {$split - 1}]]$obstructions"
     close $handle
+    puts "views: met5 obstructed from x $west to $east um, and [llength $outside] met5 shapes beyond the straps' ends"
 
-    # Check that every strap of both supplies is a met5 pin across met5's whole extent
+    # Check that every strap of both supplies is a met5 pin from end to end, clear of every obstruction box
     set supply {}
+    set blocked {}
     foreach {section layer box} [lef_rects $lef] {
       if {$section in {VDD VSS} && $layer eq "met5"} {
         dict lappend supply $section $box
+      } elseif {$section eq "OBS" && $layer eq "met5"} {
+        lappend blocked $box
       }
     }
     foreach name {VDD VSS} {
@@ -109,7 +129,13 @@ switch $step {
       foreach box [dict get $supply $name] {
         lassign $box x1 y1 x2 y2
         if {abs($x1 - $west) > 0.001 || abs($x2 - $east) > 0.001} {
-          error "views: the $name strap at y $y1 runs from x $x1 to $x2 um, not across met5 from $west to $east um"
+          error "views: the $name strap at y $y1 runs from x $x1 to $x2 um, not from $west to $east um"
+        }
+        foreach obstruction $blocked {
+          lassign $obstruction a1 b1 a2 b2
+          if {$b1 < $y2 && $b2 > $y1 && ($a1 < $x1 - 0.001 || $a2 > $x2 + 0.001)} {
+            error "views: an obstruction at $obstruction lies across the $name strap at y $y1 beyond its end"
+          }
         }
       }
       puts [format "views: %s has %d met5 pins from x %.2f to %.2f um, on a block %.2f um wide" $name \
