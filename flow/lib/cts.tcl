@@ -15,6 +15,7 @@ report_cts -out_file $out/cts.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 retap_clock_gates
+split_long_clock_nets
 balance_gated_branches
 build_macro_branches
 detailed_placement

@@ -6,6 +6,14 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
 set clock_delay_buffer_derate 1.0
 
+# Longest clock net wire that the tree keeps without a buffer, in um
+# In run run5, 308 of 1,441 clock nets spanned more than 500 um, because the queue entries' and the lanes' registers
+# are spread over the strip. clkbuf_2_1__f_lane_clk drove a 1,422 um net (one leaf 1,190 um from the rest): 714 fF
+# extracted, 1.07 ns of slew at ss, and its registers clocked 1.6 ns after the select's, the larger part of the
+# -5.06 ns setup miss. The gate feeders reach up to 1,418 um (clock_gate_feed12265). About 500 um of met3 with its
+# coupling is the most that a clkbuf_16 drives within 0.35 ns of slew at ss.
+set clock_max_wire 500.0
+
 # Clock gates hang on register tree buffers within this distance
 set clock_gate_reach 300.0
 
@@ -598,4 +606,35 @@ proc retap_clock_gates {} {
   }
   estimate_parasitics -placement
   puts "clock: $moved gates moved onto the register tree, $removed idle tree buffers removed"
+}
+
+# Buffer every clock net longer than clock_max_wire, the tree's and the gate feeders' alike
+# It runs before the gated branches are balanced, so the balance counts the new buffers. The resizer inserts data
+# buffers (buf_6 to buf_16), which the tree procedures here do not follow, so each takes the clock buffer of its drive.
+proc split_long_clock_nets {} {
+  global clock_max_wire
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_clock_nets -max_wire_length $clock_max_wire
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    if {[string match sky130_fd_sc_hd__clkbuf_* $name]} {
+      continue
+    }
+    if {![regexp {^sky130_fd_sc_hd__buf_([0-9]+)$} $name -> drive]} {
+      error "clock: [$inst getName] is a $name, not a buffer"
+    }
+    set clock [expr {$drive >= 12 ? 16 : ($drive >= 6 ? 8 : 4)}]
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$clock]
+    incr swapped
+  }
+  estimate_parasitics -placement
+  puts "clock: $swapped clock buffers split the clock nets over $clock_max_wire um"
 }
