@@ -54,7 +54,7 @@ signoff: final
 	$(MAKE) --no-print-directory -j2 --output-sync=line signoff-base signoff-eco
 
 signoff-base:
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift check-reset-bypass
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco:

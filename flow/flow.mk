@@ -24,7 +24,7 @@ export ROUTE_SETUP
 
 .PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
-	check-sdc check-floorplan check-place check-floorplan-bad early
+	check-sdc check-reset-bypass check-floorplan check-place check-floorplan-bad early
 
 # Run-time copies of the SRAM views
 kit:
@@ -146,6 +146,13 @@ check-sdc: place_global
 	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 		env STAGE_IN=$(OUT)/place/$(DESIGN)_global.odb MODE_SDC=$$sdc $(OPENROAD) flow/lib/check_sdc.tcl || exit 1; \
 	done
+	@env STAGE_IN=$(OUT)/place/$(DESIGN)_global.odb MODE_SDC=$(SHIFT_SDC) $(OPENROAD) scripts/check_reset_bypass.tcl \
+		> $(OUT)/place/reset_bypass.log 2>&1; rc=$$?; grep '^check_reset_bypass:' $(OUT)/place/reset_bypass.log; test $$rc -eq 0
+
+# The proof behind the shift mode's false path to the reset synchronizers, on the final database
+check-reset-bypass: final
+	@env STAGE_IN=$(OUT)/final/$(DESIGN).odb MODE_SDC=$(SHIFT_SDC) $(OPENROAD) scripts/check_reset_bypass.tcl \
+		> $(OUT)/final/reset_bypass.log 2>&1; rc=$$?; grep '^check_reset_bypass:' $(OUT)/final/reset_bypass.log; test $$rc -eq 0
 
 # Floorplan, supply and scan targets on the placed design
 check-floorplan: place_global

@@ -57,3 +57,12 @@ set_max_delay 10.0 -ignore_clock_latency -from $axi_registers -to $core_register
 # Cut hold on the crossing, since the qualifier's two synchronizer stages order the data
 set_false_path -hold -from $core_registers -to $axi_registers
 set_false_path -hold -from $axi_registers -to $core_registers
+
+# Leave out the reset synchronizers' own flops, whose state nothing reads in test mode
+# With test_mode at 1 each reset synchronizer passes its port straight to its output, so stage2_q drives only the
+# deselected input of that select and stage1_q only stage2_q. Their recovery and removal against the port judge a
+# state that no register or output sees; the removal missed by 0.641 ns at ss in run run5, and a delay cell that met
+# it took the 10 ns func bound of rst_n to -1.975 ns. scripts/check_reset_bypass.tcl proves, on each placed and
+# final database, that in this mode no timed path leaves stage2_q and every path from stage1_q ends at stage2_q.
+set_false_path -from [get_ports {rst_n axi_rst_n}] \
+  -to [get_pins {u_core_reset.stage1_q/RESET_B u_core_reset.stage2_q/RESET_B u_axi_reset.stage1_q/RESET_B u_axi_reset.stage2_q/RESET_B}]
