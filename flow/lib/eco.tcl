@@ -15,6 +15,7 @@ set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
 set mux_cell sky130_fd_sc_hd__mux2_2
 set select_cell sky130_fd_sc_hd__and3b_4
 set flop_cell sky130_fd_sc_hd__sdfrtp_4
+set long_buffer sky130_fd_sc_hd__buf_8
 set flop_name u_lane0.write_pricing
 set diode_cell sky130_fd_sc_hd__diode_2
 
@@ -283,8 +284,19 @@ set gate_y [expr {$gate_y / double($dbu)}]
 set load [new_net eco_write_pricing_load]
 add_cell sky130_fd_sc_hd__and2_1 eco_pricing_load $gate_x $gate_y [dict create \
   A $config_write B [pin_net [find_inst {reg_req_wstrb[0]}] Q] X $load]
+# The register sits in the seek copies' room and its load logic by the CONTROL gate in the north band, about
+# 1,200 um apart, so each way across gets a buf_8 of its own: on run5's base the register drove its own net of
+# 921.8 fF (limit 365.3 fF) with 6.29 ns of slew at ss, since every load hung on it (mcs_eco trial eco5).
+set pricing_north [new_net eco_write_pricing_north]
+set pricing_mux_out [new_net eco_write_pricing_mux]
 add_cell sky130_fd_sc_hd__mux2_1 eco_pricing_mux $gate_x $gate_y [dict create \
-  A0 $pricing A1 [pin_net [find_inst {append_write_value[1]}] Q] S $load X $pricing_next]
+  A0 $pricing_north A1 [pin_net [find_inst {append_write_value[1]}] Q] S $load X $pricing_mux_out]
+add_cell $long_buffer eco_pricing_next_drive $gate_x $gate_y [dict create A $pricing_mux_out X $pricing_next]
+add_cell $long_buffer eco_pricing_north_drive [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}] \
+  [dict create A $pricing X $pricing_north]
+set pricing_lanes [new_net eco_write_pricing_lanes]
+add_cell $long_buffer eco_pricing_lane_drive [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}] \
+  [dict create A $pricing X $pricing_lanes]
 
 # Read it back in CONTROL bit 1
 # A local read of CONTROL gave 0 in bit 1, so OR the register into the response flop's next state under that read.
@@ -293,12 +305,12 @@ set response_next [pin_net $response D]
 set control_read [new_net eco_control_read]
 set response_merged [new_net eco_response_bit1]
 lassign [center $decode] decode_x decode_y
-add_cell sky130_fd_sc_hd__and4bb_1 eco_control_decode [expr {$decode_x / double($dbu)}] [expr {$decode_y / double($dbu)}] [dict create \
+add_cell sky130_fd_sc_hd__and4bb_4 eco_control_decode [expr {$decode_x / double($dbu)}] [expr {$decode_y / double($dbu)}] [dict create \
   A_N $word_nonzero B_N $request_write C $local_hit D $request_valid X $control_read]
 lassign [center $response] response_x response_y
 [$response findITerm D] disconnect
 add_cell sky130_fd_sc_hd__a21o_1 eco_response_merge [expr {$response_x / double($dbu)}] [expr {$response_y / double($dbu)}] [dict create \
-  A1 $control_read A2 $pricing B1 $response_next X $response_merged]
+  A1 $control_read A2 $pricing_north B1 $response_next X $response_merged]
 [$response findITerm D] connect $response_merged
 
 # Put a half select in front of each seek_q bit
@@ -308,8 +320,17 @@ foreach {lane port} $lane_ports {
   set select [new_net eco_write_half_$lane]
   set kind0 [pin_net [find_inst u_lane$lane.l1_kind_q\[0\]] Q]
   set kind1 [pin_net [find_inst u_lane$lane.l1_kind_q\[1\]] Q]
+  # The select sits by the lane's kind register and a buf_8 halfway to the row of its 16 muxes drives them, so the
+  # kind nets keep short branches: on run5's base the select at the row loaded u_lane0.l1_kind_q[0] with 427.1 fF
+  # (limit 102.5 fF), and with the buffer at the row the select itself drove up to 375.5 fF (limit 297.6 fF).
+  set select_gate [new_net eco_write_half_gate_$lane]
+  lassign [center [find_inst u_lane$lane.l1_kind_q\[0\]]] kind_x kind_y
+  set kind_x [expr {$kind_x / double($dbu)}]
+  set kind_y [expr {$kind_y / double($dbu)}]
+  add_cell $select_cell eco_lane_select_$lane $kind_x $kind_y [dict create A_N $kind1 B $kind0 C $pricing_lanes X $select_gate]
   lassign [lindex $select_points $lane] select_x select_y
-  add_cell $select_cell eco_lane_select_$lane $select_x $select_y [dict create A_N $kind1 B $kind0 C $pricing X $select]
+  add_cell $long_buffer eco_lane_select_drive_$lane [expr {($kind_x + $select_x) / 2.0}] [expr {($kind_y + $select_y) / 2.0}] \
+    [dict create A $select_gate X $select]
   for {set bit 0} {$bit < 16} {incr bit} {
     lassign [dict get $lane_muxes $lane $bit] low_term high_term x y
     set entry [[find_inst u_lane$lane.seek_q\[$bit\]] findITerm D]
