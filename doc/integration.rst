@@ -27,12 +27,13 @@ is the base block. Revision ``mcs_eco`` adds write pricing, enabled by
 =========== =============================== ===================================== =======================================
 Revision    Source                          Make targets                          State
 =========== =============================== ===================================== =======================================
-``mcs``     ``rtl/``, ``design.json``       ``make final``, ``make signoff``,     Routed database, GDS and trial views,
+``mcs``     ``rtl/``, ``design.json``       ``make final``, ``make signoff``,     Routed database, GDS and views,
                                             ``make final views``,                 not signed off
                                             ``make views-check``
-``mcs_eco`` Patched copies in               ``make eco-rtl``, ``make eco-bench``, Trial ECO layout on the base route,
-            ``build/eco/src``               ``make eco-final``,                   not signed off
-                                            ``make eco-scan-shift``
+``mcs_eco`` Patched copies in               ``make eco-rtl``, ``make eco-bench``, ECO layout on the routed base, GDS
+            ``build/eco/src``               ``make eco-final``,                   and views, not signed off
+                                            ``make eco-views``,
+                                            ``make eco-views-check``
 =========== =============================== ===================================== =======================================
 
 ``make eco-rtl`` copies the RTL, testbench, models, documents and tests to
@@ -44,13 +45,13 @@ builds the layout of ``mcs_eco`` as an ECO on the routed ``mcs`` database
 before fill, with the macros, clock tree and placement of every base cell
 frozen, so its outline, pins and power grid are those of ``mcs``. The same
 configuration signs it off against ``build/mcs/final/mcs.odb``, and
-``make eco-scan-shift`` shifts through its chains. No views of ``mcs_eco``
-are built yet.
+``make eco-scan-shift`` shifts through its chains. ``make eco-views`` writes
+its views to ``build/eco/views``, with the same files as those of ``mcs``.
 
-You choose the revision by the views that you integrate, and today only
-``mcs`` has them. Firmware can tell the two apart at run time by writing
-``CONTROL`` with bit 1 set (and bit 0 at its current value) and reading it
-back, because revision ``mcs`` returns bit 1 as 0.
+You choose the revision by the views that you integrate. Firmware can tell
+the two apart at run time by writing ``CONTROL`` with bit 1 set (and bit 0
+at its current value) and reading it back, because revision ``mcs`` returns
+bit 1 as 0.
 
 Views
 =====
@@ -554,10 +555,13 @@ its current value when you change the pricing. When a new value takes
 effect is given in the Miyazaki-MCS interface, section Write pricing
 (revision mcs_eco).
 
-The bit's flop is clocked from the ungated ``clk`` and is planned to join a
-``clk`` scan chain in the ECO room, so one chain of ``mcs_eco`` will be one
-flop longer. The ECO on the routed database has not been built, so no layout
-figure of ``mcs_eco`` exists yet.
+The bit's flop (``u_lane0.write_pricing``) is clocked from an ungated
+``clk`` leaf in the ECO room in front of the seek table macros and sits in a
+``clk`` scan chain, between two of that chain's flops in the same room, so
+that chain of ``mcs_eco`` is one flop longer than in ``mcs`` (the ECO stage's
+log names the position). Each lane takes the upper half through a select in front of its
+seek-profile register; the ECO adds no more than 150 cells and moves none of
+the base's.
 
 Estimates
 =========
