@@ -11,15 +11,27 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extract the routed wires
-# One extraction serves both corners here; sign-off extracts each corner with its own rules.
-proc extract_routed {name} {
+# One extraction serves both corners here; sign-off extracts each corner with its own rules. OpenRCX rewrites the
+# wires that it reads, and in run run6 a database saved after it had other wires on 67,303 nets (compare_wires.py),
+# which brought back 2,191 met3 minimum-area results at sign-off (m3.6), so a database that is saved from here is
+# extracted in a session of its own.
+proc extract_routed {name {odb ""}} {
   global platform_dir out
-  if {![info exists ::process_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner_defined 1
+  if {$odb ne ""} {
+    set script $out/$name.extract.tcl
+    set handle [open $script w]
+    puts $handle [join [list "read_db $odb" "define_process_corner -ext_model_index 0 X" \
+      "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" "write_spef $out/$name.spef"] \n]
+    close $handle
+    exec openroad -exit -no_init -no_splash -log $out/$name.extract.log $script >/dev/null 2>@1
+  } else {
+    if {![info exists ::process_corner_defined]} {
+      define_process_corner -ext_model_index 0 X
+      set ::process_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/$name.spef
   }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/$name.spef
   read_spef $out/$name.spef
 }
 
@@ -37,7 +49,7 @@ proc report_routed {name} {
     [expr {[sta::worst_slack_cmd min] * 1e9}] $slew $cap]
 }
 
-extract_routed routed
+extract_routed routed $::env(STAGE_IN)
 report_routed routed
 
 # Repair only a clean route
@@ -49,7 +61,7 @@ if {![string is integer -strict $violations]} {
 }
 if {$violations > 0} {
   puts "repair: the route has $violations router violations, so repair waits for a clean route"
-  write_db $out/${design}_repaired.odb
+  file copy -force $::env(STAGE_IN) $out/${design}_repaired.odb
   exit
 }
 
