@@ -37,3 +37,7 @@ run3,route_detail,,,,,,,50938,390994,72,router violations by round 118257 74666 
 run5,route_global,-2.011,-83.225,0.059,112,2910953,54,50946,390994,26,flow of 6e52524; repair on the global route (before repair -3.903 ns; 1099 to 161 slew pins); overflow after the incremental routes not counted
 run5,route_detail,,,,,,,50946,390994,70,router violations by round 112926 70755 64005 21327 11219 8267 6935 5790 4615 3236 1597 845 on 14 threads
 run5,signoff (trial5),-5.060,,-0.004,,,,50946,390994,,signoff of the route stage's final database in a scratch configuration; SIGNOFF OPEN with 18 checks passed
+run6,cts,0.058,0.000,,,,,50946,390994,,clock nets over 500 um buffered (143 buffers); 41 delay cells; placement parasitics
+run6,route_global,-2.259,-31.171,0.068,144,,,50946,390994,26,before repair -2.958 ns; 32 congested gcells; global-route wire length 10.05 m; lane-to-select skew 0.546 ns
+run6,route_detail,,,,,,,50946,390994,87,router violations by round 111831 68751 64223 20467 10077 6971 5834 4969 4116 3024 1494 908 on 14 threads
+run6,signoff,-4.540,,0.005,,771346,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; route repair's extraction had rewritten the wires (2191 m3.6 results); fixed in d631406
