@@ -31,9 +31,6 @@ views:
 	@$(STAMP) $(VIEWS_RUN)/gds.stamp --name views_gds \
 		--inputs $(VIEWS_GDS) --outputs $(VIEWS_OUT)/$(DESIGN).gds \
 		-- cp $(VIEWS_GDS) $(VIEWS_OUT)/$(DESIGN).gds
-	@$(STAMP) $(VIEWS_RUN)/abstract.stamp --name views_abstract --log $(VIEWS_RUN)/abstract.log --echo views: \
-		--inputs $(VIEWS_ODB) $(VIEWS_TCL) --outputs $(VIEWS_OUT)/$(DESIGN).lef \
-		-- $(VIEWS_ENV) VIEWS_STEP=abstract $(VIEWS_OPENROAD) flow/lib/views.tcl
 	@$(STAMP) $(VIEWS_RUN)/netlist.stamp --name views_netlist --log $(VIEWS_RUN)/netlist.log --echo views: \
 		--inputs $(VIEWS_ODB) $(VIEWS_TCL) --outputs $(VIEWS_OUT)/$(DESIGN).v \
 		-- $(VIEWS_ENV) VIEWS_STEP=netlist $(VIEWS_OPENROAD) flow/lib/views.tcl
@@ -58,6 +55,10 @@ views:
 			--outputs $(VIEWS_OUT)/$(DESIGN)_$$mode.sdc \
 			-- $(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$$mode VIEWS_SDC=$$sdc $(VIEWS_OPENROAD) flow/lib/views.tcl || exit 1; \
 	done
+# The abstract comes last, so that a block whose abstract is refused still gets its other views
+	@$(STAMP) $(VIEWS_RUN)/abstract.stamp --name views_abstract --log $(VIEWS_RUN)/abstract.log --echo views: \
+		--inputs $(VIEWS_ODB) $(VIEWS_TCL) --outputs $(VIEWS_OUT)/$(DESIGN).lef \
+		-- $(VIEWS_ENV) VIEWS_STEP=abstract $(VIEWS_OPENROAD) flow/lib/views.tcl
 
 # Read the views back: the abstract in OpenROAD, the timing models in OpenSTA
 views-check:

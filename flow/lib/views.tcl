@@ -113,6 +113,7 @@ switch $step {
     puts "views: met5 obstructed from x $west to $east um, and [llength $outside] met5 shapes beyond the straps' ends"
 
     # Check that every strap of both supplies is a met5 pin from end to end, clear of every obstruction box
+    # A refused abstract is deleted, so that no later step reads it.
     set supply {}
     set blocked {}
     foreach {section layer box} [lef_rects $lef] {
@@ -124,16 +125,19 @@ switch $step {
     }
     foreach name {VDD VSS} {
       if {![dict exists $supply $name]} {
+        file delete $lef
         error "views: the abstract has no met5 pin on $name"
       }
       foreach box [dict get $supply $name] {
         lassign $box x1 y1 x2 y2
         if {abs($x1 - $west) > 0.001 || abs($x2 - $east) > 0.001} {
+          file delete $lef
           error "views: the $name strap at y $y1 runs from x $x1 to $x2 um, not from $west to $east um"
         }
         foreach obstruction $blocked {
           lassign $obstruction a1 b1 a2 b2
           if {$b1 < $y2 && $b2 > $y1 && ($a1 < $x1 - 0.001 || $a2 > $x2 + 0.001)} {
+            file delete $lef
             error "views: an obstruction at $obstruction lies across the $name strap at y $y1 beyond its end"
           }
         }
