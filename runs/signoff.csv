@@ -4,19 +4,20 @@ mcs,bench_cycles,32712
 mcs,bench_issue_latency_cycles,5
 mcs,bench_queue_depth,24
 mcs,bench_rerank_cycles,11
-mcs,cell_area_um2,769390
+mcs,cell_area_um2,771346
 mcs,core_area_um2,5.39243e+06
 mcs,die_area_um2,5.5616e+06
-mcs,excepted_endpoints,360
-mcs,exceptions,13
-mcs,hold_slack_ns,-0.641067
+mcs,excepted_endpoints,364
+mcs,exceptions,14
+mcs,hold_slack_ns,0.004716
 mcs,max_delays_ns,10
 mcs,period_ns,13.333
+mcs,power_mw,118.733
 mcs,rerank_cycles_beyond_sweep,5
-mcs,setup_slack_ns,-5.05969
+mcs,setup_slack_ns,-4.54462
 mcs,synth_cells,50938
-mcs,timed_endpoints,47857
-mcs,wire_length_um,8.64101e+06
+mcs,timed_endpoints,47853
+mcs,wire_length_um,8.6435e+06
 mcs_eco,bench_accepts_per_cycle,1
 mcs_eco,bench_cycles,32712
 mcs_eco,bench_issue_latency_cycles,5

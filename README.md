@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run5.png)
+![Routed block](runs/run6.png)
 
-The picture is the final database of run run5 (`scripts/layout_png.py`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
+The picture is the final database of run run6 (release 1.0) (`scripts/layout_png.py`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
 
 ## RTL freeze and outline
 
@@ -19,53 +19,57 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 | Core | 4,021.32 x 1,340.96 um (5.3924 mm2), 45.98% |
 | Die | 4,048.92 x 1,373.60 um (5.5616 mm2), margins of 13.8 and 16.32 um |
 
-## Targets and results
+## Release 1.0 and its targets
 
-Figures of the base revision come from run run5 (`runs/run5.rst`): `make final` on a new machine with an empty build folder, with `ROUTE_ALLOW_OVERFLOW=1`, from commit 6e52524 through detailed routing, and the full `signoff run` (signoff 1.6d, both modes at ss, tt and ff) of that route's final database in a scratch copy of `signoff/mcs.toml` whose files point at it (run trial5). The box repair that follows detailed routing made the route worse and was changed twice during the run; its last form keeps the routed database unchanged when the count does not fall. The base's verdict is SIGNOFF OPEN (19 checks passed, 10 open, all listed in `signoff/pending`; run trial5r, which recorded these figures in `runs/signoff.csv`). The flow has changed since (commit 4da8c05: the overflow reading of the incremental global routes, a second electrical repair there, and the box repair off), and that flow has not been run yet. The figures of `mcs_eco` are run4's, since the ECO was not rerun on run5. Neither revision is signed off, release 1.0 is not declared, and no `--release` run was made. Rows that name earlier runs were not rerun by run5.
+Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: 1ea79d2 blocks met5 in the west and east margins at global routing (not yet run), bcd0450 builds the views' abstract last.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -5.060 ns (`lane_index[2]` to `u_select.candidate_index[24]`, about 1.6 ns of it the lane clock branch's late arrival); -6.403 ns in `mcs_eco` (run4) | run5 |
-| Hold, both modes | not negative | met at ss and ff; -0.004 ns at tt on one endpoint (`entry_located[1]` to `u_lane1.prefetch_ok_q`) | run5 |
-| `rst_n` recovery in `func` (10 ns bound) | not negative | -2.316 ns, from shift-mode hold cells on the port net (fixed in the flow since, not yet rerun) | signoff-third |
-| Removal in `shift` | not negative | -0.641 ns at ss on the four reset synchronizer flops | run5 |
-| Port registers' spread from the mean arrival | 1.2 ns | 1.307 ns in `shift` at ss (`u_lane0.prefetch_ok_q`) | signoff-third |
-| Clock-pin slew at tt | 150 ps | 1,535 ps (`entry_lba[23]/CLK`, 2,401 pins over; 404.0 ps in run3) | run5 |
-| Slew and capacitance | 0.75 ns (SDC), Liberty | 1,035 pins over at ss (2,434 in run4), worst 5.35 ns at a setup-repair buffer; 8 over capacitance | run5 |
-| Die area | 5,550,000 to 5,573,000 um2 | 5,561,600 um2 | signoff-third |
-| Cells (planned about 36,000, ceiling 72,000) | `QUEUE_DEPTH` nearest 36,000 | 50,938 synthesized at depth 24 (61,813 at 32) | signoff-third, queue-depth |
-| Commands accepted per cycle | at least 1.0 | 1.000 | signoff-third (bench `test=workload,seed=1`) |
-| Acceptance to `iss_valid`, empty scheduler | at most 5 cycles | 5 | signoff-third |
-| Head update to re-ranked offer | at most `QUEUE_DEPTH`/4 + 5 = 11 | 11 | signoff-third |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-third, CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-second, CI |
-| Structure, equivalence, gate simulation, crossings, grid, placement, macros, corners, SDC, exceptions | pass | pass | signoff-third |
-| Scan | 7 balanced `clk` chains, 1 `axi_clk` chain, shifting | 7 x 1,241 and 1 x 94 flops; 256 bits through each with no mismatch on the final netlist | run3 |
-| Global routing before detailed routing | no overflow | 112 in 31 gcells after the tree, none inside a macro (1,623 in run3); the overflow left after repair is not counted (see run5) | run5 |
-| Detailed routing, antennas, DRC, LVS | clean | 845 router violations after eleven rounds (639 in run4), 645 of them in one box at the EM0/EM1 pair-channel mouth; 1,550 antenna nets; 94 LVS shorts; no macro-edge fault | run5 |
-| Static IR drop per rail, fed at the met5 strap ends on the west and east edges | at most 3% | not measured: the power analysis stops on the port nets' parasitics, whose coupling entries name nodes that the nets lack | run5 |
+| Target | Limit | Measured (release 1.0, base) |
+|---|---|---|
+| Core clock 75 MHz: setup slack at ss_100C_1v60 in `func`, propagated clocks, 5% OCV, 0.40 ns uncertainty | not negative | -4.545 ns (`lane_index[2]` to `u_select.candidate_index[22]`, 340 endpoints); the lane-to-select data path is about 14.5 ns at ss; +1.83 ns at tt, +2.81 ns at ff |
+| Hold, both modes, every corner | not negative | met: +0.005 ns at tt, +0.007 ns at ff, +0.110 ns at ss |
+| `rst_n` recovery in `func` (10 ns bound from the port) | not negative | -0.088 ns into `u_core_reset.stage2_q` |
+| Removal in `shift` | not negative | met; the reset synchronizers' own flops are out of shift timing by a proven false path (`runs/reset-removal.rst`) |
+| Port registers' spread from the mean arrival | 0.5 ns func, 1.2 ns shift | 0.544 ns and 1.733 ns |
+| Clock-pin slew at tt | 150 ps | 825 ps (`entry_lba[555]/CLK`, 1,644 pins over; 1,535 ps in run5) |
+| Slew and capacitance | 0.75 ns (SDC), Liberty | 851 pins over at ss (worst 2.672 ns), 11 over capacitance |
+| Parasitics | complete | complete at ss, tt and ff (96 nets short in run5, `runs/port-names.rst`) |
+| Power on the workload | reported | 118.73 mW (74.80 mW of it the macros' assumed figures) |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.534% (9.62 mV) |
+| Die area | 5,550,000 to 5,573,000 um2 | 5,561,597 um2 |
+| Cells (planned about 36,000, ceiling 72,000) | `QUEUE_DEPTH` nearest 36,000 | 50,938 synthesized at depth 24; 67,193 placed; cell area 771,346 um2, 54.0% of the core with the macros |
+| Commands accepted per cycle; acceptance to `iss_valid`; re-rank | 1.0; 5; 11 cycles | 1.000; 5; 11 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 |
+| Structure, equivalence, gate simulation, crossings, grid, placement, macros, corners, SDC, exceptions, constrained, goals | pass | pass |
+| Scan | 8 chains shifting | 7 x 1,241 and 1 x 94 flops, 2,048 bits with no mismatch (`make scan-shift`) |
+| Global routing before detailed routing | no overflow | 144 in 32 gcells, none inside a macro |
+| Detailed routing, antennas, DRC, LVS | clean | 908 router violations after eleven rounds (838 by sign-off), 710 at the EM0/EM1 pair-channel mouth; 1,608 antenna nets; 175 DRC results; 81 LVS shorts |
+| Hand-off views | build | netlist, SPEF, Liberty at three corners and mode SDCs build and read back (`check_timing_model` passes); the abstract is refused, since a met5 jog of the router crosses the VDD strap row in the west margin |
 
-Revision `mcs_eco` (the write-pricing ECO, `eco/`) has its own configuration, `signoff/mcs_eco.toml`:
+Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed base by `make eco-final`:
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Bench on the patched RTL, with the `write_pricing` run | pass | 11 of 11 runs; `write_pricing` fails on the base RTL with 62 errors | eco-bench |
-| Coverage and mutants on the patched RTL | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 18 of 20 | eco-bench, CI |
-| Instances added and moved | at most 150 and 300 | 73 and 0 | eco-trial |
-| Equivalence with the patched RTL, structure, frozen ports, pins, outline, tree and placement | pass | pass | eco-trial |
-| Routing of the change | clean | only the ECO's nets rerouted, every other wire held word for word (`make eco-held-wires` passes); 16 of 128 `dout` pins over 27.56 fF, worst 39.66 fF | run4, eco-held |
+| Target | Limit | Measured |
+|---|---|---|
+| Bench on the patched RTL, with the `write_pricing` run (R9) | pass | 15 of 15 items; coverage 100% |
+| Instances added and moved | at most 150 and 300 | 127 (80 cells and 47 diodes) and 0 |
+| Equivalence with the patched RTL, frozen ports, pins, outline, tree and placement, structure, crossings | pass | pass |
+| Held wires | every unrouted base net keeps its wires | pass (485 base nets routed by the ECO, `make eco-held-wires`) |
+| Scan | the lengthened chain shifts | 8,782 flops, 2,054 bits with no mismatch (`make eco-scan-shift`) |
+| Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
+| The rest | as the base | see `runs/release-1.0.rst`; the base's open items stand in this revision too |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, run eco-bench, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on the final one; the constraints for both modes; the flow from RTL to a routed database and GDS on the frozen outline, with hold repair in both modes; the hand-off views (`make views`); and the integration guide (`doc/integration.rst`).
+Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the views other than the abstract; and the integration guide (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending` and the run records:
 
-- Routing. The routing budget (plan, section on the routing budget) shows the channels at most 27% used but the north and south bands 43% and 39% short of horizontal tracks at their worst cuts, so the firm derates that the router's violations support (met1 0.45, met2 0.35) leave 23,231 overflow (runs/closure-trials.rst). The flow routes globally at 0.15 and 0.10 with 15 rip-up rounds, which leaves 112 overflow in 31 gcells at three cuts and none inside a macro, and `make signoff` stops at any overflow (`ROUTE_ALLOW_OVERFLOW=1` lets a diagnostic run go on, as run4 and run5 did). Detailed routing then leaves 639 to 845 violations, three quarters of them at the mouth of the EM0/EM1 pair channel above BT0's east end, among the queue's `entry_lba` registers and comparators. Re-legalizing that box with padding and routing it again made it worse (run5), so the next attempt there is at placement.
-- Timing. Repair on the global route now runs (run5: -3.903 to -2.011 ns, 1,099 to 161 slew pins). The routed setup miss of -5.060 ns starts at the lane registers, whose gated lane clock arrives about 1.6 ns after the select registers' (a delay cell of 0.706 ns and a tree buffer driving 0.573 pF on that branch); the tree stage balanced it on the placement estimate. The lane registers also sit east of SP1 with the select logic split across the seek copies; fencing them stopped the placer (GPL-0304). The repair on the routed database waits for a clean route. Shift-mode removal of the reset synchronizers misses by 0.641 ns, since the shift repair leaves the reset ports' nets alone, where hold cells once broke func recovery.
-- The ECO was not rerun on run5's base, so R8 rests on run4 (16 dout pins over); on run5's repaired global route the base's dout nets read at most 23.0 fF with one load each. Views of `mcs_eco` and release 1.0 wait for a converged base.
-- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base (a write-half bit of seek copy 1, now caught by the ECO bench, and the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
-- Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates.
+- Routing. The global route leaves 144 overflow in 32 gcells, and detailed routing stops at 908 violations (run6), three quarters of them at the mouth of the EM0/EM1 pair channel, where long nets crossing that corridor get their repair repeaters beside the queue's `entry_lba` comparators. Runs run4, run5 and run6 each ended there (639, 845 and 908 violations); the box repair made it worse (run5). The next attempt is at placement: keep repeaters and the comparators out of that corridor, or widen it. Antennas, DRC and LVS follow the route.
+- Timing. The split clock nets (commit 977d358) took the lane-to-select skew from 1.585 to 0.546 ns and setup from -5.060 to -4.545 ns. What is left is the data path from the lanes to the select, about 14.5 ns at ss across the strip, which needs the lanes and the select placed together. `rst_n` misses its 10 ns func bound into its synchronizer by 0.088 ns. Repair after routing waits for a clean route.
+- Clocks. Clock-pin slew is 825 ps at tt, and the port registers spread by 0.544 ns in func and 1.733 ns in shift; the non-default clock rule and clock-first routing are not built.
+- Views. The abstract is refused on both revisions (a met5 jog of the router in the west margin); commit 1ea79d2 blocks met5 outside the strap ends and has not been run.
+- R8: 15 of the seek copies' 128 `dout` pins are over their limit after the ECO. R10 (pin access on the row-end macros) waits for a clean route.
+- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
+- Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
 ## Using the repository
 
@@ -81,10 +85,10 @@ You need the `signoff` command (the project's sign-off tool, installed on the bu
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make final` | The flow on to the clock tree, global routing with repair on its estimate, detailed routing, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), fill, the final database, DEF, netlist and GDS |
-| `make signoff` | `make final`, then side by side: the scan-shift check and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load` (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
+| `make signoff` | `make final`, then side by side: the scan-shift check, the reset-bypass proof and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load` (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
 | `make scan-shift` | Shifts a pattern through all eight chains of the final netlist (`scan-shift-placed` does so after global placement, `scan-shift-bad` on two broken chains) |
 | `make outline` | Core and die outline at 46% and 3:1 from the synthesized area (the floorplan uses the frozen figures) |
-| `make views` | Hand-off views of the final database: GDS, LEF abstract, Liberty at ss, tt and ff, netlist, SPEF and mode SDCs (`make views-check` reads them back) |
+| `make views` | Hand-off views of the final database: GDS, netlist, SPEF, Liberty at ss, tt and ff, mode SDCs and, last, the LEF abstract (`make views-check` reads them back) |
 | `make eco-bench` | Applies the ECO patches to copies under `build/eco/src` and runs bench, mutants and coverage on them |
 | `make eco-final` | Synthesizes the patched RTL and applies the ECO to the routed base database, routing only its nets with every other wire held (`eco-scan-shift` shifts its chains) |
 | `make eco-held-wires` | Compares every base net that the ECO did not route with its base wires, word for word |
