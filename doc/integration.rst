@@ -11,10 +11,9 @@ registers are specified in the Miyazaki-MCS interface and the internal design
 in the Miyazaki-MCS plan. This guide gives what you need to place, connect,
 power and time the block in the SoC.
 
-The block is not signed off yet. The figures below come from the sign-off
-run signoff-second and from trial views built on the database of run
-pad-route, and each names its run. They will be updated with the release
-run, and the open items are listed under Sign-off status.
+The block is not signed off. The figures below come from release 1.0
+(commit d631406, the build of run run6) unless a section names another run,
+and the open items are listed under Sign-off status.
 
 Revisions
 =========
@@ -85,13 +84,17 @@ Each timing model is written in a session of its own with one corner loaded,
 because a session with several corners gave the fast model the slow
 clock-to-output delays. No input driver is counted in the arcs, so your own
 driver is timed in full. ``test_mode`` and ``scan_en`` are held at 0, so scan
-paths have no arcs. In the trial views the resets, ``test_mode``,
+paths have no arcs. In the release views the resets, ``test_mode``,
 ``scan_en`` and the unused ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` have
 no setup or hold arcs, and the constant outputs (``iss_data[17:12]``,
 ``iss_data[7:6]``, ``axi_bresp[0]`` and ``axi_rresp[0]``) have no
-clock-to-output arc. Clock-to-output at ss_100C_1v60 ran from 5.421 to
-6.828 ns on the ``clk`` outputs and from 2.094 to 3.034 ns on the ``axi_clk``
-outputs (trial views, database of run pad-route).
+clock-to-output arc. Clock-to-output at ss_100C_1v60 runs from 5.256 to
+7.492 ns on the ``clk`` outputs and from 3.294 to 4.212 ns on the ``axi_clk``
+outputs (base views of release 1.0).
+
+The release's abstract is refused by the view step (see Sign-off status), so
+``mcs.lef`` is not delivered with release 1.0; the pin positions below come
+from the final DEF.
 
 The written SDC files express each port delay with ``-reference_pin`` on one
 register clock pin, the one nearest the mean clock arrival. In the trial
@@ -503,7 +506,8 @@ assumed figures, see Estimates).
 Routing over the block and keep-outs
 ====================================
 
-You can route nothing over the block. The abstract obstructs nwell, pwell,
+You can route nothing over the block. The abstract (trial views of run
+pad-route; the release's own is refused) obstructs nwell, pwell,
 li1 and met1 to met4 from x = 12.03 um to x = 4,035.12 um over the full
 height, and met5 from x = 13.80 um to x = 4,035.12 um and from y = 0.90 um to
 y = 1,372.70 um. The met5 obstruction covers the spaces between the straps
@@ -532,11 +536,11 @@ Port              Direction Use
 ================= ========= ==========================================================
 
 The block has eight chains, seven on ``clk`` and one on ``axi_clk``, balanced
-within each domain. In run pad-route the ``clk`` chains held 1,241 flops each
-and the ``axi_clk`` chain the 94 flops of the AXI4-Lite slave. The ten
-synchronizer flops are left out of the chains. The scan-shift check passed
-256 bits through every chain of the final netlist of that run with no
-mismatch.
+within each domain. In release 1.0 the ``clk`` chains hold 1,241 flops each
+and the ``axi_clk`` chain the 94 flops of the AXI4-Lite slave; ``mcs_eco``
+adds one flop to one ``clk`` chain. The ten synchronizer flops are left out of
+the chains. The scan-shift check passed 2,048 bits through the chains of the
+base's final netlist (2,054 in ``mcs_eco``) with no mismatch.
 
 Shift is timed with the ``shift`` SDC. It runs both clocks at 40 ns, holds
 ``test_mode`` at 1 and leaves ``scan_en`` free, so the capture paths are
@@ -584,32 +588,33 @@ Some figures rest on incomplete views and are estimates:
 Sign-off status
 ===============
 
-As of run signoff-second, on the database of run pad-route, the base
-revision is not signed off. The verdict was SIGNOFF OPEN. Nineteen checks
-passed, among them structure, equivalence, gate simulation, crossings, the
-``rst_n`` bound in ``func`` mode and the spread of the port registers. These
-remain open:
+In release 1.0 the base revision is not signed off: SIGNOFF OPEN with 22
+checks passed, among them structure, equivalence, gate simulation,
+crossings, parasitics, power, IR drop, hold at every corner and the SDC and
+exception checks, and SIGNOFF FAIL under ``--release``. ``mcs_eco`` is not
+signed off either. These remain open in both revisions:
 
 ====================== =========================================================
-Item                   Figure in run signoff-second
+Item                   Figure in release 1.0 (base)
 ====================== =========================================================
-Detailed routing       19,324 router violations after nine rounds (20,680 by
-                       sign-off's count)
-Antennas               1,449 nets over the ratio
-DRC                    5,940 results
-LVS                    164 shorts
-Parasitics             77 port nets at ss with no or partial parasitics
-Power and IR drop      Not measured, because the analysis stops on those nets
-Setup in ``func``      -3.014 ns at ss (tt +1.995 ns, ff +2.922 ns)
-Hold in ``func``       -0.224 ns at ss, -0.183 ns at tt, -0.085 ns at ff
-``shift`` mode         Setup +7.481 ns, hold -0.224 ns and ``rst_n`` removal
-                       -1.006 ns at ss
-Slew and capacitance   1,917 pins over 0.75 ns at ss (worst 2.254 ns), 23 over
+Detailed routing       908 router violations after eleven rounds (838 by
+                       sign-off's count), most at the mouth of the EM0/EM1
+                       pair channel
+Antennas               1,608 nets over the ratio
+DRC                    175 results
+LVS                    81 shorts
+Setup in ``func``      -4.545 ns at ss (tt +1.834 ns, ff +2.808 ns)
+``rst_n`` bound        -0.088 ns into its synchronizer in ``func``
+Slew and capacitance   851 pins over 0.75 ns at ss (worst 2.672 ns), 11 over
                        capacitance
-Clock-pin slew at tt   1,003.6 ps against a limit of 150 ps
+Clock-pin slew at tt   825 ps against a limit of 150 ps
+Port-register spread   0.544 ns in ``func`` (0.5), 1.733 ns in ``shift`` (1.2)
+Abstract               refused: a met5 wire of the router in the west margin
+                       crosses the ``VDD`` strap row at y = 566.72 um short of
+                       the strap's end
+Seek-copy ``dout``     15 of 128 pins over 27.56 fF after the ECO (``mcs_eco``)
 ====================== =========================================================
 
-Most of these follow from detailed routing, which has not converged, and
-repair after routing waits for a clean route. The ECO dry run on the routed
-database and the pin-access check on the row-end macros are also open.
-Every figure in this guide will be updated from the release run.
+Routing has not converged, and the repair after routing waits for a clean
+route, so most of these follow from it. Until the abstract is delivered, do
+not run SoC straps into the west edge of this release.
