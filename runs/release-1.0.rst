@@ -32,7 +32,9 @@ Run                          Verdict
                              electrical checks, with four sign-off runs at once; lock,
                              design, size, structure, equiv, coverage, bench, crossings,
                              placement, grid and frozen had passed and antenna was open
-``mcs_eco``, ``--release``   ECO_RELEASE_VERDICT
+``mcs_eco``, ``--release``   SIGNOFF FAIL, 23 passed; failed: routing, antenna, drc, lvs,
+                             slack, clocks, electrical, record (its rows in
+                             ``runs/signoff.csv`` were run4's)
 ============================ ============================================================
 
 Own checks on the release databases
@@ -73,3 +75,16 @@ five signal nets on met5 in the west margin (``net10615``, ``net13676``,
 read back with ``check_timing_model: pass`` (clock-to-output 5.256 to 7.492 ns
 on ``clk`` at ss). Commit 1ea79d2 blocks met5 outside the strap ends at global
 routing; it has not been run.
+
+``mcs_eco`` figures (``--release``)
+-----------------------------------
+
+Setup -4.682 ns at ss (355 endpoints); hold +0.009 ns; ``rst_n`` recovery
+-0.085 ns; power 118.97 mW; IR drop 0.537%; 80 cells added by the sign-off's
+count (the 47 diodes not counted as cells) and none moved; 921 slew and 22
+capacitance pins at ss, the ``dout`` pins of ``u_copy0`` among them (worst
+``dout0[19]`` 37.89 fF); 909 router violations by sign-off's count; 1,582
+antenna nets; 186 DRC results; 114 LVS shorts (33 more than the base, on
+the ECO's rerouted nets); frozen, equiv, bench, coverage, mutants, goals
+(``cells_added`` and ``cells_moved``), gate simulation, parasitics, power and
+IR pass.

@@ -55,7 +55,7 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Held wires | every unrouted base net keeps its wires | pass (485 base nets routed by the ECO, `make eco-held-wires`) |
 | Scan | the lengthened chain shifts | 8,782 flops, 2,054 bits with no mismatch (`make eco-scan-shift`) |
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
-| The rest | as the base | see `runs/release-1.0.rst`; the base's open items stand in this revision too |
+| Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
 ## What is closed and what is open
 
