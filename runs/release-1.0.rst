@@ -88,3 +88,9 @@ antenna nets; 186 DRC results; 114 LVS shorts (33 more than the base, on
 the ECO's rerouted nets); frozen, equiv, bench, coverage, mutants, goals
 (``cells_added`` and ``cells_moved``), gate simulation, parasitics, power and
 IR pass.
+
+After the release runs, ``signoff run signoff/mcs_eco.toml --record --only
+size,placement,exceptions,slack,power,ir`` renewed the ``mcs_eco`` rows of
+``runs/signoff.csv`` that the release run's record check had found stale
+(cell area, exceptions, excepted endpoints, setup, hold and power); its other
+rows, such as the wire length, were within their tolerance and stay run4's.

@@ -23,16 +23,17 @@ mcs_eco,bench_cycles,32712
 mcs_eco,bench_issue_latency_cycles,5
 mcs_eco,bench_queue_depth,24
 mcs_eco,bench_rerank_cycles,11
-mcs_eco,cell_area_um2,747927
+mcs_eco,cell_area_um2,772416
 mcs_eco,core_area_um2,5.39243e+06
 mcs_eco,die_area_um2,5.5616e+06
-mcs_eco,excepted_endpoints,360
-mcs_eco,exceptions,13
-mcs_eco,hold_slack_ns,-1.64097
+mcs_eco,excepted_endpoints,364
+mcs_eco,exceptions,14
+mcs_eco,hold_slack_ns,0.00852
 mcs_eco,max_delays_ns,10
 mcs_eco,period_ns,13.333
+mcs_eco,power_mw,118.974
 mcs_eco,rerank_cycles_beyond_sweep,5
-mcs_eco,setup_slack_ns,-6.40339
+mcs_eco,setup_slack_ns,-4.68147
 mcs_eco,synth_cells,50120
 mcs_eco,timed_endpoints,47864
 mcs_eco,wire_length_um,8.6654e+06
