@@ -10,44 +10,11 @@ open_stage $::env(STAGE_IN)
 source $::env(ROUTE_SETUP)
 set_propagated_clock [all_clocks]
 
-# Keep met5 signal wires out of the west and east margins, where the SoC's straps join the block's
-# The router took met5 tracks there in run run6 (net10615, net13676, net13812, _13317_ and a queue clock net, from
-# x 5.98 um), and one jog crossed the VDD strap row at y 566.72 um short of the strap's end, where the SoC's strap
-# would run into it; the abstract refuses that.
-proc block_strap_margins {} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer met5]
-  set west ""
-  set east ""
-  foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq $layer} {
-          set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
-          set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
-        }
-      }
-    }
-  }
-  if {$west eq ""} {
-    error "route: no met5 strap found"
-  }
-  set die [$block getDieArea]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $west [$die yMax]
-  odb::dbObstruction_create $block $layer $east [$die yMin] [$die xMax] [$die yMax]
-  set dbu [$block getDbUnitsPerMicron]
-  puts [format "route: met5 blocked west of x %.2f um and east of x %.2f um" [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
-}
 block_strap_margins
 
 # Derate the routing layers
 # Only the router reads these, so they are set here rather than ahead of placement, where they would inflate the cells.
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+derate_routing
 
 # Route
 pad_cells

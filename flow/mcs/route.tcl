@@ -14,10 +14,11 @@ set route_congestion_iterations 15
 # in each of the last two. From the global route of 15 rip-up rounds (112 overflow) they fell to 639 after the
 # eleventh round, and then to 501, 341 and 332 in rounds that each took 16 to 30 minutes on one thread, since all that
 # was left lay in one box at the mouth of the EM0/EM1 pair channel (run run4). Those rounds are left to the box repair
-# below. These values replace the setup's 64 rounds and three antenna rounds, and 14 threads its 8.
+# below. These values replace the setup's 64 rounds and three antenna rounds, and 12 threads its 8 (run6 had 14; 12
+# leave three cores for placement trials beside the routing runs).
 set route_detail_iterations 11
 set antenna_rounds 2
-set thread_count 14
+set thread_count 12
 set_thread_count $thread_count
 
 # Repair boxes where violations gather after detailed routing: off
