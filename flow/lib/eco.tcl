@@ -16,6 +16,7 @@ set mux_cell sky130_fd_sc_hd__mux2_2
 set select_cell sky130_fd_sc_hd__and3b_4
 set flop_cell sky130_fd_sc_hd__sdfrtp_4
 set long_buffer sky130_fd_sc_hd__buf_8
+set high_buffer sky130_fd_sc_hd__buf_2
 set flop_name u_lane0.write_pricing
 set diode_cell sky130_fd_sc_hd__diode_2
 
@@ -343,20 +344,36 @@ foreach {lane port} $lane_ports {
       set entry [[$driver getInst] findITerm A]
     }
     set low [$entry getNet]
-    if {[$low getFirstOutput] ne $low_term} {
-      lassign [center [$entry getInst]] x y
-      set x [expr {$x / double($dbu)}]
-      set y [expr {$y / double($dbu)}]
-      puts [format "eco: lane %d bit %d leaves the macro net at %s, so its mux goes there (%.1f %.1f)" $lane $bit [[$entry getInst] getName] $x $y]
-    }
     set high [$high_term getNet]
     if {$high eq "NULL"} {
       set high [new_net eco_seek_word_${lane}_[expr {$bit + 16}]]
       $high_term connect $high
     }
+    # Keep the macro's own nets short (review item R8: 27.56 fF on each dout pin)
+    # Where the lane's path leaves the low half behind a repair buffer, the low net is that buffer's, so the mux stands
+    # at the high pin. Where both halves come straight from the macro and each already feeds other cells (SP0's
+    # read-back flops and repair buffers), the high half gets a buffer at its pin and the mux stands at the low pin.
+    # Otherwise the mux stands between the two pins. On the release base, muxes at the repair buffers' places had
+    # loaded SP0's dout0[17] to [24] with 31 to 38 fF.
+    lassign [center $low_term] low_x low_y
+    lassign [center $high_term] high_x high_y
+    set low_x [expr {$low_x / double($dbu)}]
+    set high_x [expr {$high_x / double($dbu)}]
+    set high_input $high
+    if {[$low getFirstOutput] ne $low_term} {
+      set x $high_x
+      puts [format "eco: lane %d bit %d leaves the macro net at %s, so its mux goes to the high pin (%.1f %.1f)" \
+        $lane $bit [[$entry getInst] getName] $x $y]
+    } elseif {[llength [$high getITerms]] > 1 && [llength [$low getITerms]] > 2} {
+      set high_input [new_net eco_seek_high_${lane}_$bit]
+      add_cell $high_buffer eco_seek_high_buffer_${lane}_$bit $high_x $y [dict create A $high X $high_input]
+      set x $low_x
+      puts [format "eco: lane %d bit %d has loaded halves, so its high half is buffered at %.1f and its mux goes to %.1f" \
+        $lane $bit $high_x $x]
+    }
     set selected [new_net eco_seek_select_${lane}_$bit]
     $entry disconnect
-    add_cell $mux_cell eco_seek_mux_${lane}_$bit $x $y [dict create A0 $low A1 $high S $select X $selected]
+    add_cell $mux_cell eco_seek_mux_${lane}_$bit $x $y [dict create A0 $low A1 $high_input S $select X $selected]
     $entry connect $selected
   }
 }
