@@ -53,8 +53,13 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  # The new flop joins the old one's region: the queue cluster had kept 48 of its 701 members (closure trials, second set)
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
@@ -62,6 +67,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped, [llength $skipped] synchronizer stages left plain"
+foreach region [$block getRegions] {
+  puts "scan: region [$region getName] holds [llength [$region getRegionInsts]] instances"
+}
 foreach inst $skipped {
   puts "scan:   kept [$inst getName]"
 }

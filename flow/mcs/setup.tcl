@@ -66,7 +66,9 @@ set eco_room_depth 40.0
 set eco_room_density 55
 set crossing_reach {100.0 200.0 150.0}
 set crossing_density 20
-set queue_cluster u_queue.*
+# No queue cluster: held in its box over the seek copies by anchors, the queue registers tripled the global-route
+# overflow (closure trials, second set); the region had held only the queue's clock gates since scan insertion.
+set queue_cluster ""
 # The queue cluster's box takes this share, in percent, of the placement density (100 leaves it alone)
 # With the share at 25 the box overflowed no more on global routing after global placement, at 8% density
 # (run queue-box); 65 aims at about a quarter of the cell area after repair.
