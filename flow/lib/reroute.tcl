@@ -42,6 +42,35 @@ proc clear_changed {before} {
   return $changed
 }
 
+# Tell whether a point in um lies in one of some boxes, each a list of x1 y1 x2 y2 in um
+proc in_boxes {x y boxes} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Standard cells whose centre lies in one of some boxes, the clock tree's cells left out
+proc cells_in_boxes {boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [regexp {clkbuf|clkdly|dlclkp} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[in_boxes [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $boxes]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
 # Legalize some cells with every other cell locked
 # Every other cell keeps its place, and the given cells are left PLACED. A padding in sites, if given, widens the
 # given cells beyond the detail padding for this legalization.

@@ -96,16 +96,6 @@ proc violation_boxes {violations tile min_count margin} {
   return $boxes
 }
 
-proc in_boxes {x y boxes} {
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Read the stage's violation count
 proc read_count {path} {
   set handle [open $path]
@@ -142,21 +132,10 @@ foreach box $boxes {
 }
 puts "box: [llength $boxes] boxes hold $boxed of $violations_in violations"
 
-# Spread the standard cells whose centre lies in a box
+# Spread the standard cells whose centre lies in a box, the clock tree's cells left in place
 set before [signatures]
 global_route -start_incremental
-set spread {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {[in_boxes $x $y $boxes]} {
-    lappend spread $inst
-  }
-}
+set spread [cells_in_boxes $boxes]
 puts "box: [llength $spread] cells spread with $box_pad sites on each side"
 legalize $spread $box_pad
 

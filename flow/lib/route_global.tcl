@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/util.tcl
 source $::env(FLOW_DIR)/lib/route_rounds.tcl
+source $::env(FLOW_DIR)/lib/reroute.tcl
 set out $::env(STAGE_OUT)
 
 # Read the constraints against the built tree
@@ -15,6 +16,14 @@ block_strap_margins
 # Derate the routing layers
 # Only the router reads these, so they are set here rather than ahead of placement, where they would inflate the cells.
 derate_routing
+
+# Spread the cells where detailed routing left its violations, before any wire is laid
+# The cells keep their order and move a few sites, so that pin access has room; the boxes come from the routing settings.
+if {[llength $route_spread_boxes]} {
+  set spread [cells_in_boxes $route_spread_boxes]
+  puts "route: [llength $spread] cells in [llength $route_spread_boxes] boxes spread with $route_spread_pad sites on each side"
+  legalize $spread $route_spread_pad
+}
 
 # Route
 pad_cells
