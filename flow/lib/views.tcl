@@ -54,6 +54,20 @@ proc lef_rects {path} {
 
 switch $step {
   abstract {
+    # Take off the met5 blockages that kept the router out of the west and east margins
+    # They guide routing only (block_strap_margins at global routing); in the abstract they would lie across the strap
+    # rows beyond the straps' ends, just where the SoC's straps join the block's.
+    set die [$block getDieArea]
+    set margins 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "met5" && ([$box xMin] == [$die xMin] || [$box xMax] == [$die xMax])} {
+        odb::dbObstruction_destroy $obstruction
+        incr margins
+      }
+    }
+    puts "views: $margins met5 margin blockages of the router taken off"
+
     # Write the abstract with each used layer obstructed over the block
     set lef $out/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
