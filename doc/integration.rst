@@ -94,7 +94,9 @@ outputs (base views of release 1.0).
 
 The release's abstract is refused by the view step (see Sign-off status), so
 ``mcs.lef`` is not delivered with release 1.0; the pin positions below come
-from the final DEF.
+from the final DEF. The build of run run8 writes an accepted abstract of both
+revisions, with 24 met5 pins on each supply from x = 13.80 um to
+x = 4,035.12 um.
 
 The written SDC files express each port delay with ``-reference_pin`` on one
 register clock pin, the one nearest the mean clock arrival. In the trial
@@ -592,29 +594,37 @@ In release 1.0 the base revision is not signed off: SIGNOFF OPEN with 22
 checks passed, among them structure, equivalence, gate simulation,
 crossings, parasitics, power, IR drop, hold at every corner and the SDC and
 exception checks, and SIGNOFF FAIL under ``--release``. ``mcs_eco`` is not
-signed off either. These remain open in both revisions:
+signed off either. The later build of run run8 (commit b098fcf, run records run7 and run8)
+is SIGNOFF OPEN on the same seven items (22 checks passed for the base, 23
+for ``mcs_eco``). These remain open in both revisions:
 
-====================== =========================================================
-Item                   Figure in release 1.0 (base)
-====================== =========================================================
-Detailed routing       908 router violations after eleven rounds (838 by
-                       sign-off's count), most at the mouth of the EM0/EM1
-                       pair channel
-Antennas               1,608 nets over the ratio
-DRC                    175 results
-LVS                    81 shorts
-Setup in ``func``      -4.545 ns at ss (tt +1.834 ns, ff +2.808 ns)
-``rst_n`` bound        -0.088 ns into its synchronizer in ``func``
-Slew and capacitance   851 pins over 0.75 ns at ss (worst 2.672 ns), 11 over
-                       capacitance
-Clock-pin slew at tt   825 ps against a limit of 150 ps
-Port-register spread   0.544 ns in ``func`` (0.5), 1.733 ns in ``shift`` (1.2)
-Abstract               refused: a met5 wire of the router in the west margin
-                       crosses the ``VDD`` strap row at y = 566.72 um short of
-                       the strap's end
-Seek-copy ``dout``     15 of 128 pins over 27.56 fF after the ECO (``mcs_eco``)
-====================== =========================================================
+====================== ============================== ==============================
+Item                   Release 1.0 (base)             Run run8 (base)
+====================== ============================== ==============================
+Detailed routing       908 router violations (838 by  1,022 router violations (970
+                       sign-off's count), most at the by sign-off's count), 687 at
+                       EM0/EM1 pair-channel mouth     that mouth
+Antennas               1,608 nets over the ratio      1,582 nets
+DRC                    175 results                    156 results
+LVS                    81 shorts                      104 shorts
+Setup in ``func``      -4.545 ns at ss                -3.243 ns at ss
+``rst_n`` bound        -0.088 ns into its             -0.075 ns
+                       synchronizer in ``func``
+Slew and capacitance   851 pins over 0.75 ns at ss,   906 pins at ss, 9 over
+                       11 over capacitance            capacitance
+Clock-pin slew at tt   825 ps (limit 150 ps)          716 ps
+Port-register spread   0.544 ns ``func`` (0.5),       0.409 ns ``func`` (met),
+                       1.733 ns ``shift`` (1.2)       1.723 ns ``shift``
+Abstract               refused: a met5 wire of the    accepted for both revisions
+                       router in the west margin      (``check_abstract.tcl``
+                       crosses the ``VDD`` strap row  passes)
+Seek-copy ``dout``     15 of 128 pins over 27.56 fF   7 of 128 pins over (worst
+                       after the ECO (``mcs_eco``)    38.38 fF)
+====================== ============================== ==============================
 
 Routing has not converged, and the repair after routing waits for a clean
-route, so most of these follow from it. Until the abstract is delivered, do
-not run SoC straps into the west edge of this release.
+route, so most of these follow from it. Release 1.0 has no abstract: do not
+run SoC straps into the west edge of it. From run8's build on, the abstract
+leaves met5 free beyond the strap ends at x = 13.80 um and x = 4,035.12 um,
+and obstructs nwell, pwell, li1 and met1 to met4 from x = 1.45 um to
+x = 4,035.12 um over the full height.

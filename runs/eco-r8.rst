@@ -37,3 +37,14 @@ SP0 ``dout0[19]`` and ``dout0[24]``, whose read-back branch alone is long.
 R8 is not closed: it needs a buffer at every pin that the ECO touches (up to
 128 more instances, over the goal) or shorter ECO routes at the pins. 14 ECO
 nets still break the antenna rule after the second diode round.
+
+On run8's base
+--------------
+
+In ``make signoff`` on run8's routed base (``ECO_THREADS=4``), the same
+form added 88 cells and 30 diodes (sign-off's ``cells_added`` is 88, moved
+0), 8 of the seek-word bits with a buffered high half, and left 7 of the
+128 ``dout`` pins over 27.56 fF, the worst 38.38 fF at SP1 ``dout0[23]``
+(``make eco-dout-load``), a midway mux whose routed branch ran long. The
+placement rule lowers the count on both bases but does not bound the
+routed length of a branch, so R8 stays open.

@@ -92,3 +92,18 @@ both revisions is accepted: 24 met5 pins on each supply from x 13.80 to
 4,035.12 um, no met5 shape beyond the straps' ends, and
 ``scripts/check_abstract.tcl`` passes. The netlist, SPEF, Liberty at three
 corners and mode SDCs build and read back as before.
+
+Revision mcs_eco on run8's base
+-------------------------------
+
+``make signoff`` built the ECO on run8's routed database: 88 cells and 30
+diodes added, none moved, 510 nets routed by the ECO with 110 router
+violations on them, held wires passing (482 base nets rerouted) and the
+lengthened scan chain shifting. Its sign-off is SIGNOFF OPEN with 23 checks
+passed (frozen, equivalence and goals among them): setup -3.758 ns at ss
+(``candidate_alloc[24]`` to ``u_select.candidate_index[22]``; that register's
+output drives 561.2 fF against 365.3 fF after the ECO's reroute), hold
++0.031 ns, 1,013 router violations, 157 DRC results, 128 LVS shorts, 1,560
+antenna nets, 973 slew pins at ss, power 118.91 mW and IR 0.537%. Seven of
+the seek copies' 128 ``dout`` pins are over 27.56 fF (worst 38.38 fF, run
+eco-r8), so ``make signoff`` exits nonzero at ``eco-dout-load``.

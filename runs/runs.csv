@@ -41,3 +41,8 @@ run6,cts,0.058,0.000,,,,,50946,390994,,clock nets over 500 um buffered (143 buff
 run6,route_global,-2.259,-31.171,0.068,144,,,50946,390994,26,before repair -2.958 ns; 32 congested gcells; global-route wire length 10.05 m; lane-to-select skew 0.546 ns
 run6,route_detail,,,,,,,50946,390994,87,router violations by round 111831 68751 64223 20467 10077 6971 5834 4969 4116 3024 1494 908 on 14 threads
 run6,signoff,-4.540,,0.005,,771346,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; route repair's extraction had rewritten the wires (2191 m3.6 results); fixed in d631406
+run7,route_global,-2.259,-31.171,0.068,144,,,50946,390994,25,met5 blocked outside the strap ends; every figure equals run6's
+run7,route_detail,,,,,,,50946,390994,,router violations by round 111975 69485 64685 19815 on 12 threads; stopped after four rounds in favour of run8
+run8,route_global,-1.252,-9.675,0.100,129,,,50946,390994,28,2796 cells in run6's three violation boxes spread with three sites of padding; before repair -3.710 ns; 32 congested gcells; global-route wire length 10.07 m
+run8,route_detail,,,,,,,50946,390994,90,router violations by round 113493 69566 64042 20652 12421 8805 6818 5518 4081 3169 1326 1022 on 12 threads
+run8,signoff,-3.243,,0.035,,770838,54,50946,390994,,SIGNOFF OPEN with 22 checks passed (mcs_eco: 23 passed; setup -3.758 ns); both abstracts accepted

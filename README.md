@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run6.png)
+![Routed block](runs/run8.png)
 
-The picture is the final database of run run6 (release 1.0) (`scripts/layout_png.py`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
+The picture is the final database of run run8 (`scripts/layout_png.py`; release 1.0's, of run6, is `runs/run6.png`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
 
 ## RTL freeze and outline
 
@@ -21,7 +21,7 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Release 1.0 and its targets
 
-Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: 1ea79d2 blocks met5 in the west and east margins at global routing (not yet run), bcd0450 builds the views' abstract last.
+Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run8's figures; the release's own are in `runs/release-1.0.rst`.
 
 | Target | Limit | Measured (release 1.0, base) |
 |---|---|---|
@@ -57,17 +57,37 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
+## Latest build: run8
+
+Run run8 (`runs/run8.rst`) is the build of commit a927a2f (flow) with b098fcf (views), from run6's tree database on: global routing with met5 blocked outside the strap ends, and the cells of the three boxes where run6's router had failed spread with three sites of padding first. It was made by `ROUTE_ALLOW_OVERFLOW=1 make final`, `make signoff SIGNOFF_FLAGS=--record` (the rows of `runs/signoff.csv`), `make views eco-views` and both views checks. **Neither revision is signed off**: both are SIGNOFF OPEN on the same seven items as release 1.0 (22 checks passed for the base, 23 for `mcs_eco`); no `--release` run was made of this build.
+
+| Target | Limit | Release 1.0 (run6) | run8 |
+|---|---|---|---|
+| Setup at ss, `func` | not negative | -4.545 ns | -3.243 ns (`candidate_kind[29]` to `u_select.candidate_index[22]`, 413 endpoints); `mcs_eco` -3.758 ns |
+| Hold, every corner and mode | not negative | +0.005 ns | +0.035 ns |
+| `rst_n` recovery in `func` | not negative | -0.088 ns | -0.075 ns |
+| Clock-pin slew at tt | 150 ps | 825 ps | 716 ps |
+| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.544 / 1.733 ns | 0.409 (met) / 1.723 ns |
+| Slew / capacitance pins at ss | none | 851 / 11 | 906 / 9 |
+| Router violations (sign-off), antennas, DRC, LVS shorts | none | 838, 1,608, 175, 81 | 970, 1,582, 156, 104 |
+| Power, IR drop | reported, 3% | 118.73 mW, 0.534% | 118.67 mW, 0.534% |
+| Abstract of both revisions | builds | refused | accepted (`check_abstract.tcl` passes) |
+| ECO instances added, moved | 150, 300 | 127, 0 | 118 (88 cells, 30 diodes), 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | 15 pins over, 37.89 fF | 7 over, 38.38 fF |
+
+Commit 4354966 (the scan stage keeps region membership; the floorplan drops the queue cluster) changes the flow from the floorplan on and has not been run: a clean `make signoff` rebuilds from it, so it will not reproduce run8's figures exactly.
+
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the views other than the abstract; and the integration guide (`doc/integration.rst`).
+Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the hand-off views of both revisions, the abstract included since run8; and the integration guide (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending` and the run records:
+Open, each with its figure in `signoff/pending` and the run records (figures of run8):
 
-- Routing. The global route leaves 144 overflow in 32 gcells, and detailed routing stops at 908 violations (run6), three quarters of them at the mouth of the EM0/EM1 pair channel, where long nets crossing that corridor get their repair repeaters beside the queue's `entry_lba` comparators. Runs run4, run5 and run6 each ended there (639, 845 and 908 violations); the box repair made it worse (run5). The next attempt is at placement: keep repeaters and the comparators out of that corridor, or widen it. Antennas, DRC and LVS follow the route.
-- Timing. The split clock nets (commit 977d358) took the lane-to-select skew from 1.585 to 0.546 ns and setup from -5.060 to -4.545 ns. What is left is the data path from the lanes to the select, about 14.5 ns at ss across the strip, which needs the lanes and the select placed together. `rst_n` misses its 10 ns func bound into its synchronizer by 0.088 ns. Repair after routing waits for a clean route.
-- Clocks. Clock-pin slew is 825 ps at tt, and the port registers spread by 0.544 ns in func and 1.733 ns in shift; the non-default clock rule and clock-first routing are not built.
-- Views. The abstract is refused on both revisions (a met5 jog of the router in the west margin); commit 1ea79d2 blocks met5 outside the strap ends and has not been run.
-- R8: 15 of the seek copies' 128 `dout` pins are over their limit after the ECO. R10 (pin access on the row-end macros) waits for a clean route.
+- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Antennas, DRC and LVS follow the route.
+- Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns. Repair after routing waits for a clean route.
+- Clocks. Clock-pin slew is 716 ps at tt: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew; a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
+- R8: 7 of the seek copies' 128 `dout` pins are over their limit after the ECO on run8 (15 in release 1.0); R10 (pin access on the row-end macros) waits for a clean route.
+- The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; that commit has not been run.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
