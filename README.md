@@ -75,7 +75,7 @@ Run run8 (`runs/run8.rst`) is the build of commit a927a2f (flow) with b098fcf (v
 | ECO instances added, moved | 150, 300 | 127, 0 | 118 (88 cells, 30 diodes), 0 |
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 pins over, 37.89 fF | 7 over, 38.38 fF |
 
-Commit 4354966 (the scan stage keeps region membership; the floorplan drops the queue cluster) changes the flow from the floorplan on and has not been run: a clean `make signoff` rebuilds from it, so it will not reproduce run8's figures exactly.
+Commit 4354966 (the scan stage keeps region membership; the floorplan drops the queue cluster) changes the flow's inputs from the floorplan on. A rebuild from it up to the tree stage gave run5's placement and run6's tree exactly (same 108,693 instances at the same places, compared by `openroad` on both databases); global routing and later stages were not rerun from it.
 
 ## What is closed and what is open
 
@@ -87,7 +87,7 @@ Open, each with its figure in `signoff/pending` and the run records (figures of 
 - Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns. Repair after routing waits for a clean route.
 - Clocks. Clock-pin slew is 716 ps at tt: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew; a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8: 7 of the seek copies' 128 `dout` pins are over their limit after the ECO on run8 (15 in release 1.0); R10 (pin access on the row-end macros) waits for a clean route.
-- The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; that commit has not been run.
+- The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
