@@ -52,21 +52,32 @@ proc report_routed {name} {
 extract_routed routed $::env(STAGE_IN)
 report_routed routed
 
-# Repair only a clean route
-# On a route with violations the incremental router would rework every one of them, so the database passes unchanged.
+# Repair the route even where the router left violations
+# On a route with violations the incremental router reworks every one of them as well as the repaired nets, which
+# costs its rounds again. Runs run4 to run8 each ended detailed routing with 639 to 1,022 violations, so a repair
+# that waited for a clean route never ran: run8's sign-off read 906 slew and 9 capacitance pins, setup -3.243 ns and
+# the reset bound -0.075 ns on a database that no repair after routing had touched. 0 passes a dirty route through.
+set repair_with_violations 1
 set violations [string trim [read [set handle [open $out/box_violations.txt]]]]
 close $handle
 if {![string is integer -strict $violations]} {
   error "repair: $out/box_violations.txt holds no count"
 }
-if {$violations > 0} {
+if {$violations > 0 && !$repair_with_violations} {
   puts "repair: the route has $violations router violations, so repair waits for a clean route"
   file copy -force $::env(STAGE_IN) $out/${design}_repaired.odb
   exit
 }
+if {$violations > 0} {
+  puts "repair: the route has $violations router violations; repairing all the same"
+}
 
-# Remember every signal net's pins before the repair
+# Remember every signal net's pins, and every cell's master, before the repair
 set before [signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair
 global_route -start_incremental
@@ -75,8 +86,20 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # try (RSZ-0075, 988 times) and the first pass had not ended after 20 minutes.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-pad_cells
-detailed_placement
+
+# Legalize only the new and resized cells, every other cell locked where it was routed
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  }
+}
+puts "repair: [llength $touched] new or resized cells to legalize"
+legalize $touched
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved, so that the router redoes them
