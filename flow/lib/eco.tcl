@@ -511,6 +511,98 @@ set rerouted [clear_changed $before]
 puts "eco: [llength $rerouted] nets to route"
 set rerouted [route_held $rerouted $added route]
 
+# Measure each seek-copy dout net as routed, in a session of its own
+# OpenRCX rewrites the wires that it reads, so the routed database is saved and extracted elsewhere. Returns each
+# dout pin's net capacitance in fF, wire and pins, at the slow corner.
+proc dout_loads {name} {
+  global out slow_lib macro_libs platform_dir
+  set odb $out/$name.odb
+  write_db $odb
+  set script $out/$name.tcl
+  set handle [open $script w]
+  puts $handle [join [list "read_liberty $slow_lib" {*}[lmap lib $macro_libs {expr {"read_liberty $lib"}}] "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" "write_spef $out/$name.spef" \
+    "read_spef $out/$name.spef" {foreach pin [get_pins -hierarchical u_seek_table.u_copy*.u_macro/dout*] {
+      sta::redirect_string_begin
+      report_net -digits 6 [get_full_name [get_nets -of_objects $pin]]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text match low high]
+          || ![regexp {Wire capacitance: ([0-9.]+)} $text match wire]} {
+        error "dout_loads: no capacitance for [get_full_name $pin]"
+      }
+      puts "dout_load: [get_full_name $pin] [expr {($high eq "" ? $low : $high) * 1e3}] [expr {$wire * 1e3}]"
+    }}] \n]
+  close $handle
+  exec openroad -exit -no_init -no_splash -log $out/$name.log $script >/dev/null 2>@1
+  set loads [dict create]
+  set handle [open $out/$name.log]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^dout_load: (\S+) ([0-9.eE+-]+) ([0-9.eE+-]+)$} $line match pin load wire]} {
+      dict set loads $pin $load
+      # Every dout net has wire from the macro pin: a load of pins alone means that no parasitics were read
+      if {$wire <= 0.0} {
+        error "dout_loads: $pin has no wire capacitance in $out/$name.log, so its wires were not extracted"
+      }
+    }
+  }
+  close $handle
+  file delete $odb $out/$name.spef
+  if {[dict size $loads] != 128} {
+    error "dout_loads: [dict size $loads] dout pins measured in $out/$name.log, not 128"
+  }
+  return $loads
+}
+
+# Buffer by its pin each seek-copy dout net whose routed load comes near the pin's limit (review item R8)
+# On run8's base the ECO's routed branches left 7 of the 128 pins over their Liberty limit of 27.56 fF (worst
+# 38.38 fF at SP1 dout0[23], with 195 um of wire for a mux 80 um away), and three pins were over in the base itself:
+# the router runs the branches in the south band up to 2.4 times their pins' distance, so the load is measured on the
+# route rather than foretold from the places. A net over dout_buffer_ff gets a buf_2 by its pin, which drives every
+# other load of the net. On the dout nets of run8's ECO this extraction read 0.88 to 1.04 times sign-off's ss
+# figure, so the bar is the limit times 0.87; 23 of those 128 nets stood over it.
+set dout_buffer_ff 24.0
+proc buffer_dout_pins {name} {
+  global dout_buffer_ff rerouted macro_halo dbu high_buffer
+  set loads [dout_loads ${name}_check]
+  set before [signatures]
+  set buffers {}
+  dict for {pin load} $loads {
+    if {$load <= $dout_buffer_ff} {
+      continue
+    }
+    set slash [string last / $pin]
+    set macro [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+    set term [$macro findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$term getNet]
+    set fed [new_net eco_dout_fed_${name}_[llength $buffers]]
+    foreach other [$net getITerms] {
+      if {$other ne $term} {
+        $other disconnect
+        $other connect $fed
+      }
+    }
+    # In front of the pin, beyond the macro's halo
+    lassign [center $term] pin_x pin_y
+    set box [$macro getBBox]
+    set step [expr {($macro_halo + 3.0) * $dbu}]
+    set y [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? [$box yMin] - $step : [$box yMax] + $step}]
+    lappend buffers [add_cell $high_buffer eco_dout_buffer_${name}_[llength $buffers] \
+      [expr {$pin_x / double($dbu)}] [expr {$y / double($dbu)}] [dict create A $net X $fed]]
+    puts [format "eco: %s loads %.2f fF as routed, so a buffer by the pin drives its loads" $pin $load]
+  }
+  puts "eco: $name, [llength $buffers] dout nets buffered at their pins"
+  if {[llength $buffers]} {
+    legalize $buffers
+    foreach net [route_held [clear_changed $before] $buffers $name] {
+      if {$net ni $rerouted} {
+        lappend rerouted $net
+      }
+    }
+  }
+}
+buffer_dout_pins dout
+
 # Name the pins of a net that break an antenna rule
 proc antenna_pins {net report} {
   set block [ord::get_db_block]
@@ -565,6 +657,17 @@ dict for {net pins} $violators {
   puts "eco: [$net getName] still breaks the antenna rule at [join [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] {, }]"
 }
 puts "eco: added [llength $added] cells"
+
+# Measure the dout nets again once the diodes are in, and buffer those that the diode rounds' reroutes lengthened
+# In the trial on run8's base, rerouting round the diodes raised eight dout nets that had stood under the bar to 24.0
+# to 26.5 fF, so the round runs again last; the nets that it routes get no further diode round.
+buffer_dout_pins dout_last
+
+# Read the dout loads on the final route, for the log (sign-off's extraction is the measure: make eco-dout-load)
+set loads [dout_loads dout_final]
+set over [llength [lmap load [dict values $loads] {expr {$load > $dout_buffer_ff ? $load : [continue]}}]]
+puts [format "eco: dout nets as finally routed: worst %.2f fF, %d over %.1f fF" \
+  [tcl::mathfunc::max {*}[dict values $loads]] $over $dout_buffer_ff]
 
 # List the nets that got new wires
 set handle [open $out/routed_nets.txt w]
