@@ -562,13 +562,19 @@ proc dout_loads {name} {
 # other load of the net. On the dout nets of run8's ECO this extraction read 0.88 to 1.04 times sign-off's ss
 # figure, so the bar is the limit times 0.87; 23 of those 128 nets stood over it.
 set dout_buffer_ff 24.0
+# The goal on cells_added in the ECO's sign-off configuration
+set eco_instance_limit 150
 proc buffer_dout_pins {name} {
-  global dout_buffer_ff rerouted macro_halo dbu high_buffer
+  global dout_buffer_ff rerouted macro_halo dbu high_buffer added eco_instance_limit
   set loads [dout_loads ${name}_check]
   set before [signatures]
   set buffers {}
   dict for {pin load} $loads {
     if {$load <= $dout_buffer_ff} {
+      continue
+    }
+    if {[llength $added] >= $eco_instance_limit} {
+      puts [format "eco: %s loads %.2f fF as routed, but the ECO's %d instances are spent" $pin $load $eco_instance_limit]
       continue
     }
     set slash [string last / $pin]
@@ -600,6 +606,7 @@ proc buffer_dout_pins {name} {
       }
     }
   }
+  return [llength $buffers]
 }
 buffer_dout_pins dout
 
@@ -658,10 +665,15 @@ dict for {net pins} $violators {
 }
 puts "eco: added [llength $added] cells"
 
-# Measure the dout nets again once the diodes are in, and buffer those that the diode rounds' reroutes lengthened
+# Measure the dout nets again once the diodes are in, and buffer those that later reroutes lengthened
 # In the trial on run8's base, rerouting round the diodes raised eight dout nets that had stood under the bar to 24.0
-# to 26.5 fF, so the round runs again last; the nets that it routes get no further diode round.
-buffer_dout_pins dout_last
+# to 26.5 fF, and routing those eight buffers raised SP1 dout1[19] from 21.08 to 27.99 fF, so the round runs up to
+# three times last, until one buffers nothing; the nets that these rounds route get no further diode round.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![buffer_dout_pins dout_last_$round]} {
+    break
+  }
+}
 
 # Read the dout loads on the final route, for the log (sign-off's extraction is the measure: make eco-dout-load)
 set loads [dout_loads dout_final]
