@@ -48,3 +48,44 @@ form added 88 cells and 30 diodes (sign-off's ``cells_added`` is 88, moved
 (``make eco-dout-load``), a midway mux whose routed branch ran long. The
 placement rule lowers the count on both bases but does not bound the
 routed length of a branch, so R8 stays open.
+
+Buffers by the pins, sized on the route (trial ecot)
+----------------------------------------------------
+
+Commits 7d30189 and the one after it take the load of every seek-copy
+``dout`` net from the route itself: the ECO saves its database, extracts it
+in a session of its own (``rcx_patterns.rules``, slow corner) and gives
+each net over 24.0 fF a ``buf_2`` in front of its pin that drives the
+net's other loads, so that the pin keeps only a stub. The bar is the limit
+of 27.56 fF times 0.87: on the 128 ``dout`` nets of run8's ECO this
+extraction read 0.88 to 1.04 times sign-off's ss figure (mean 0.96). The
+round runs once after the first route and again after the diode rounds.
+
+The trial ran ``make eco-final`` (``FLOW_CPUS=12-14``, ``ECO_THREADS=3``)
+on a copy of run8's routed base, with the two rounds of commit 7d30189;
+loads are this flow's extraction, not sign-off's (no sign-off ran on it):
+
+================================================ ==================
+Step                                             Figure
+================================================ ==================
+Nets over 24.0 fF after the first route          18 (buffered)
+Loads of those 18 after buffering                4.65 to 12.45 fF
+Nets over 24.0 fF after the diode rounds         8 (buffered), up
+                                                 to 26.48 fF from
+                                                 22.81 before them
+Worst after the last route                       27.99 fF (SP1
+                                                 ``dout1[19]``, 21.08
+                                                 fF before it), 2
+                                                 nets over 24.0 fF
+Instances added                                  144 (88 cells, 30
+                                                 diodes, 26 buffers)
+================================================ ==================
+
+Each routing round lengthens some neighbouring ``dout`` nets, so the flow
+now repeats the last round up to three times, until one buffers nothing,
+and stops adding buffers at the 150 instances of the goal (the commit
+after 7d30189). The trial stopped at its last measurement, after the loads
+above were written: the first form of the measurement's guard, a least load
+of 5 fF, took the buffered stub of 4.65 fF for a missing extraction. The
+guard now asks for wire capacitance on every net; on a scratch session that
+reads no parasitics it stops at the first net, SP0 ``dout0[0]``.
