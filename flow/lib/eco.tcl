@@ -647,11 +647,19 @@ for {set round 1} {1} {incr round} {
   set before [signatures]
   set diodes {}
   foreach term $open_pins {
+    # Within the ECO's instances: on run9's base the diodes of the first round alone took it to 168
+    if {[llength $added] >= $eco_instance_limit} {
+      puts "eco: [[$term getInst] getName]/[[$term getMTerm] getName] gets no diode, since the ECO's $eco_instance_limit instances are spent"
+      continue
+    }
     lassign [center [$term getInst]] x y
     set diode [add_cell $diode_cell eco_diode_[llength $added] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict create]]
     [$diode findITerm DIODE] connect [$term getNet]
     lappend diodes $diode
     dict set protected $term 1
+  }
+  if {![llength $diodes]} {
+    break
   }
   legalize $diodes
   foreach net [route_held [clear_changed $before] $diodes antenna_$round] {

@@ -52,12 +52,16 @@ proc report_routed {name} {
 extract_routed routed $::env(STAGE_IN)
 report_routed routed
 
-# Repair the route even where the router left violations
-# On a route with violations the incremental router reworks every one of them as well as the repaired nets, which
-# costs its rounds again. Runs run4 to run8 each ended detailed routing with 639 to 1,022 violations, so a repair
-# that waited for a clean route never ran: run8's sign-off read 906 slew and 9 capacitance pins, setup -3.243 ns and
-# the reset bound -0.075 ns on a database that no repair after routing had touched. 0 passes a dirty route through.
-set repair_with_violations 1
+# Repair only a clean route, unless repair_with_violations is 1
+# On a route with violations the incremental router reworks every one of them as well as the repaired nets. Run run9
+# repaired run8's route of 1,022 violations: 491 cells resized and 19 buffers by the electrical repair, 492 resized for
+# setup, 15 hold buffers, 2,764 nets routed again. The router's rounds took its violations to 632 (sign-off: 589
+# against 970), but the nets that it routed again in the crowded bands came out up to four times longer than before
+# (input49's from the north edge, resized from buf_4 to buf_6, drove 1,075 fF), and a clkbuf_1 that the electrical
+# repair had sized for a short net drove 0.21 pF with 2.9 ns of delay once routed round: sign-off setup fell from
+# -3.243 to -6.731 ns, and the slew pins at ss went from 906 to 604 with the worst at 8.4 ns against 1.4. So a dirty
+# route passes through unchanged (0) until routing converges.
+set repair_with_violations 0
 set violations [string trim [read [set handle [open $out/box_violations.txt]]]]
 close $handle
 if {![string is integer -strict $violations]} {
