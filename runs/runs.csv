@@ -46,3 +46,7 @@ run7,route_detail,,,,,,,50946,390994,,router violations by round 111975 69485 64
 run8,route_global,-1.252,-9.675,0.100,129,,,50946,390994,28,2796 cells in run6's three violation boxes spread with three sites of padding; before repair -3.710 ns; 32 congested gcells; global-route wire length 10.07 m
 run8,route_detail,,,,,,,50946,390994,90,router violations by round 113493 69566 64042 20652 12421 8805 6818 5518 4081 3169 1326 1022 on 12 threads
 run8,signoff,-3.243,,0.035,,770838,54,50946,390994,,SIGNOFF OPEN with 22 checks passed (mcs_eco: 23 passed; setup -3.758 ns); both abstracts accepted
+run9,route_global,-1.252,-9.675,0.100,129,,,50946,390994,33,rebuild from commit 4354966's tree stage; every figure equals run8's
+run9,route_detail,,,,,,,50946,390994,85,router violations by round equal to run8's (113493 ... 1326 1022) on 12 threads
+run9,route_repair,-5.063,-194.746,0.030,,,,50946,390994,64,repair on the unconverged route (flow extraction): before -2.637 ns; 983 cells resized and 34 buffers added; 2764 nets rerouted; router violations 29694 ... 845 632
+run9,signoff,-6.731,,0.032,,774744,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 589 router violations; not adopted (commit 0adca2c)

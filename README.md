@@ -77,16 +77,20 @@ Run run8 (`runs/run8.rst`) is the build of commit a927a2f (flow) with b098fcf (v
 
 Commit 4354966 (the scan stage keeps region membership; the floorplan drops the queue cluster) changes the flow's inputs from the floorplan on. A rebuild from it up to the tree stage gave run5's placement and run6's tree exactly (same 108,693 instances at the same places, compared by `openroad` on both databases); global routing and later stages were not rerun from it.
 
+## Trial build: run9, repair after an unconverged route (not adopted)
+
+Run run9 (`runs/run9.rst`) rebuilt the flow from commit 4354966's tree stage (its global and detailed routes equal run8's figure for figure) and, at commit bfffa1f, let the route repair stage work on the route with its 1,022 violations: 983 cells resized, 34 buffers added, 2,764 nets routed again. Sign-off read 589 router violations (970 in run8), 82 DRC results (156) and 71 LVS shorts (104), but setup at ss fell to -6.731 ns (-3.243 ns), output setup to -4.235 ns, and the capacitance pins rose to 38 (worst 1,075 fF), since the nets routed again through the crowded bands came out up to four times longer than the wires they were sized for. Commit 0adca2c therefore passes a dirty route through again, and run8 stays the latest build; `build/` on this machine holds run9's databases until the next `make final`, whose route repair then copies run8's route through. The ECO on run9's base reached 168 instances (65 of them diodes) against its goal of 150, so commit 0adca2c also holds the diode rounds within the goal; that form has not yet run on a base.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the hand-off views of both revisions, the abstract included since run8; and the integration guide (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8):
 
-- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Antennas, DRC and LVS follow the route.
-- Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns. Repair after routing waits for a clean route.
+- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. Antennas, DRC and LVS follow the route.
+- Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes.
 - Clocks. Clock-pin slew is 716 ps at tt: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew; a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
-- R8: 7 of the seek copies' 128 `dout` pins are over their limit after the ECO on run8 (15 in release 1.0); R10 (pin access on the row-end macros) waits for a clean route.
+- R8: 7 of the seek copies' 128 `dout` pins are over their limit after the ECO on run8 (15 in release 1.0). The ECO now measures each `dout` net on its own route and buffers those over 24.0 fF at their pins (commits 7d30189 and f4177b5); on a copy of run8's base that left 2 nets over 24.0 fF by the flow's extraction (worst 27.99 fF) with 144 instances, but no sign-off extraction was made of it, so R8 stays open (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
