@@ -92,9 +92,19 @@ Revision mcs_eco on run9's base
 
 ``make signoff`` ran the ECO (``ECO_THREADS=4``) with the measured dout
 rounds: 15 dout nets buffered after the first route (103 instances), then
-65 diodes in the first antenna round and none more in the second, which took
-the ECO to 168 instances against its goal of 150, so the last dout round
-added nothing (it printed the spent budget for SP0 ``dout1[11]``, 28.02 fF,
-and the others) and the flow's extraction left 7 ``dout`` nets over 24.0 fF. Commit 0adca2c now holds the
-diode rounds within the 150 instances as well. On run8's base the same
-script had needed 30 diodes (run eco-r8, trial ecot).
+65 diodes in the first antenna round and none more in the second, 168
+instances in all, against the issue's 150. Sign-off's ``cells_added`` (88
+cells and 15 buffers: it leaves diodes out) reads 103 and passes its goal;
+this project counts every instance. The last dout round then added nothing
+(it printed the spent budget for SP0 ``dout1[11]``, 28.02 fF on the flow's
+extraction, and six more), and ``make eco-dout-load`` on sign-off's ss
+extraction read 4 of the 128 pins over 27.56 fF, the worst 29.03 fF at SP0
+``dout1[11]`` (run8's ECO: 7 over, 38.38 fF). Commit 0adca2c now holds the
+diode rounds within the 150 instances too, so that the dout rounds keep
+their share. On run8's base the same script had needed 30 diodes (run
+eco-r8, trial ecot).
+
+The ``mcs_eco`` sign-off is SIGNOFF OPEN with 23 checks passed (frozen,
+equivalence and goals among them): setup -6.736 ns, hold +0.031 ns, 674
+router violations, 95 DRC results, 103 LVS shorts, 1,564 antenna nets, 671
+slew pins at ss, power 119.10 mW, IR drop 0.538%.

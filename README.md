@@ -79,7 +79,7 @@ Commit 4354966 (the scan stage keeps region membership; the floorplan drops the 
 
 ## Trial build: run9, repair after an unconverged route (not adopted)
 
-Run run9 (`runs/run9.rst`) rebuilt the flow from commit 4354966's tree stage (its global and detailed routes equal run8's figure for figure) and, at commit bfffa1f, let the route repair stage work on the route with its 1,022 violations: 983 cells resized, 34 buffers added, 2,764 nets routed again. Sign-off read 589 router violations (970 in run8), 82 DRC results (156) and 71 LVS shorts (104), but setup at ss fell to -6.731 ns (-3.243 ns), output setup to -4.235 ns, and the capacitance pins rose to 38 (worst 1,075 fF), since the nets routed again through the crowded bands came out up to four times longer than the wires they were sized for. Commit 0adca2c therefore passes a dirty route through again, and run8 stays the latest build; `build/` on this machine holds run9's databases until the next `make final`, whose route repair then copies run8's route through. The ECO on run9's base reached 168 instances (65 of them diodes) against its goal of 150, so commit 0adca2c also holds the diode rounds within the goal; that form has not yet run on a base.
+Run run9 (`runs/run9.rst`) rebuilt the flow from commit 4354966's tree stage (its global and detailed routes equal run8's figure for figure) and, at commit bfffa1f, let the route repair stage work on the route with its 1,022 violations: 983 cells resized, 34 buffers added, 2,764 nets routed again. Sign-off read 589 router violations (970 in run8), 82 DRC results (156) and 71 LVS shorts (104), but setup at ss fell to -6.731 ns (-3.243 ns), output setup to -4.235 ns, and the capacitance pins rose to 38 (worst 1,075 fF), since the nets routed again through the crowded bands came out up to four times longer than the wires they were sized for. Commit 0adca2c therefore passes a dirty route through again, and run8 stays the latest build; `build/` on this machine holds run9's databases until the next `make final`, whose route repair then copies run8's route through. The ECO on run9's base added 168 instances, 65 of them diodes (sign-off's `cells_added`, which leaves diodes out, reads 103), and its measured `dout` buffers left 4 of the 128 pins over 27.56 fF at sign-off (worst 29.03 fF; run8's ECO: 7, 38.38 fF) once the diodes had spent the 150 instances; commit 0adca2c holds the diode rounds within the 150 instances as well.
 
 ## What is closed and what is open
 
