@@ -89,3 +89,16 @@ above were written: the first form of the measurement's guard, a least load
 of 5 fF, took the buffered stub of 4.65 fF for a missing extraction. The
 guard now asks for wire capacitance on every net; on a scratch session that
 reads no parasitics it stops at the first net, SP0 ``dout0[0]``.
+
+The flow's form on run8's base (trial ecot2)
+--------------------------------------------
+
+``make eco-final`` at commit 0adca2c (the last dout round repeated, diodes
+within the 150 instances) on the same copy of run8's base, ``FLOW_CPUS=8-14``
+and ``ECO_THREADS=6``: 18 dout nets buffered after the first route, 30
+diodes, then 8, 2 and 0 buffers in the last rounds, 146 instances in all
+(88 cells, 28 buffers, 30 diodes). The flow's extraction then read every
+``dout`` net at or under 23.78 fF, none over the 24.0 fF bar. No sign-off
+extraction was made of this database, so R8 is not closed by it: the bar
+allows for sign-off reading up to 1/0.87 of this figure, and on run9's base
+sign-off read SP0 ``dout1[11]`` at 1.04 times the flow's 28.02 fF.
