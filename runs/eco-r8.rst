@@ -102,3 +102,48 @@ diodes, then 8, 2 and 0 buffers in the last rounds, 146 instances in all
 extraction was made of this database, so R8 is not closed by it: the bar
 allows for sign-off reading up to 1/0.87 of this figure, and on run9's base
 sign-off read SP0 ``dout1[11]`` at 1.04 times the flow's 28.02 fF.
+
+Sign-off of the flow's form on run8's base (run eco-r8c)
+---------------------------------------------------------
+
+``make final`` at commit 5272f41 restored run8's routed base (the route
+repair stage passes the route through), and ``make signoff-eco
+SIGNOFF_JOBS=6`` then ran the ECO on it and signed off ``mcs_eco``. The ECO
+stage took 56 minutes and repeated trial ecot2 step for step: 18 ``dout``
+nets buffered after the first route, 30 diodes, 8, 2 and 0 buffers in the
+last rounds, every ``dout`` net at or under 23.78 fF by the flow's
+extraction.
+
+Sign-off's extraction, as read by ``make eco-dout-load``::
+
+    dout_load: 128 pins, worst 24.90 fF at u_seek_table.u_copy1.u_macro/dout1[23], 0 over 27.6 fF
+
+and sign-off's capacitance check names no seek-copy pin at ss, tt or ff
+(its pins over 27.56 fF are the extent map's and band table's, the same
+seven as in the base). R8 is closed on run8's base.
+
+====================================== ============ ============
+Figure (sign-off, ``mcs_eco``)         run8's ECO   eco-r8c
+====================================== ============ ============
+Seek-copy ``dout`` pins over 27.56 fF  7 (38.38 fF) 0 (24.90 fF)
+Cells added (sign-off's count)         88           116
+Instances added, with diodes           118          146
+Checks passed                          23           24
+Setup at ss, ``func``                  -3.758 ns    -3.733 ns
+Router violations                      1,013        1,045
+LVS shorts                             128          142
+Antenna nets                           1,560        1,556
+====================================== ============ ============
+
+Two capacitance misses at ss belong to the ECO, as they did in run8's ECO:
+``eco_lane_select_0/X`` loads 362.1 fF (limit 297.6 fF), since lane 0's
+kind register stands about 900 um from its 16 muxes on this base and the
+select drives the wire to the midway buffer, and ``candidate_alloc[24]/Q``
+loads 557.5 fF (limit 365.3 fF), a net that the ECO's incremental route
+took off and routed again with a detour (same pins and places as in the
+base, where it is within its limit); that net also starts the worst setup
+path and gives the worst slew pin (``_59628_/A1``, 2.882 ns). Two ECO nets
+break the antenna rule (``eco_write_pricing_north`` and
+``u_lane1.seek_word[3]``, six after run8's ECO). These stay open under the
+electrical and antenna rows; the ECO does not yet repair the nets that its
+route lengthens.
