@@ -50,3 +50,7 @@ run9,route_global,-1.252,-9.675,0.100,129,,,50946,390994,33,rebuild from commit 
 run9,route_detail,,,,,,,50946,390994,85,router violations by round equal to run8's (113493 ... 1326 1022) on 12 threads
 run9,route_repair,-5.063,-194.746,0.030,,,,50946,390994,64,repair on the unconverged route (flow extraction): before -2.637 ns; 983 cells resized and 34 buffers added; 2764 nets rerouted; router violations 29694 ... 845 632
 run9,signoff,-6.731,,0.032,,774744,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 589 router violations; not adopted (commit 0adca2c)
+eco-r8c,signoff,-3.733,,,,,,50946,390994,,mcs_eco on run8's base with the ECO of commit 5272f41; SIGNOFF OPEN with 24 checks passed; no seek-copy dout pin over 27.56 fF (worst 24.90 fF); 146 instances (116 by sign-off's count)
+run10,detail,-1.216,-42.623,,,2815806,52,50946,390994,42,flow of 5718b02: one site of global padding and density 0.45 (placement trials P0 to P5); run5's placement read -3.338 ns here
+run10,cts,-0.248,-0.293,,,,,50946,390994,,clock skew at ss 1.451 ns over all sinks (run6 1.782 ns); placement parasitics
+run10,route_global,-0.878,-2.267,0.072,345,,,50946,390994,30,before repair -2.243 ns; 234 congested gcells at x 1400 to 1500 um between EM1 and SP0; global-route wire length 8.96 m (run8 10.07 m)

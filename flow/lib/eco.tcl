@@ -16,6 +16,7 @@ set mux_cell sky130_fd_sc_hd__mux2_2
 set select_cell sky130_fd_sc_hd__and3b_4
 set flop_cell sky130_fd_sc_hd__sdfrtp_4
 set long_buffer sky130_fd_sc_hd__buf_8
+set select_step 400.0
 set high_buffer sky130_fd_sc_hd__buf_2
 set flop_name u_lane0.write_pricing
 set diode_cell sky130_fd_sc_hd__diode_2
@@ -318,20 +319,37 @@ add_cell sky130_fd_sc_hd__a21o_1 eco_response_merge [expr {$response_x / double(
 # The mux goes where the lane's own path leaves the macro net, so that the read-back flops on SP0's dout0 keep the raw word.
 set index 0
 foreach {lane port} $lane_ports {
-  set select [new_net eco_write_half_$lane]
   set kind0 [pin_net [find_inst u_lane$lane.l1_kind_q\[0\]] Q]
   set kind1 [pin_net [find_inst u_lane$lane.l1_kind_q\[1\]] Q]
-  # The select sits by the lane's kind register and a buf_8 halfway to the row of its 16 muxes drives them, so the
-  # kind nets keep short branches: on run5's base the select at the row loaded u_lane0.l1_kind_q[0] with 427.1 fF
-  # (limit 102.5 fF), and with the buffer at the row the select itself drove up to 375.5 fF (limit 297.6 fF).
+  # The select sits by the lane's kind register and buffers spaced along the way to the row of its 16 muxes drive
+  # them, so the kind nets keep short branches: on run5's base the select at the row loaded u_lane0.l1_kind_q[0] with
+  # 427.1 fF (limit 102.5 fF), and on run8's base, with one buffer halfway along 1,280 um, the select drove 362.1 fF
+  # (limit 297.6 fF). A stage of select_step um or less keeps each under its limit.
   set select_gate [new_net eco_write_half_gate_$lane]
   lassign [center [find_inst u_lane$lane.l1_kind_q\[0\]]] kind_x kind_y
   set kind_x [expr {$kind_x / double($dbu)}]
   set kind_y [expr {$kind_y / double($dbu)}]
   add_cell $select_cell eco_lane_select_$lane $kind_x $kind_y [dict create A_N $kind1 B $kind0 C $pricing_lanes X $select_gate]
   lassign [lindex $select_points $lane] select_x select_y
-  add_cell $long_buffer eco_lane_select_drive_$lane [expr {($kind_x + $select_x) / 2.0}] [expr {($kind_y + $select_y) / 2.0}] \
-    [dict create A $select_gate X $select]
+  set reach [expr {abs($select_x - $kind_x) + abs($select_y - $kind_y)}]
+  set stages [expr {max(2, int(ceil($reach / $select_step)))}]
+  set stage_in $select_gate
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    if {$stage == $stages - 1} {
+      set stage_out [new_net eco_write_half_$lane]
+    } else {
+      set stage_out [new_net eco_write_half_${lane}_$stage]
+    }
+    set name eco_lane_select_drive_$lane
+    if {$stage > 1} {
+      append name _$stage
+    }
+    add_cell $long_buffer $name [expr {$kind_x + ($select_x - $kind_x) * $share}] [expr {$kind_y + ($select_y - $kind_y) * $share}] \
+      [dict create A $stage_in X $stage_out]
+    set stage_in $stage_out
+  }
+  set select $stage_in
   for {set bit 0} {$bit < 16} {incr bit} {
     lassign [dict get $lane_muxes $lane $bit] low_term high_term x y
     set entry [[find_inst u_lane$lane.seek_q\[$bit\]] findITerm D]
