@@ -21,10 +21,13 @@ set antenna_rounds 2
 set thread_count 12
 set_thread_count $thread_count
 
-# Spread the cells in boxes where an earlier run's detailed routing ended with its violations: none
-# Three sites of padding in run6's three boxes left run8's router with more violations in the first box than run6
-# (720 against 676), and the boxes belong to run6's placement, which the placement settings have since changed.
-set route_spread_boxes {}
+# Spread the cells in the boxes where run6's detailed routing ended with its violations, ahead of global routing
+# 862 of run6's 908 violations lay in these boxes (40 um tiles with ten or more, merged, and widened by 20 um), 676 in
+# the first, at the mouth of the EM0/EM1 pair channel: 512 of its 710 were on met1 and 509 shorts, among the queue's
+# entry_lba comparators and the buffers of the incoming address that they share (inverters and repeaters with 3 to
+# 10 loads across 150 to 330 um). The box holds 1,415 cells at 31% of its area with 10,285 pins. Three sites of
+# padding on each side of every cell there, against one elsewhere, leave the router more tracks for pin access.
+set route_spread_boxes {{660 500 860 820} {1300 500 1500 660} {1900 20 2020 180}}
 set route_spread_pad 3
 
 # Repair boxes where violations gather after detailed routing: off

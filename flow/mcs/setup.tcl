@@ -99,13 +99,9 @@ set strap5_pitch 55.2
 
 # Placement
 set thread_count 8
-# With two sites of padding a side the cells take 0.32 of the free area, so a target of 0.35 spread the logic over 90%
-# of the strip (the placer's own figure) and lengthened every net. One site in global placement and a target of 0.45
-# use about 57%: on the unrepaired global placement, global-route overflow fell from 509 to 59, its wire length from
-# 9.32 to 7.97 m, the HPWL from 6.19 to 5.20 m and the worst slack into the select from -36.9 to -22.3 ns (placement
-# trials P0 to P5). Routability-driven placement cost 0.3 m of wire and 3.6 ns there for more overflow (P4), and a
-# target of 0.55 gave 186 overflow (P5).
-set place_density 0.45
+# The logic fills 16% of the free area. At 0.60 it gathered in the central channel and the queue
+# cluster and overflowed global routing there (run first-tree), so the placer spreads it further.
+set place_density 0.35
 set place_routability 0
 # Registers held in boxes during global placement, as a pattern and a box in um for each unit
 # Anchoring the lanes at their seek copies' dout faces and the select between them took the lane-to-select path from
@@ -113,9 +109,8 @@ set place_routability 0
 # north of the copies (closure trials), so no unit is anchored.
 set anchor_boxes {}
 # Cell padding in sites on each side, for global placement and for every legalization
-# Padding of 2 and 1 sites cut the detailed router's violations after two rounds from 130,679 to 73,661 (run pad-trial);
-# global placement now pads one site, as legalization does, so that the logic spreads less (see place_density).
-set place_pad_global 1
+# Padding of 2 and 1 sites cut the detailed router's violations after two rounds from 130,679 to 73,661 (run pad-trial).
+set place_pad_global 2
 set place_pad_detail 1
 set min_routing_layer met1
 set max_routing_layer met5
