@@ -37,6 +37,8 @@ length and slack for overflow (P2 against P1) or lost on both (P4 against
 P3). P5 shortens the wire further but triples P3's overflow, in the centre
 band over the seek copies.
 
-The flow takes P3's settings (one site of padding in global placement, a
-target of 0.45) from the next run on. These figures are of unrepaired
-placements; repair, the tree and the later stages are judged in that run.
+Run run10 took P3's settings (one site of padding in global placement, a
+target of 0.45) through the whole flow. Setup and wire length improved up
+to global routing, but the detailed router failed on the overlap
+comparators that the compact placement gathered above the lane channel, so
+the flow went back to P0's settings (run run10).
