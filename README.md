@@ -81,13 +81,17 @@ Commit 4354966 (the scan stage keeps region membership; the floorplan drops the 
 
 Run run9 (`runs/run9.rst`) rebuilt the flow from commit 4354966's tree stage (its global and detailed routes equal run8's figure for figure) and, at commit bfffa1f, let the route repair stage work on the route with its 1,022 violations: 983 cells resized, 34 buffers added, 2,764 nets routed again. Sign-off read 589 router violations (970 in run8), 82 DRC results (156) and 71 LVS shorts (104), but setup at ss fell to -6.731 ns (-3.243 ns), output setup to -4.235 ns, and the capacitance pins rose to 38 (worst 1,075 fF), since the nets routed again through the crowded bands came out up to four times longer than the wires they were sized for. Commit 0adca2c therefore passes a dirty route through again, and run8 stays the latest build; `build/` on this machine holds run9's databases until the next `make final`, whose route repair then copies run8's route through. The ECO on run9's base added 168 instances, 65 of them diodes (sign-off's `cells_added`, which leaves diodes out, reads 103), and its measured `dout` buffers left 4 of the 128 pins over 27.56 fF at sign-off (worst 29.03 fF; run8's ECO: 7, 38.38 fF) once the diodes had spent the 150 instances; commit 0adca2c holds the diode rounds within the 150 instances as well.
 
+## Trial build: run10, the logic placed compactly (not adopted)
+
+Run run10 (`runs/run10.rst`) built commit 5718b02's flow from synthesis: global placement with one site of padding and a target density of 0.45, which uses about 57% of the free area against 90% (placement trials P0 to P5 in `runs/place-trials.rst`). Up to global routing it improved on run8: HPWL 5.20 m against 6.19 m, global-route wire 8.96 m against 10.07 m, setup after repair on the global route -0.878 ns against -1.252 ns, clock skew 1.451 ns against 1.782 ns at the tree stage, but with 345 overflow in 234 gcells against 129 in 32. Its detailed routing kept two to three times run8's violations in each of its first six rounds (26,697 against 8,805 after the sixth) and was stopped. The flow returned to run8's placement settings at commit bd82d0f, so HEAD rebuilds run8.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the hand-off views of both revisions, the abstract included since run8; and the integration guide (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8):
 
-- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. Antennas, DRC and LVS follow the route.
+- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route.
 - Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes.
 - Clocks. Clock-pin slew is 716 ps at tt: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew; a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8 is closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). The ECO still adds two capacitance misses (`eco_lane_select_0/X` 362.1 fF, `candidate_alloc[24]/Q` 557.5 fF after a detour of its incremental route) and two antenna nets, which it does not yet repair. R10 (pin access on the row-end macros) waits for a clean route.
