@@ -147,3 +147,43 @@ break the antenna rule (``eco_write_pricing_north`` and
 ``u_lane1.seek_word[3]``, six after run8's ECO). These stay open under the
 electrical and antenna rows; the ECO does not yet repair the nets that its
 route lengthens.
+
+The select chain on run8's base (trial ecot3)
+---------------------------------------------
+
+Commit 340cdb5 drives each lane's write-half select through a buf_8 every
+400 um of the way to its 16 muxes instead of one buffer halfway. ``make
+eco-final`` ran it on run8's base into a build folder of its own
+(``FLOW_CPUS=12-14``, ``ECO_THREADS=3``, 77 minutes), and its database was
+signed off as ``mcs_eco`` in ``build/signoff/mcs_eco_t3`` (``signoff run
+signoff/mcs_eco.toml -j 3``, SIGNOFF OPEN with 24 checks passed).
+
+===================================== =============== ===============
+Figure                                eco-r8c         ecot3
+===================================== =============== ===============
+``eco_lane_select_0/X`` (flow RC)     342.3 fF        125.6 fF
+Worst seek-copy ``dout`` (sign-off)   24.90 fF        25.36 fF
+Capacitance pins over at ss           9 (2 the ECO's) 7 (none the
+                                                      ECO's)
+Slew pins over at ss                  982             955
+Worst slew pin at ss                  2.882 ns        2.556 ns
+Setup at ss                           -3.733 ns       -3.915 ns
+Cells added (sign-off's count)        116             118
+Router violations                     1,045           1,069
+LVS shorts                            142             135
+DRC results                           161             165
+===================================== =============== ===============
+
+Lane 0's select (1,280 um from its muxes) took three buffers, lane 1's two,
+lanes 2 and 3 one each. R8 holds with this form (``make eco-dout-load`` on
+its extraction: 128 pins, worst 25.36 fF at SP1 ``dout0[22]``, 0 over 27.6
+fF), and the ECO adds no capacitance miss of its own. Two faults remain with
+the ECO's incremental route, which the trials show differ from run to run:
+it routes base nets that meet the new cells again, and some come out with
+detours (here ``net898`` from ``wire899`` at x 1,756 um to loads at x 2,420
+um gives the worst slew pin, ``_55133_/A2`` at 2.556 ns; in eco-r8c it was
+``candidate_alloc[24]/Q``, whose net was routed well here), and the router
+left a met1 short between ``eco_write_half_gate_3`` and VDD at x 2,624 um, y
+557.6 um, which LVS reports as the first of its 135 shorts. The worst setup
+path starts at ``candidate_alloc[14]`` in the select, so the 0.18 ns against
+eco-r8c lies in the rerouted nets, not in the ECO's cells.

@@ -56,3 +56,4 @@ run10,cts,-0.248,-0.293,,,,,50946,390994,,clock skew at ss 1.451 ns over all sin
 run10,route_global,-0.878,-2.267,0.072,345,,,50946,390994,30,before repair -2.243 ns; 234 congested gcells at x 1400 to 1500 um between EM1 and SP0; global-route wire length 8.96 m (run8 10.07 m)
 run10,route_detail,,,,,,,50946,390994,70,router violations by round 128785 93531 89891 44633 32501 26697 on 12 threads; stopped after six rounds; not adopted
 G1,route_global (trial),,,,3045,,,50946,390994,,run10's tree with met1 0.35 and met2 0.25; 2199 congested gcells
+ecot3,signoff,-3.915,,,,,,50946,390994,,mcs_eco on run8's base with the select chain of commit 340cdb5; SIGNOFF OPEN with 24 checks passed; worst seek-copy dout 25.36 fF; 118 cells added by sign-off's count; no capacitance miss of the ECO's own

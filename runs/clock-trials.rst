@@ -1,0 +1,44 @@
+Clock trials: the tree builder's options against clock-pin slew
+================================================================
+
+Sign-off reads 716 ps of clock-pin slew at tt against 150 ps (run8). On
+run10's tree, the worst leaf net, ``clknet_3_4_0`` of queue entry 1's
+arrive gate, has 20 sinks spread over 560 um in x and loads its clkbuf_16
+with 0.259 pF, which gives 272 ps at tt on placement parasitics. The tree
+builder's log shows why: every gated net (each queue entry's 109 and 61
+registers) is built as an H-tree "clustered based on buffer max cap", which
+stops at 15 sinks a leaf, so a leaf region is about 780 x 155 um::
+
+    [INFO CTS-0090]  Sinks will be clustered based on buffer max cap.
+     Level 3
+        Sub-region size: 60.1706 X 11.8956
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+The trials built the tree alone (``build_clock_tree`` of
+``flow/mcs/clock.tcl`` with one option added to ``clock_tree_synthesis``,
+then legalization) on the placement of run5 (``build/mcs/place/mcs.odb``),
+two cores each, and read the clock pins' slew at tt on placement
+parasitics. The flow's later tree steps (gate taps, splits of nets over 500
+um, balancing) were not run, so C0 reads higher than the flow's tree (248
+ps, 1,234 pins over).
+
+===== ================================================== ========== ==========
+Trial Option added                                       Worst slew Pins over
+                                                         (tt)       150 ps
+===== ================================================== ========== ==========
+C0    none                                               361 ps     2,231
+C1    ``-sink_buffer_max_cap_derate 0.002``              361 ps     2,231
+C2    ``-sink_buffer_max_cap_derate 0.1``                361 ps     2,231
+C3    ``-sink_clustering_levels 2``                      361 ps     2,231
+C4    ``-sink_clustering_size 6``, diameter 50 um        432 ps     2,271
+C5    ``-sink_clustering_size 10``, diameter 100 um      442 ps     2,233
+C6    ``-distance_between_buffers 150``                  709 ps     2,360
+===== ================================================== ========== ==========
+
+Every trial still reported the stop at 15 sinks on the gated nets: the
+derate and level options do not reach them, and the clustering options act
+on the register tree only, where they made things worse. None went into the
+flow. Leaf slew within 150 ps needs leaves of the project's own on the
+gated nets: the sinks of each gated net grouped by place (about 10 sinks
+within about 100 um) behind a buffer each, after the tree builder has run.
+That is not built yet.
