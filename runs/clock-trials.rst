@@ -41,4 +41,37 @@ on the register tree only, where they made things worse. None went into the
 flow. Leaf slew within 150 ps needs leaves of the project's own on the
 gated nets: the sinks of each gated net grouped by place (about 10 sinks
 within about 100 um) behind a buffer each, after the tree builder has run.
-That is not built yet.
+That is not built yet; the next section tries it.
+
+Leaf buffers on the spread nets
+-------------------------------
+
+``scripts/leaf_trial.tcl`` tried that on the flow's tree of run6
+(``build/mcs/cts/mcs_tree.odb``, after gate taps, splits and balancing):
+every clock net whose register sinks span more than a reach (half
+perimeter) gets one buffer for each square bin of its sinks, at their
+centroid, and the cells are legalized. ``scripts/clock_slew.tcl`` read the
+clock pins at tt and ``scripts/clock_report.tcl`` the arrivals at ss, both
+on placement parasitics, four cores each:
+
+===== ======== ======= ========== ========= ========== ========= ========= ==========
+Trial Bin      Reach   Buffer     Buffers   Worst slew Pins over Mean      Skew, all
+                                  added     (tt)       150 ps    arrival   sinks (ss)
+                                                                 (ss)
+===== ======== ======= ========== ========= ========== ========= ========= ==========
+L0    (the flow's tree)                     248 ps     1,234     4.646 ns  1.782 ns
+L1    100 um   150 um  clkbuf_4   2,341     276 ps     90        4.882 ns  2.271 ns
+L2    150 um   200 um  clkbuf_8   1,612     204 ps     20        4.832 ns  2.244 ns
+===== ======== ======= ========== ========= ========== ========= ========= ==========
+
+Leaf buffers take the pins over 150 ps from 1,234 to 20 (L2); the worst
+pins left are clock gates' own clock pins (``u_locate_gate.u_cell/CLK``),
+on the gate feeders. The gated branches come 0.37 ns later on the mean
+(5.015 ns against 4.693 ns), and since only the spread nets get the extra
+stage, skew over all sinks grows by 0.46 ns. The flow's gate taps and
+balancing run after the tree builder, so the leaves belong between the two,
+where that balancing would see them; the tree stage with leaves, and the
+routed slew that sign-off reads (716 ps against 248 ps here, from routed
+detours), are the next run's to judge. Neither script is a check: each
+prints figures, and ``clock_slew.tcl`` stops when no clock pin has a slew
+(that guard was not seen to fail).
