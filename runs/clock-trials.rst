@@ -75,3 +75,29 @@ routed slew that sign-off reads (716 ps against 248 ps here, from routed
 detours), are the next run's to judge. Neither script is a check: each
 prints figures, and ``clock_slew.tcl`` stops when no clock pin has a slew
 (that guard was not seen to fail).
+
+The leaves in the tree stage (run run11, branch leaf-clock)
+------------------------------------------------------------
+
+Commit b964ef8, on the branch ``leaf-clock`` and not on main, puts the
+leaf buffers into the tree stage (``add_clock_leaves`` between the tree
+builder and the gate taps, gated nets only, so that the ungated leaves of
+the ECO rooms stay as they are) and raises the gate taps' allowance from
+0.65 to 1.0 ns. Its tree stage on run5's placement (``FLOW_CPUS`` 0 to 11):
+
+=========================================== ============== ==============
+Figure (placement parasitics)               run6's tree    run11
+=========================================== ============== ==============
+Leaf buffers                                none           1,510 on 363
+                                                           gated nets
+Clock pins over 150 ps at tt                1,234 (248 ps) 24 (240 ps)
+Mean arrival, free / gated sinks (ss)       4.591 /        4.591 /
+                                            4.693 ns       5.296 ns
+Skew over all sinks (ss)                    1.782 ns       2.615 ns
+Setup after the tree stage's repair         +0.058 ns      -0.563 ns
+=========================================== ============== ==============
+
+The slew misses nearly vanish, but the gated registers now come 0.7 ns
+after the free ones: the larger allowance did not move the gates to earlier
+taps enough to pay for the added stage. The branch is not merged; its
+global route was started beside this record and was not read.
