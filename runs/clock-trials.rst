@@ -99,5 +99,10 @@ Setup after the tree stage's repair         +0.058 ns      -0.563 ns
 
 The slew misses nearly vanish, but the gated registers now come 0.7 ns
 after the free ones: the larger allowance did not move the gates to earlier
-taps enough to pay for the added stage. The branch is not merged; its
-global route was started beside this record and was not read.
+taps enough to pay for the added stage. Its global route (30 min) overflowed
+by 325 in 33 gcells (run8: 129 in 32) with 10.21 m of wire, and setup on
+the global-route estimate was -3.942 ns before repair and -1.856 ns after
+(run8: -3.710 and -1.252 ns), hold +0.087 ns: the late gated branches cost
+0.6 ns there. The branch is not merged, and was not routed in detail. Its
+next step is to balance the added stage (gates on earlier taps, or leaves on
+the free nets as well) before routing it.

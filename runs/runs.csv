@@ -59,3 +59,4 @@ G1,route_global (trial),,,,3045,,,50946,390994,,run10's tree with met1 0.35 and 
 ecot3,signoff,-3.915,,,,,,50946,390994,,mcs_eco on run8's base with the select chain of commit 340cdb5; SIGNOFF OPEN with 24 checks passed; worst seek-copy dout 25.36 fF; 118 cells added by sign-off's count; no capacitance miss of the ECO's own
 L2,cts (trial),,,,,,,50946,390994,,leaf buffers on clock nets spanning over 200 um on run6's tree: 1612 clkbuf_8; 20 clock pins over 150 ps at tt against 1234; skew 2.244 ns against 1.782 ns
 run11,cts,-0.563,-2.852,,,,,50946,390994,,branch leaf-clock (b964ef8): 1510 leaf buffers on gated nets; 24 clock pins over 150 ps at tt against 1234; skew 2.615 ns; not merged
+run11,route_global,-1.856,-39.710,0.087,325,,,50946,390994,30,branch leaf-clock: before repair -3.942 ns; 33 congested gcells; global-route wire length 10.21 m; not routed in detail
