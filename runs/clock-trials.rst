@@ -103,6 +103,78 @@ taps enough to pay for the added stage. Its global route (30 min) overflowed
 by 325 in 33 gcells (run8: 129 in 32) with 10.21 m of wire, and setup on
 the global-route estimate was -3.942 ns before repair and -1.856 ns after
 (run8: -3.710 and -1.252 ns), hold +0.087 ns: the late gated branches cost
-0.6 ns there. The branch is not merged, and was not routed in detail. Its
-next step is to balance the added stage (gates on earlier taps, or leaves on
-the free nets as well) before routing it.
+0.6 ns there. The branch is not merged. Its detailed routing
+(``ROUTE_ALLOW_OVERFLOW=1 make final``, 12 threads, 144 min beside other
+runs) left more violations than run8's in every round: 116,925, 71,505,
+67,118, 23,498, 14,232, 10,354, 8,334, 7,576, 5,752, 4,506, 2,520 and 1,835
+(run8: 1,022). On the flow's extraction of that route (route repair stage)
+setup read -3.149 ns (run8: -2.637 ns), hold -0.043 ns, 628 slew and 18
+capacitance violations. It was not signed off: the leaf copies below took
+its place.
+
+Register root, port trunk and leaf copies (trials R1, L3 and L4)
+-----------------------------------------------------------------
+
+The tree stage of run8 (``build/mcs/cts/mcs.odb``) clocks the free registers
+at a mean of 4.591 ns at ss, and 11 buffer stages lead to each of them. Three
+of those come before the register tree fans out: the port buffer at the
+``clk`` pin (0.30 ns), a clkbuf_16 that splits the 660 um trunk to the
+centre (0.36 ns, since the flow splits every clock net over 500 um), and the
+tree builder's register root ``clkbuf_regs_0_clk`` (0.29 ns), which stands
+8 um from the first buffer of the register tree and drives only it and a
+gate feeder. The ``rst_n`` bound needs a low mean: its port budget (5.3 ns
+from the register nearest the mean arrival) and its 10 ns bound leave
+10 - 5.3 - 4.59 = 0.11 ns for its input buffer and wire, which need 0.26 ns
+(sign-off: -0.075 ns). A leaf buffer in series (run11) adds a stage to the
+gated branches, which the gate taps cannot repay: with the gate's own branch
+measured after the leaves, run11's 1.0 ns allowance counted them twice, and
+14 arrive gates found no tap early enough.
+
+The trials ran the whole tree stage (tree, repair and shift-mode hold
+repair, then ``scripts/clock_report.tcl`` and ``scripts/clock_slew.tcl``,
+both on placement parasitics) on run5's placement, with a trial copy of
+``flow/mcs/clock.tcl`` (``CLOCK_TCL``), three cores each:
+
+- R1: the register root taken off after the tree builder (its loads move to
+  its input net, whose driver serves as the root tap); no leaves.
+- L2b: R1, the first split on each port trunk taken off again, run11's
+  leaf buffers in series, and the gate allowance back at 0.65 ns.
+- L3: L2b with each spread gated leaf net split by 150 um bins of its
+  registers, each bin driven by a copy of the leaf's own buffer on the
+  leaf buffer's input net, so that the branch keeps its depth.
+- L4: L3 with every split taken off the port trunks and off the nets that
+  feed the leaf copies.
+- L5: the leaf copies alone, on main's tree (register root and trunk
+  split kept), run after run12 to part the two changes.
+
+====== =============== =============== ========== ========== =========== ============
+Trial  Free / gated    Mean, all       Skew, all  Pins over  Worst clock Setup after
+       mean (ss)       sinks (ss)      sinks (ss) 150 ps     pin (tt)    the stage's
+                                                  (tt)                   repair
+====== =============== =============== ========== ========== =========== ============
+run8   4.591 / 4.693   4.646 ns        1.782 ns   1,234      248 ps      +0.058 ns
+R1     4.376 / 4.619   4.508 ns        1.786 ns   (not read) (not read)  -0.061 ns
+L2b    4.164 / 4.639   4.422 ns        1.843 ns   49         258 ps      +0.040 ns
+L3     4.162 / 4.552   4.374 ns        1.881 ns   45         242 ps      -0.033 ns
+L4     4.327 / 4.756   4.560 ns        1.864 ns   51         242 ps      (not read)
+L5     4.590 / 4.860   4.736 ns        2.216 ns   (not read) (not read)  (not read)
+====== =============== =============== ========== ========== =========== ============
+
+R1's and L3's worst endpoint after repair is the ``rst_n`` bound at the
+reset bypass mux (-0.061 and -0.033 ns; run8's tree stage met it since its
+repair ran on the register nearest a higher mean). Taking the register root
+and the first trunk split off brings the free registers 0.43 ns earlier;
+the gated ones gain less, since their branches, gate and feeder included,
+are as deep as the register tree and their taps cannot come earlier than
+the port buffer. Leaf copies (L3) leave the pin count where series leaves
+did (45 against 49) and bring the gated branches 0.09 ns earlier than
+those. L4 shows that the trunk carries the gate feeders as well as the two
+roots: with all of its splits gone the port buffer drove them across the
+strip and every register came later. The worst clock pins left are gates'
+own clock pins on the feeders. L3 went into the flow of branch run12 (run
+run12, not merged): the gated registers come 0.39 ns after the free ones
+there (run8: 0.10 ns), and routed setup fell from -3.243 to -4.927 ns at
+sign-off, as the select's free registers came earlier than the lanes that
+launch into them. L5 shows that the copies alone cost the gated branches
+0.17 ns against run8's tree, since their feed nets are split at 500 um
+again (230 splits against 114), and raise the skew to 2.216 ns.

@@ -60,3 +60,12 @@ ecot3,signoff,-3.915,,,,,,50946,390994,,mcs_eco on run8's base with the select c
 L2,cts (trial),,,,,,,50946,390994,,leaf buffers on clock nets spanning over 200 um on run6's tree: 1612 clkbuf_8; 20 clock pins over 150 ps at tt against 1234; skew 2.244 ns against 1.782 ns
 run11,cts,-0.563,-2.852,,,,,50946,390994,,branch leaf-clock (b964ef8): 1510 leaf buffers on gated nets; 24 clock pins over 150 ps at tt against 1234; skew 2.615 ns; not merged
 run11,route_global,-1.856,-39.710,0.087,325,,,50946,390994,30,branch leaf-clock: before repair -3.942 ns; 33 congested gcells; global-route wire length 10.21 m; not routed in detail
+run11,route_detail,,,,,,,50946,390994,144,branch leaf-clock: router violations by round 116925 71505 67118 23498 14232 10354 8334 7576 5752 4506 2520 1835 on 12 threads beside other runs; flow extraction setup -3.149 ns; not signed off
+A1,route_detail (trial),,,,,,,50946,390994,,antenna repair (5 iterations; margin 30) on run8's route: 8907 diodes and 520 jumpers; the router's first round then read 92190 violations; stopped
+A2,route_global (trial),,,,,,,50946,390994,35,antenna repair (1 iteration; margin 10) on the global route of run8's tree: 2203 diodes; its incremental route stopped with GRT-0232
+L3,cts (trial),-0.033,-0.042,,,,,50946,390994,,register root and first trunk split off; leaf copies on gated nets over 200 um; free/gated mean 4.162/4.552 ns; 45 clock pins over 150 ps at tt
+L5,cts (trial),,,,,,,50946,390994,,leaf copies only (main's tree otherwise): free/gated mean 4.590/4.860 ns; skew 2.216 ns
+run12,cts,-0.033,-0.042,,,,,50946,390994,,branch run12 (4bf7c44): as trial L3; 1147 leaf copies; skew 1.881 ns; 45 clock pins over 150 ps at tt
+run12,route_global,-2.565,-31.549,0.086,121,,,50946,390994,75,slew repair 30% under the limit (4463 cells resized; 1092 buffers); before repair -3.980 ns; 20 congested gcells; global-route wire length 10.10 m
+run12,route_detail,,,,,,,50946,390994,78,router violations by round 110456 67653 62482 19149 10690 7211 5274 4183 3330 2505 1084 624 on 12 threads
+run12,signoff,-4.927,,0.038,,833778,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 595 router violations; 88 slew and 6 capacitance pins; clock-pin slew 311 ps; rst_n recovery met; not merged
