@@ -85,15 +85,19 @@ Run run9 (`runs/run9.rst`) rebuilt the flow from commit 4354966's tree stage (it
 
 Run run10 (`runs/run10.rst`) built commit 5718b02's flow from synthesis: global placement with one site of padding and a target density of 0.45, which uses about 57% of the free area against 90% (placement trials P0 to P5 in `runs/place-trials.rst`). Up to global routing it improved on run8: HPWL 5.20 m against 6.19 m, global-route wire 8.96 m against 10.07 m, setup after repair on the global route -0.878 ns against -1.252 ns, clock skew 1.451 ns against 1.782 ns at the tree stage, but with 345 overflow in 234 gcells against 129 in 32. Its detailed routing kept two to three times run8's violations in each of its first six rounds (26,697 against 8,805 after the sixth) and was stopped. The flow returned to run8's placement settings at commit bd82d0f, so HEAD rebuilds run8.
 
+## Trial builds: run11 and run12, the gated clock leaves (not merged)
+
+Runs run11 and run12 rebuilt from run5's placement with the tree stage changed, on branches that main does not carry (`runs/clock-trials.rst`, `runs/run12.rst`). Run11 (branch `leaf-clock`) put a leaf buffer in series for each 150 um bin of the spread gated nets: its detailed routing ended at 1,835 violations (run8: 1,022) and it was not signed off. Run12 (branch `run12`, commits 4bf7c44 and dda22d1) splits those leaf nets onto copies of their own leaf buffer instead, takes the register root and the first trunk split off the tree, and repairs slew on the global route 30% under the limit. Its sign-off (SIGNOFF OPEN, 22 passed, the same seven open) reads 595 router violations (970), 1,388 antenna nets (1,582), 126 DRC results (156), 66 LVS shorts (104), 88 slew and 6 capacitance pins at ss (906 and 9), clock-pin slew 311 ps with 46 pins over 150 ps (716 ps, 1,582) and the `rst_n` recovery met (+0.195 ns), but setup -4.927 ns (-3.243 ns) and the func port registers spread by 0.539 ns against 0.5 (0.409 ns): the shallower register tree clocks the select's free registers earlier while the gated and lane branches that launch into them cannot follow. Main keeps run8's flow until the tree brings those branches together. Two antenna trials (A1, A2 in `runs/run12.rst`) showed that antenna repair needs a converged route or a global route without overflow.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the hand-off views of both revisions, the abstract included since run8; and the integration guide (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8):
 
-- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route.
-- Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes.
-- Clocks. Clock-pin slew is 716 ps at tt: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew, and are not yet in the flow (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
+- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement.
+- Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged).
+- Clocks. Clock-pin slew is 716 ps at tt: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8 is closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
