@@ -157,7 +157,7 @@ R1     4.376 / 4.619   4.508 ns        1.786 ns   (not read) (not read)  -0.061 
 L2b    4.164 / 4.639   4.422 ns        1.843 ns   49         258 ps      +0.040 ns
 L3     4.162 / 4.552   4.374 ns        1.881 ns   45         242 ps      -0.033 ns
 L4     4.327 / 4.756   4.560 ns        1.864 ns   51         242 ps      (not read)
-L5     4.590 / 4.860   4.736 ns        2.216 ns   (not read) (not read)  (not read)
+L5     4.590 / 4.860   4.736 ns        2.216 ns   35         239 ps      +0.047 ns
 ====== =============== =============== ========== ========== =========== ============
 
 R1's and L3's worst endpoint after repair is the ``rst_n`` bound at the
@@ -177,4 +177,7 @@ there (run8: 0.10 ns), and routed setup fell from -3.243 to -4.927 ns at
 sign-off, as the select's free registers came earlier than the lanes that
 launch into them. L5 shows that the copies alone cost the gated branches
 0.17 ns against run8's tree, since their feed nets are split at 500 um
-again (230 splits against 114), and raise the skew to 2.216 ns.
+again (230 splits against 114), and raise the skew to 2.216 ns; with the
+register tree as deep as run8's, its tree stage meets setup (+0.047 ns)
+and leaves 35 clock pins over 150 ps, which makes it the tree for the next
+routed run.

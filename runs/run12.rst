@@ -147,8 +147,12 @@ now spread by 0.539 ns against 0.5. The tree stage with the leaf copies but
 without those two changes (trial L5, ``flow/mcs/clock.tcl`` of main with
 ``add_clock_leaves`` of the branch, on placement parasitics at ss) gave
 free / gated means of 4.590 / 4.860 ns (run8: 4.591 / 4.693 ns) and 2.216 ns
-of skew over all sinks (1.782 ns): the copies' feeds are split again at 500
-um (230 splits against 114), so the gated branches lose 0.17 ns. The next
+of skew over all sinks (1.782 ns), setup +0.047 ns after the stage's
+repair and 35 clock pins over 150 ps at tt: the copies' feeds are split
+again at 500 um (230 splits against 114), so the gated branches lose 0.17
+ns, but the select keeps its run8 arrival. Branch ``leaf-copies`` (commit
+70f499c, from run12's) holds that tree with the slew repair for the next
+routed run; it has not been routed. The next
 tree has to bring the gated branches and the select's leaves together
 before it takes stages off the register tree: feeds of the copies kept
 whole only where they drive a few copies, or the select's registers on

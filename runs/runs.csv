@@ -64,7 +64,7 @@ run11,route_detail,,,,,,,50946,390994,144,branch leaf-clock: router violations b
 A1,route_detail (trial),,,,,,,50946,390994,,antenna repair (5 iterations; margin 30) on run8's route: 8907 diodes and 520 jumpers; the router's first round then read 92190 violations; stopped
 A2,route_global (trial),,,,,,,50946,390994,35,antenna repair (1 iteration; margin 10) on the global route of run8's tree: 2203 diodes; its incremental route stopped with GRT-0232
 L3,cts (trial),-0.033,-0.042,,,,,50946,390994,,register root and first trunk split off; leaf copies on gated nets over 200 um; free/gated mean 4.162/4.552 ns; 45 clock pins over 150 ps at tt
-L5,cts (trial),,,,,,,50946,390994,,leaf copies only (main's tree otherwise): free/gated mean 4.590/4.860 ns; skew 2.216 ns
+L5,cts (trial),0.047,0.000,,,,,50946,390994,,leaf copies only (main's tree otherwise): free/gated mean 4.590/4.860 ns; skew 2.216 ns; 35 clock pins over 150 ps at tt
 run12,cts,-0.033,-0.042,,,,,50946,390994,,branch run12 (4bf7c44): as trial L3; 1147 leaf copies; skew 1.881 ns; 45 clock pins over 150 ps at tt
 run12,route_global,-2.565,-31.549,0.086,121,,,50946,390994,75,slew repair 30% under the limit (4463 cells resized; 1092 buffers); before repair -3.980 ns; 20 congested gcells; global-route wire length 10.10 m
 run12,route_detail,,,,,,,50946,390994,78,router violations by round 110456 67653 62482 19149 10690 7211 5274 4183 3330 2505 1084 624 on 12 threads
