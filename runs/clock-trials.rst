@@ -180,4 +180,10 @@ launch into them. L5 shows that the copies alone cost the gated branches
 again (230 splits against 114), and raise the skew to 2.216 ns; with the
 register tree as deep as run8's, its tree stage meets setup (+0.047 ns)
 and leaves 35 clock pins over 150 ps, which makes it the tree for the next
-routed run.
+routed run. Its worst pins are still the gates' own clock pins on the
+feeders. Trial L6 split the gate feed nets that span over 200 um the same
+way, after the trunk splits (6 copies on 3 nets), but the balancing step's
+parasitic estimate then stopped with EST-0104 (inconsistent parasitics
+state), with and without a legalization between, presumably since the
+timer was not told of edits made by odb after its first estimate. Not
+resolved in this session.
