@@ -157,3 +157,19 @@ tree has to bring the gated branches and the select's leaves together
 before it takes stages off the register tree: feeds of the copies kept
 whole only where they drive a few copies, or the select's registers on
 leaves that match the lanes' arrival.
+
+Run run13, started: the leaf copies on run8's tree
+--------------------------------------------------
+
+Branch ``leaf-copies`` (commit 70f499c: trial L5's tree with run12's slew
+repair) was started from run5's placement at the end of the session, on
+``FLOW_CPUS`` 8 to 14, with ``ROUTE_ALLOW_OVERFLOW=1 make final``. Its tree
+stage equals trial L5 (free / gated means 4.590 / 4.860 ns, setup +0.047 ns
+after the stage's repair). Its global route overflowed in 25 gcells with
+10.16 m of wire; setup on the estimate read -3.506 ns before repair and
+-2.198 ns after (run8: -3.710 and -1.252 ns; run12: -3.980 and -2.565 ns),
+hold +0.100 ns, after 4,461 cells resized and 1,049 buffers by the slew
+repair. The worst path is again ``lane_index[2]``, clocked at 4.833 ns, to
+the select, clocked at 3.899 ns: the lane registers, gated, come later
+than in run8. Its detailed routing had not ended when this record was
+written.
