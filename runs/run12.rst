@@ -165,7 +165,7 @@ Branch ``leaf-copies`` (commit 70f499c: trial L5's tree with run12's slew
 repair) was started from run5's placement at the end of the session, on
 ``FLOW_CPUS`` 8 to 14, with ``ROUTE_ALLOW_OVERFLOW=1 make final``. Its tree
 stage equals trial L5 (free / gated means 4.590 / 4.860 ns, setup +0.047 ns
-after the stage's repair). Its global route overflowed in 25 gcells with
+after the stage's repair). Its global route overflowed by 119 in 25 gcells with
 10.16 m of wire; setup on the estimate read -3.506 ns before repair and
 -2.198 ns after (run8: -3.710 and -1.252 ns; run12: -3.980 and -2.565 ns),
 hold +0.100 ns, after 4,461 cells resized and 1,049 buffers by the slew

@@ -69,4 +69,4 @@ run12,cts,-0.033,-0.042,,,,,50946,390994,,branch run12 (4bf7c44): as trial L3; 1
 run12,route_global,-2.565,-31.549,0.086,121,,,50946,390994,75,slew repair 30% under the limit (4463 cells resized; 1092 buffers); before repair -3.980 ns; 20 congested gcells; global-route wire length 10.10 m
 run12,route_detail,,,,,,,50946,390994,78,router violations by round 110456 67653 62482 19149 10690 7211 5274 4183 3330 2505 1084 624 on 12 threads
 run12,signoff,-4.927,,0.038,,833778,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 595 router violations; 88 slew and 6 capacitance pins; clock-pin slew 311 ps; rst_n recovery met; not merged
-run13,route_global,-2.198,-28.418,0.100,,,,50946,390994,52,branch leaf-copies (70f499c): tree as trial L5; slew repair 30% under the limit (4461 cells resized; 1049 buffers); before repair -3.506 ns; 25 congested gcells; global-route wire length 10.16 m
+run13,route_global,-2.198,-28.418,0.100,119,,,50946,390994,52,branch leaf-copies (70f499c): tree as trial L5; slew repair 30% under the limit (4461 cells resized; 1049 buffers); before repair -3.506 ns; 25 congested gcells; global-route wire length 10.16 m

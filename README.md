@@ -87,7 +87,7 @@ Run run10 (`runs/run10.rst`) built commit 5718b02's flow from synthesis: global 
 
 ## Trial builds: run11 and run12, the gated clock leaves (not merged)
 
-Runs run11 and run12 rebuilt from run5's placement with the tree stage changed, on branches that main does not carry (`runs/clock-trials.rst`, `runs/run12.rst`). Run11 (branch `leaf-clock`) put a leaf buffer in series for each 150 um bin of the spread gated nets: its detailed routing ended at 1,835 violations (run8: 1,022) and it was not signed off. Run12 (branch `run12`, commits 4bf7c44 and dda22d1) splits those leaf nets onto copies of their own leaf buffer instead, takes the register root and the first trunk split off the tree, and repairs slew on the global route 30% under the limit. Its sign-off (SIGNOFF OPEN, 22 passed, the same seven open) reads 595 router violations (970), 1,388 antenna nets (1,582), 126 DRC results (156), 66 LVS shorts (104), 88 slew and 6 capacitance pins at ss (906 and 9), clock-pin slew 311 ps with 46 pins over 150 ps (716 ps, 1,582) and the `rst_n` recovery met (+0.195 ns), but setup -4.927 ns (-3.243 ns) and the func port registers spread by 0.539 ns against 0.5 (0.409 ns): the shallower register tree clocks the select's free registers earlier while the gated and lane branches that launch into them cannot follow. Main keeps run8's flow until the tree brings those branches together. The leaf copies alone on run8's tree (trial L5) kept setup met at the tree stage with 35 clock pins over 150 ps on placement parasitics; branch `leaf-copies` (commit 70f499c) holds that tree with the slew repair for the next routed run, which has not been made. Two antenna trials (A1, A2 in `runs/run12.rst`) showed that antenna repair needs a converged route or a global route without overflow.
+Runs run11 and run12 rebuilt from run5's placement with the tree stage changed, on branches that main does not carry (`runs/clock-trials.rst`, `runs/run12.rst`). Run11 (branch `leaf-clock`) put a leaf buffer in series for each 150 um bin of the spread gated nets: its detailed routing ended at 1,835 violations (run8: 1,022) and it was not signed off. Run12 (branch `run12`, commits 4bf7c44 and dda22d1) splits those leaf nets onto copies of their own leaf buffer instead, takes the register root and the first trunk split off the tree, and repairs slew on the global route 30% under the limit. Its sign-off (SIGNOFF OPEN, 22 passed, the same seven open) reads 595 router violations (970), 1,388 antenna nets (1,582), 126 DRC results (156), 66 LVS shorts (104), 88 slew and 6 capacitance pins at ss (906 and 9), clock-pin slew 311 ps with 46 pins over 150 ps (716 ps, 1,582) and the `rst_n` recovery met (+0.195 ns), but setup -4.927 ns (-3.243 ns) and the func port registers spread by 0.539 ns against 0.5 (0.409 ns): the shallower register tree clocks the select's free registers earlier while the gated and lane branches that launch into them cannot follow. Main keeps run8's flow until the tree brings those branches together. The leaf copies alone on run8's tree (trial L5) kept setup met at the tree stage with 35 clock pins over 150 ps on placement parasitics; branch `leaf-copies` (commit 70f499c) holds that tree with the slew repair. Its run, run13, was started at the end of the session: its global route read setup -2.198 ns after repair (run8: -1.252 ns), with the lane registers clocked later than in run8, and its detailed routing had not ended when the records were written (`runs/run12.rst`). Two antenna trials (A1, A2 in `runs/run12.rst`) showed that antenna repair needs a converged route or a global route without overflow.
 
 ## What is closed and what is open
 
