@@ -172,4 +172,5 @@ hold +0.100 ns, after 4,461 cells resized and 1,049 buffers by the slew
 repair. The worst path is again ``lane_index[2]``, clocked at 4.833 ns, to
 the select, clocked at 3.899 ns: the lane registers, gated, come later
 than in run8. Its detailed routing had not ended when this record was
-written.
+written; it was finished in the next session, and its figures are in
+``runs/run13.rst``.
