@@ -93,3 +93,13 @@ worst endpoints are now the running minimum's own loop
 cannot gain by skew), then ``final_index_q`` near -0.95 ns and SP0's
 ``addr0`` at -0.81 ns. Run run14 builds it into the global-route stage,
 after setup repair and before the electrical and hold repair.
+
+The same scratch session on run8's global route (main's tree; the global
+route run again in the session, which reads -2.022 ns where run8's own
+stage read -1.252 ns after its incremental routes) moved 27 registers
+onto 15 chains with 39 delay cells and took the worst setup slack from
+-2.022 to -1.676 ns, with every other endpoint above -1.0 ns. In both
+sessions the register that stays worst, ``u_select.candidate_index[22]``,
+took one cell: its output slack (-0.791 ns on run8's route) was read
+before the registers that it feeds were delayed, so a second pass would
+find more room for it; the stage makes one pass.
