@@ -73,7 +73,14 @@ run8: its feed runs through ``clock_gate_feed12266``, ``wire12496`` and
 ``max_length12495`` (which drives 0.30 pF) and reaches the gate's clock pin
 at 3.712 ns against 3.047 ns in run9's sign-off (run8's tree), so
 ``lane_index[2]`` is clocked at 5.320 ns (run9: 4.667 ns) while the select's
-registers stay on their early free leaves. The hold misses are two scan-data paths into the lanes
+registers stay on their early free leaves. The gate sits at x 2,351 um,
+y 122 um, just south of SP1 (x 2,099 to 2,579 um, y 142 to 539 um). In
+run8's tree its feed runs from the register root (x 2,030 um, y 680 um)
+through ``max_length12413`` at y 634 um and ``wire12412`` at x 2,074 um,
+y 370 um, in the lane channel between SP0 and SP1, and then east below
+SP1. In run13's the repair put ``wire12496`` (x 2,278 um, y 569 um) and
+``max_length12495`` (x 2,347 um, y 555 um) above SP1, straight over the
+gate, so the last hop has to go round the macro. The hold misses are two scan-data paths into the lanes
 (``offer_locked`` to ``u_lane2.l1_valid_q/SCD``, -0.054 ns at tt) and one
 at ff (-0.003 ns). The shift-mode port spread comes from the lane
 registers that end the chains (``u_lane0.prefetch_ok_q`` at 7.713 ns
