@@ -70,3 +70,8 @@ run12,route_global,-2.565,-31.549,0.086,121,,,50946,390994,75,slew repair 30% un
 run12,route_detail,,,,,,,50946,390994,78,router violations by round 110456 67653 62482 19149 10690 7211 5274 4183 3330 2505 1084 624 on 12 threads
 run12,signoff,-4.927,,0.038,,833778,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 595 router violations; 88 slew and 6 capacitance pins; clock-pin slew 311 ps; rst_n recovery met; not merged
 run13,route_global,-2.198,-28.418,0.100,119,,,50946,390994,52,branch leaf-copies (70f499c): tree as trial L5; slew repair 30% under the limit (4461 cells resized; 1049 buffers); before repair -3.506 ns; 25 congested gcells; global-route wire length 10.16 m
+run13,route_detail,,,,,,,50946,390994,91,router violations by round 115727 70711 65146 23441 14724 11298 9194 7693 6524 5490 2602 2061 on 12 threads; the first start was stopped in its first round by the session's end and the stage run again from the global route
+run13,signoff,-4.012,,-0.054,,832450,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 1934 router violations; 81 slew and 5 capacitance pins; clock-pin slew 611 ps (47 pins); rst_n recovery -0.161 ns; hold -0.054 ns at tt; not adopted
+run14,route_global,-1.841,-15.916,0.100,119,,,50946,390994,73,branch useful-skew (b125ea6): run13's tree; useful skew on the select (19 registers on 10 chains; 22 delay cells) after setup repair; before repair -3.506 ns; 25 congested gcells; global-route wire length 10.16 m
+run14,route_detail,,,,,,,50946,390994,79,router violations by round 114841 69996 65217 22904 13641 9726 7979 6976 5763 4777 2409 1477 on 12 threads
+run14,signoff,-3.735,,-0.034,,832755,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 1392 router violations; 77 slew and 8 capacitance pins; clock-pin slew 591 ps (56 pins); rst_n recovery -0.169 ns; hold -0.034 ns at tt; not adopted

@@ -103,3 +103,9 @@ sessions the register that stays worst, ``u_select.candidate_index[22]``,
 took one cell: its output slack (-0.791 ns on run8's route) was read
 before the registers that it feeds were delayed, so a second pass would
 find more room for it; the stage makes one pass.
+
+Run run14 built the one-pass stage on run13's databases (``runs/run14.rst``):
+setup -1.841 ns on its global route (run13: -2.198 ns) and -3.735 ns at
+sign-off (run13: -4.012 ns). A scratch session that runs the stage's later
+loop of up to three passes on run8's global route added 39, 9 and 2 cells
+and reached -1.339 ns.
