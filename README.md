@@ -87,7 +87,25 @@ Run run10 (`runs/run10.rst`) built commit 5718b02's flow from synthesis: global 
 
 ## Trial builds: run11 and run12, the gated clock leaves (not merged)
 
-Runs run11 and run12 rebuilt from run5's placement with the tree stage changed, on branches that main does not carry (`runs/clock-trials.rst`, `runs/run12.rst`). Run11 (branch `leaf-clock`) put a leaf buffer in series for each 150 um bin of the spread gated nets: its detailed routing ended at 1,835 violations (run8: 1,022) and it was not signed off. Run12 (branch `run12`, commits 4bf7c44 and dda22d1) splits those leaf nets onto copies of their own leaf buffer instead, takes the register root and the first trunk split off the tree, and repairs slew on the global route 30% under the limit. Its sign-off (SIGNOFF OPEN, 22 passed, the same seven open) reads 595 router violations (970), 1,388 antenna nets (1,582), 126 DRC results (156), 66 LVS shorts (104), 88 slew and 6 capacitance pins at ss (906 and 9), clock-pin slew 311 ps with 46 pins over 150 ps (716 ps, 1,582) and the `rst_n` recovery met (+0.195 ns), but setup -4.927 ns (-3.243 ns) and the func port registers spread by 0.539 ns against 0.5 (0.409 ns): the shallower register tree clocks the select's free registers earlier while the gated and lane branches that launch into them cannot follow. Main keeps run8's flow until the tree brings those branches together. The leaf copies alone on run8's tree (trial L5) kept setup met at the tree stage with 35 clock pins over 150 ps on placement parasitics; branch `leaf-copies` (commit 70f499c) holds that tree with the slew repair. Its run, run13, was started at the end of the session: its global route read setup -2.198 ns after repair (run8: -1.252 ns), with the lane registers clocked later than in run8, and its detailed routing had not ended when the records were written (`runs/run12.rst`). Two antenna trials (A1, A2 in `runs/run12.rst`) showed that antenna repair needs a converged route or a global route without overflow.
+Runs run11 and run12 rebuilt from run5's placement with the tree stage changed, on branches that main does not carry (`runs/clock-trials.rst`, `runs/run12.rst`). Run11 (branch `leaf-clock`) put a leaf buffer in series for each 150 um bin of the spread gated nets: its detailed routing ended at 1,835 violations (run8: 1,022) and it was not signed off. Run12 (branch `run12`, commits 4bf7c44 and dda22d1) splits those leaf nets onto copies of their own leaf buffer instead, takes the register root and the first trunk split off the tree, and repairs slew on the global route 30% under the limit. Its sign-off (SIGNOFF OPEN, 22 passed, the same seven open) reads 595 router violations (970), 1,388 antenna nets (1,582), 126 DRC results (156), 66 LVS shorts (104), 88 slew and 6 capacitance pins at ss (906 and 9), clock-pin slew 311 ps with 46 pins over 150 ps (716 ps, 1,582) and the `rst_n` recovery met (+0.195 ns), but setup -4.927 ns (-3.243 ns) and the func port registers spread by 0.539 ns against 0.5 (0.409 ns): the shallower register tree clocks the select's free registers earlier while the gated and lane branches that launch into them cannot follow. Main keeps run8's flow until the tree brings those branches together. The leaf copies alone on run8's tree (trial L5) kept setup met at the tree stage with 35 clock pins over 150 ps on placement parasitics; branch `leaf-copies` (commit 70f499c) holds that tree with the slew repair. Its run, run13, is recorded below. Two antenna trials (A1, A2 in `runs/run12.rst`) showed that antenna repair needs a converged route or a global route without overflow.
+
+## Trial builds: run13 and run14, the leaf copies on run8's tree and useful skew (not merged)
+
+Run run13 (`runs/run13.rst`, branch `leaf-copies`, commit 70f499c) put the leaf copies on run8's tree, with the slew repair 30% under the limit, on run5's placement. Run run14 (`runs/run14.rst`, branch `useful-skew`, commit b125ea6) is run13 with useful skew in the global-route stage: after the setup repair, each select register that misses setup while the paths that it launches have room takes whole delay cells on a chain fed from its leaf, at most half the gap between its input and output slacks (`flow/lib/useful_skew.tcl`; 19 registers, 22 cells). Both were signed off with `make signoff-base SIGNOFF_FLAGS=--record` (SIGNOFF OPEN, 22 passed, the same seven open); no ECO was built on them.
+
+| Figure (sign-off) | run8 | run13 | run14 |
+|---|---|---|---|
+| Setup at ss, `func` | -3.243 ns | -4.012 ns | -3.735 ns |
+| Setup on the global route after repair | -1.252 ns | -2.198 ns | -1.841 ns |
+| Hold, worst corner | +0.035 ns | -0.054 ns (tt) | -0.034 ns (tt) |
+| `rst_n` recovery | -0.075 ns | -0.161 ns | -0.169 ns |
+| Clock-pin slew at tt | 716 ps, 1,582 pins | 611 ps, 47 pins | 591 ps, 56 pins |
+| Port-register spread, func / shift | 0.409 / 1.723 ns | 0.533 / 3.039 ns | 0.528 / 3.003 ns |
+| Slew / capacitance pins at ss | 906 / 9 | 81 / 5 | 77 / 8 |
+| Router violations (sign-off), antennas, DRC, LVS shorts | 970, 1,582, 156, 104 | 1,934, 1,354, 346, 123 | 1,392, 1,381, 209, 101 |
+| Power, IR drop | 118.67 mW, 0.534% | 119.21 mW, 0.537% | 119.31 mW, 0.538% |
+
+The skew gained 0.28 ns at sign-off against run13, which shares its placement and tree, but both stay behind run8 in setup: the leaf copies' repair put the lane gate's feed buffers above SP1 instead of in the lane channel, and the gate's clock comes 0.67 ns later. The router's count swings between runs on one placement (624, 2,061 and 1,477 in runs run12 to run14), always mostly at the EM0/EM1 pair-channel mouth. Branch `useful-skew` now makes up to three passes (commit 879a494, not built); in a scratch session on run8's global route three passes took the worst slack there from -2.022 to -1.339 ns. Two other trials are in `runs/select-trials.rst`: the path's course across the south band (from the queue entry to the dependency matrix's side at x 880 um, east to the lanes at x 2,800 um, and back to the select's register at x 1,430 um), and anchoring the select and the dependency matrix beside the lanes (trial T1), which gained 2.6 ns into the select on placement parasitics but moved the worst paths into the dependency matrix and raised the trial global route's overflow from 15 to 668.
 
 ## What is closed and what is open
 
@@ -95,8 +113,8 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8):
 
-- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement.
-- Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged).
+- Routing. The global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Timing. Setup misses by 3.243 ns at ss (4.545 ns in release 1.0): the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
 - Clocks. Clock-pin slew is 716 ps at tt: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8 is closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
