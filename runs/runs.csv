@@ -75,3 +75,4 @@ run13,signoff,-4.012,,-0.054,,832450,,50946,390994,,SIGNOFF OPEN with 22 checks 
 run14,route_global,-1.841,-15.916,0.100,119,,,50946,390994,73,branch useful-skew (b125ea6): run13's tree; useful skew on the select (19 registers on 10 chains; 22 delay cells) after setup repair; before repair -3.506 ns; 25 congested gcells; global-route wire length 10.16 m
 run14,route_detail,,,,,,,50946,390994,79,router violations by round 114841 69996 65217 22904 13641 9726 7979 6976 5763 4777 2409 1477 on 12 threads
 run14,signoff,-3.735,,-0.034,,832755,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 1392 router violations; 77 slew and 8 capacitance pins; clock-pin slew 591 ps (56 pins); rst_n recovery -0.169 ns; hold -0.034 ns at tt; not adopted
+run15,route_global,-0.500,-3.681,0.100,129,,,50946,390994,19,branch skew-on-run8 (4d1fe6a): run8's tree; useful skew in three passes after setup repair (7 registers; 11 delay cells); before repair -3.710 ns; 32 congested gcells; global-route wire length 10.07 m; not routed in detail

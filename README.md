@@ -105,7 +105,7 @@ Run run13 (`runs/run13.rst`, branch `leaf-copies`, commit 70f499c) put the leaf 
 | Router violations (sign-off), antennas, DRC, LVS shorts | 970, 1,582, 156, 104 | 1,934, 1,354, 346, 123 | 1,392, 1,381, 209, 101 |
 | Power, IR drop | 118.67 mW, 0.534% | 119.21 mW, 0.537% | 119.31 mW, 0.538% |
 
-The skew gained 0.28 ns at sign-off against run13, which shares its placement and tree, but both stay behind run8 in setup: the leaf copies' repair put the lane gate's feed buffers above SP1 instead of in the lane channel, and the gate's clock comes 0.67 ns later. The router's count swings between runs on one placement (624, 2,061 and 1,477 in runs run12 to run14), always mostly at the EM0/EM1 pair-channel mouth. Branch `useful-skew` now makes up to three passes (commit 879a494, not built); in a scratch session on run8's global route three passes took the worst slack there from -2.022 to -1.339 ns. Two other trials are in `runs/select-trials.rst`: the path's course across the south band (from the queue entry to the dependency matrix's side at x 880 um, east to the lanes at x 2,800 um, and back to the select's register at x 1,430 um), and anchoring the select and the dependency matrix beside the lanes (trial T1), which gained 2.6 ns into the select on placement parasitics but moved the worst paths into the dependency matrix and raised the trial global route's overflow from 15 to 668.
+The skew gained 0.28 ns at sign-off against run13, which shares its placement and tree, but both stay behind run8 in setup: the leaf copies' repair put the lane gate's feed buffers above SP1 instead of in the lane channel, and the gate's clock comes 0.67 ns later. The router's count swings between runs on one placement (624, 2,061 and 1,477 in runs run12 to run14), always mostly at the EM0/EM1 pair-channel mouth. Branch `useful-skew` now makes up to three passes (commit 879a494, not built); in a scratch session on run8's global route three passes took the worst slack there from -2.022 to -1.339 ns. Branch `skew-on-run8` (commit 4d1fe6a) puts the three-pass stage on main's flow without the leaf copies: its global route on run8's tree, run run15 (`runs/run15.rst`), reads setup -0.500 ns after repair against run8's -1.252 ns (total -3.681 against -9.675 ns), with 11 delay cells on seven select registers and the same 129 overflow; it was not routed in detail or signed off in this session. Two other trials are in `runs/select-trials.rst`: the path's course across the south band (from the queue entry to the dependency matrix's side at x 880 um, east to the lanes at x 2,800 um, and back to the select's register at x 1,430 um), and anchoring the select and the dependency matrix beside the lanes (trial T1), which gained 2.6 ns into the select on placement parasitics but moved the worst paths into the dependency matrix and raised the trial global route's overflow from 15 to 668.
 
 ## What is closed and what is open
 
