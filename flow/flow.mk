@@ -98,7 +98,7 @@ cts: place_detail
 # Global routing on met1 to met5
 route_global: cts
 	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: \
-		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl flow/lib/useful_skew.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_global.odb \
 		-- env STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
 

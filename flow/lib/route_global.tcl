@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/lib/util.tcl
 source $::env(FLOW_DIR)/lib/route_rounds.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
+source $::env(FLOW_DIR)/lib/useful_skew.tcl
 set out $::env(STAGE_OUT)
 
 # Read the constraints against the built tree
@@ -68,6 +69,10 @@ detailed_placement
 check_incremental_route [end_incremental_route $out/congestion_design.rpt] repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
+# Useful skew on what setup repair leaves, its delay cells routed with the repairs below
+if {[llength $useful_skew_patterns]} {
+  useful_skew $useful_skew_patterns $useful_skew_cell $useful_skew_margin $useful_skew_most
+}
 # Setup repair rebuffers without holding the slew limit: in run run5, 161 pins stood over it afterwards, the worst
 # the rebuffer cells' own inputs (2.70 ns at rebuffer13789/A), so the electrical repair runs again.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

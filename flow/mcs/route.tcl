@@ -9,6 +9,18 @@ set route_overflow_allowed [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $
 # On the unrepaired placement of trial base, 5 rounds left 1,131 overflow, 15 left 456 and 30 left 621 (closure trials).
 set route_congestion_iterations 15
 
+# Useful skew on the select's registers, after the setup repair on the global route
+# On run13's global route the worst paths end in the select (-2.400 ns into u_select.candidate_index from
+# lane_index[2]): the select's registers hang on free leaves at 4.24 to 4.47 ns while the gated lane registers that
+# launch into them are clocked later, and several of those leaves have 1.2 to 3.2 ns of room on the paths that
+# they launch (clknet_leaf_386_clk_regs: -2.377 ns in, +1.190 ns out). Each register that misses setup takes whole
+# delay cells, enough for a margin over zero and at most half the gap between its input and output slacks. On run8's
+# global route (a scratch session) one pass took the worst slack from -2.022 to -1.676 ns (runs/select-trials.rst).
+set useful_skew_patterns {u_select.*}
+set useful_skew_cell sky130_fd_sc_hd__clkdlybuf4s15_2
+set useful_skew_margin 0.1
+set useful_skew_most 4
+
 # Cap detailed routing at 11 rounds, with two antenna rounds once the route is clean
 # In run pad-trial the violations fell from 114,622 after the first round to 11,222 after the eighth, by about a tenth
 # in each of the last two. From the global route of 15 rip-up rounds (112 overflow) they fell to 639 after the
