@@ -70,8 +70,15 @@ check_incremental_route [end_incremental_route $out/congestion_design.rpt] repai
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
 # Useful skew on what setup repair leaves, its delay cells routed with the repairs below
+# Each pass reads the slacks that the last one left, since a register's output slack grows once the registers that it
+# feeds take their delay; the passes stop when one adds no cell.
 if {[llength $useful_skew_patterns]} {
-  useful_skew $useful_skew_patterns $useful_skew_cell $useful_skew_margin $useful_skew_most
+  for {set pass 1} {$pass <= $useful_skew_passes} {incr pass} {
+    if {![useful_skew $useful_skew_patterns $useful_skew_cell $useful_skew_margin $useful_skew_most]} {
+      break
+    }
+    estimate_parasitics -global_routing
+  }
 }
 # Setup repair rebuffers without holding the slew limit: in run run5, 161 pins stood over it afterwards, the worst
 # the rebuffer cells' own inputs (2.70 ns at rebuffer13789/A), so the electrical repair runs again.

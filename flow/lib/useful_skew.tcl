@@ -53,6 +53,8 @@ proc useful_skew_chain {terms cells cell name} {
 }
 
 # Skew the registers that match the patterns; returns the number of delay cells added
+set ::useful_skew_step ""
+set ::useful_skew_pass 0
 proc useful_skew {patterns cell margin most} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
@@ -88,39 +90,47 @@ proc useful_skew {patterns cell margin most} {
     error "useful_skew: no register matches $patterns"
   }
 
-  # Measure one delay cell on the candidate with the widest gap between its slacks, which takes at least one
+  # Measure one delay cell on the candidate with the widest gap between its slacks, which takes at least one; a later
+  # pass reuses the measured delay, so that it adds no cell that its own slacks do not ask for
   if {![dict size $leaves]} {
     puts "useful_skew: $registers registers, none misses setup"
     return 0
   }
   set probe {}
-  set widest -1e9
-  dict for {net entries} $leaves {
-    foreach entry $entries {
-      lassign $entry term in out
-      if {$out - $in > $widest} {
-        set widest [expr {$out - $in}]
-        set probe $term
+  set added 0
+  set moved 0
+  set chains 0
+  if {$::useful_skew_step eq ""} {
+    set widest -1e9
+    dict for {net entries} $leaves {
+      foreach entry $entries {
+        lassign $entry term in out
+        if {$out - $in > $widest} {
+          set widest [expr {$out - $in}]
+          set probe $term
+        }
       }
     }
+    set clock_pin [get_pins [[$probe getInst] getName]/CLK]
+    set before [get_property $clock_pin arrival_max_rise]
+    useful_skew_chain [list $probe] 1 $cell useful_skew_probe
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+    set ::useful_skew_step [expr {[get_property $clock_pin arrival_max_rise] - $before}]
+    if {$::useful_skew_step <= 0.05} {
+      error [format "useful_skew: one %s added %.3f ns" $cell $::useful_skew_step]
+    }
+    puts [format "useful_skew: one %s adds %.3f ns at %s, whose slacks differ by %.3f ns" $cell $::useful_skew_step \
+      [[$probe getInst] getName] $widest]
+    set added 1
+    set moved 1
+    set chains 1
   }
-  set clock_pin [get_pins [[$probe getInst] getName]/CLK]
-  set before [get_property $clock_pin arrival_max_rise]
-  useful_skew_chain [list $probe] 1 $cell useful_skew_probe
-  estimate_parasitics -global_routing
-  sta::worst_slack_cmd max
-  set step [expr {[get_property $clock_pin arrival_max_rise] - $before}]
-  if {$step <= 0.05} {
-    error [format "useful_skew: one %s added %.3f ns" $cell $step]
-  }
-  puts [format "useful_skew: one %s adds %.3f ns at %s, whose slacks differ by %.3f ns" $cell $step \
-    [[$probe getInst] getName] $widest]
+  set step $::useful_skew_step
 
   # Group each leaf's candidates by their count of cells; the probe's register has one already
-  set added 1
-  set moved 1
-  set chains 1
-  set index 0
+  set index [incr ::useful_skew_pass]
+  set index [expr {$index * 1000}]
   dict for {net entries} $leaves {
     set groups {}
     foreach entry $entries {

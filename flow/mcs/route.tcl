@@ -20,6 +20,10 @@ set useful_skew_patterns {u_select.*}
 set useful_skew_cell sky130_fd_sc_hd__clkdlybuf4s15_2
 set useful_skew_margin 0.1
 set useful_skew_most 4
+# A second pass on run8's global route (scratch session) took the worst slack from -1.676 to -1.339 ns, since the
+# register that stays worst, u_select.candidate_index[22], found room once the registers that it feeds were delayed
+# (runs/select-trials.rst). Run run14 was built with one pass (commit b125ea6).
+set useful_skew_passes 3
 
 # Cap detailed routing at 11 rounds, with two antenna rounds once the route is clean
 # In run pad-trial the violations fell from 114,622 after the first round to 11,222 after the eighth, by about a tenth
