@@ -76,3 +76,5 @@ run14,route_global,-1.841,-15.916,0.100,119,,,50946,390994,73,branch useful-skew
 run14,route_detail,,,,,,,50946,390994,79,router violations by round 114841 69996 65217 22904 13641 9726 7979 6976 5763 4777 2409 1477 on 12 threads
 run14,signoff,-3.735,,-0.034,,832755,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 1392 router violations; 77 slew and 8 capacitance pins; clock-pin slew 591 ps (56 pins); rst_n recovery -0.169 ns; hold -0.034 ns at tt; not adopted
 run15,route_global,-0.500,-3.681,0.100,129,,,50946,390994,19,branch skew-on-run8 (4d1fe6a): run8's tree; useful skew in three passes after setup repair (7 registers; 11 delay cells); before repair -3.710 ns; 32 congested gcells; global-route wire length 10.07 m; not routed in detail
+run15,route_detail,,,,,,,50946,390994,63,router violations by round 112961 70506 63729 21223 11566 8048 6236 5236 3988 2873 1397 799 on 12 threads; route repair's extraction -1.642 ns
+run15,signoff,-2.282,,0.039,,770982,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; 755 router violations; 890 slew and 9 capacitance pins; clock-pin slew 724 ps (1603 pins); rst_n recovery -0.080 ns; adopted (main's flow from the merge of skew-on-run8)

@@ -4,20 +4,20 @@ mcs,bench_cycles,32712
 mcs,bench_issue_latency_cycles,5
 mcs,bench_queue_depth,24
 mcs,bench_rerank_cycles,11
-mcs,cell_area_um2,770838
+mcs,cell_area_um2,770982
 mcs,core_area_um2,5.39243e+06
 mcs,die_area_um2,5.5616e+06
 mcs,excepted_endpoints,364
 mcs,exceptions,14
-mcs,hold_slack_ns,0.035077
+mcs,hold_slack_ns,0.038664
 mcs,max_delays_ns,10
 mcs,period_ns,13.333
-mcs,power_mw,118.67
+mcs,power_mw,118.746
 mcs,rerank_cycles_beyond_sweep,5
-mcs,setup_slack_ns,-3.24267
+mcs,setup_slack_ns,-2.28181
 mcs,synth_cells,50938
 mcs,timed_endpoints,47853
-mcs,wire_length_um,8.65489e+06
+mcs,wire_length_um,8.65351e+06
 mcs_eco,bench_accepts_per_cycle,1
 mcs_eco,bench_cycles,32712
 mcs_eco,bench_issue_latency_cycles,5
