@@ -6,11 +6,33 @@ source $::env(FLOW_DIR)/lib/reroute.tcl
 source $::env(FLOW_DIR)/lib/useful_skew.tcl
 set out $::env(STAGE_OUT)
 
+# Scale the kit's layer capacitances for the global-route estimate
+# The kit's values come from its own correlation; this design's routed wires carry more capacitance a micron (see
+# estimate_cap_scale in the routing settings), so the estimate takes each layer's value from the kit's file times the
+# factor. Via and layer resistances stay the kit's.
+proc scale_layer_caps {factor} {
+  global platform_dir
+  set file [open $platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  set scaled 0
+  foreach {line layer cap res} [regexp -all -inline -line \
+      {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)\s*$} $text] {
+    set_layer_rc -layer $layer -capacitance [expr {$cap * $factor}] -resistance $res
+    incr scaled
+  }
+  if {$scaled < 5} {
+    error "scale_layer_caps: found $scaled layer values in $platform_dir/setRC.tcl"
+  }
+  puts [format "scale_layer_caps: %d layers at %.3f times the kit's capacitance" $scaled $factor]
+}
+
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 source $::env(ROUTE_SETUP)
 set_propagated_clock [all_clocks]
+scale_layer_caps $estimate_cap_scale
 
 block_strap_margins
 

@@ -9,6 +9,15 @@ set route_overflow_allowed [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $
 # On the unrepaired placement of trial base, 5 rounds left 1,131 overflow, 15 left 456 and 30 left 621 (closure trials).
 set route_congestion_iterations 15
 
+# Scale the layer capacitances of the global-route estimate to what sign-off's extraction reads
+# On run8's routed database, sign-off's ss extraction gave 1,645 pF on the 20,896 signal nets of 100 um or more,
+# against 1,313 pF from their routed length on each layer times the kit's capacitance: a ratio of 1.253 (1.229 for
+# 100 to 300 um, 1.256 for 300 to 1,000 um, 1.290 above; the flow's own extraction reads 1.217). The nets of its
+# worst path read 19 to 56% more capacitance at sign-off than on the global-route estimate. Repair on that estimate
+# stopped at -1.252 ns while sign-off read -3.243 ns on the same paths, with 906 pins over the slew limit that the
+# estimate had not shown. scripts/cap_fit.py gives the ratio from a DEF, a SPEF and the kit's setRC.tcl.
+set estimate_cap_scale 1.25
+
 # Useful skew on the select's registers, after the setup repair on the global route
 # On run13's global route the worst paths end in the select (-2.400 ns into u_select.candidate_index from
 # lane_index[2]): the select's registers hang on free leaves at 4.24 to 4.47 ns while the gated lane registers that
