@@ -150,9 +150,13 @@ dict for {name ops} [read_def_wiring $::env(ECO_DEF) $patched] {
 }
 puts "eco_route: [dict size $to_route] nets to route ([llength $freed] with wires over new cells), $held nets held ([llength $patched] with patches), in [expr {[clock seconds] - $start}] s"
 
-# Route the free nets
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# Route the free nets, without the base route's layer derates
+# Every held segment stands as an obstruction here, so the global router already counts the wires that the base's
+# derates stand for; with both, run15's ECO saw 508,665 met1 tracks cut to 400,349, needed 23 extra rounds to remove
+# its overflow, and routed base nets that met its cells up to six times their base length (net778: 705 to 4,278 um,
+# which took setup at sign-off from -2.282 to -5.014 ns through an 882 fF load).
+foreach layer [dict keys $route_layer_adjustments] {
+  set_global_routing_layer_adjustment $layer 0.0
 }
 set start [clock seconds]
 global_route -allow_congestion -verbose -congestion_report_file $::env(ECO_SCRATCH)/congestion.rpt
