@@ -78,3 +78,9 @@ run14,signoff,-3.735,,-0.034,,832755,,50946,390994,,SIGNOFF OPEN with 22 checks 
 run15,route_global,-0.500,-3.681,0.100,129,,,50946,390994,19,branch skew-on-run8 (4d1fe6a): run8's tree; useful skew in three passes after setup repair (7 registers; 11 delay cells); before repair -3.710 ns; 32 congested gcells; global-route wire length 10.07 m; not routed in detail
 run15,route_detail,,,,,,,50946,390994,63,router violations by round 112961 70506 63729 21223 11566 8048 6236 5236 3988 2873 1397 799 on 12 threads; route repair's extraction -1.642 ns
 run15,signoff,-2.282,,0.039,,770982,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; 755 router violations; 890 slew and 9 capacitance pins; clock-pin slew 724 ps (1603 pins); rst_n recovery -0.080 ns; adopted (main's flow from the merge of skew-on-run8)
+run15-eco,eco,-5.014,,0.033,,,,50946,390994,,mcs_eco on run15's base (branch skew-on-run8): SIGNOFF OPEN with 23 checks passed; 866 router violations; net778 routed again from 705 to 4278 um (wire779/X 882 fF); not adopted
+run16,route_global,-1.785,-19.432,0.055,184,,,50946,390994,43,branch cap-scale (0cdecd0): run15's tree; estimate's layer capacitance scaled by 1.25; before repair -4.858 ns with 3721 slew and 70 capacitance violations; useful skew 29 cells; 36 congested gcells; global-route wire length 10.07 m
+run16,route_detail,,,,,,,50946,390994,66,router violations by round 114170 68893 64815 22284 12588 8832 7127 5822 4534 3412 1398 1052 on 12 threads over 9 cores; route repair's extraction -1.693 ns with 73 slew and 1 capacitance violations
+run16,signoff,-2.053,,0.049,,792322,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; 996 router violations; 130 slew and 1 capacitance pins; clock-pin slew 742 ps (1580 pins); shift port spread 1.922 ns; rst_n recovery -0.074 ns; adopted
+run16-eco,eco,-2.070,,0.051,,,,50946,390994,,mcs_eco on run16's base with the base's derates (branch cap-scale): SIGNOFF OPEN with 23 checks passed; 1081 router violations; 2 dout pins over 27.56 fF; not adopted
+run17,eco,-2.153,,0.050,,793572,,50946,390994,,mcs_eco on run16's base without derates (branch eco-derate 398dd76): SIGNOFF OPEN with 23 checks passed; 1124 router violations; 117 instances added; no dout pin over 27.56 fF (26.57 fF); adopted

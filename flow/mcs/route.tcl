@@ -13,7 +13,7 @@ set route_congestion_iterations 15
 # On run8's routed database, sign-off's ss extraction gave 1,645 pF on the 20,896 signal nets of 100 um or more,
 # against 1,313 pF from their routed length on each layer times the kit's capacitance: a ratio of 1.253 (1.229 for
 # 100 to 300 um, 1.256 for 300 to 1,000 um, 1.290 above; the flow's own extraction reads 1.217). The nets of its
-# worst path read 19 to 56% more capacitance at sign-off than on the global-route estimate. Repair on that estimate
+# worst path read 26 to 56% more capacitance at sign-off than on the global-route estimate. Repair on that estimate
 # stopped at -1.252 ns while sign-off read -3.243 ns on the same paths, with 906 pins over the slew limit that the
 # estimate had not shown. scripts/cap_fit.py gives the ratio from a DEF, a SPEF and the kit's setRC.tcl.
 set estimate_cap_scale 1.25

@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run15.png)
+![Routed block](runs/run16.png)
 
-The picture is the final database of run run15 (`scripts/layout_png.py`; run8's is `runs/run8.png`, release 1.0's, of run6, `runs/run6.png`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
+The picture is the final database of run run16 (`scripts/layout_png.py`; run15's is `runs/run15.png`, run8's `runs/run8.png`, release 1.0's, of run6, `runs/run6.png`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
 
 ## RTL freeze and outline
 
@@ -21,7 +21,7 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Release 1.0 and its targets
 
-Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run15's figures, with run8's and earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
+Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run16's and run17's figures, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
 
 | Target | Limit | Measured (release 1.0, base) |
 |---|---|---|
@@ -57,23 +57,27 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
-## Latest build: run15
+## Latest build: run16, with the ECO of run17
 
-Run run15 (`runs/run15.rst`) is the build of the flow that main carries since the merge of branch `skew-on-run8` (commit 4d1fe6a; its flow files are main's at the commit of this record): run8's flow with useful skew in the global-route stage. After the setup repair on the global route, each select register that misses setup while the paths that it launches have room takes whole delay cells on a chain fed from its leaf, at most half the gap between its input and output slacks, in up to three passes (`flow/lib/useful_skew.tcl`, settings and reasons in `flow/mcs/route.tcl`; 7 registers, 11 cells). Its placement and tree are run8's (the stamps found main's build folder up to date through the tree stage). It was made by `ROUTE_ALLOW_OVERFLOW=1 make route_global`, then `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads and `make signoff-base SIGNOFF_FLAGS=--record` (the base rows of `runs/signoff.csv`). **The base is not signed off**: SIGNOFF OPEN with 22 checks passed and the same seven open as run8. At this commit `mcs_eco` has not been rebuilt on run15's base, so its figures are still run8's (below).
+Run run16 (`runs/run16.rst`) is the build of main's flow as of the merges of branches `cap-scale` and `eco-derate` (commits 0cdecd0 and 398dd76; the flow files are main's at the commit of this record but for a comment in `flow/mcs/route.tcl`): run15's flow with the layer capacitances of the global-route estimate scaled by 1.25, the ratio of sign-off's ss extraction to routed length times the kit's values over run8's signal nets (`scripts/cap_fit.py`). Its placement and tree are run8's and run15's. It was made by `ROUTE_ALLOW_OVERFLOW=1 make route_global`, `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads and `make signoff-base SIGNOFF_FLAGS=--record`. Run run17 (`runs/run17.rst`) is `make signoff-eco SIGNOFF_FLAGS=--record` on run16's base with the ECO's nets routed without the base's layer derates. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` with 23, each with the same seven items open.
 
-| Target | Limit | Release 1.0 (run6) | run8 | run15 |
-|---|---|---|---|---|
-| Setup at ss, `func` | not negative | -4.545 ns | -3.243 ns | -2.282 ns (`candidate_kind[29]` to `u_select.candidate_index[22]`, 425 endpoints) |
-| Setup on the global route after repair | | -2.259 ns | -1.252 ns | -0.500 ns |
-| Hold, every corner and mode | not negative | +0.005 ns | +0.035 ns | +0.039 ns |
-| `rst_n` recovery in `func` | not negative | -0.088 ns | -0.075 ns | -0.080 ns |
-| Clock-pin slew at tt | 150 ps | 825 ps | 716 ps | 724 ps (1,603 pins over) |
-| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.544 / 1.733 ns | 0.409 (met) / 1.723 ns | met / 1.731 ns |
-| Slew / capacitance pins at ss | none | 851 / 11 | 906 / 9 | 890 / 9 |
-| Router violations (sign-off), antennas, DRC, LVS shorts | none | 838, 1,608, 175, 81 | 970, 1,582, 156, 104 | 755, 1,566, 143, 79 |
-| Power, IR drop | reported, 3% | 118.73 mW, 0.534% | 118.67 mW, 0.534% | 118.75 mW, 0.534% |
+| Target | Limit | Release 1.0 (run6) | run8 | run15 | run16 | `mcs_eco` (run17) |
+|---|---|---|---|---|---|---|
+| Setup at ss, `func` | not negative | -4.545 ns | -3.243 ns | -2.282 ns | -2.053 ns (`lane_index[2]` to `u_select.candidate_index[22]`, 87 endpoints) | -2.153 ns |
+| Setup on the global route after repair | | -2.259 ns | -1.252 ns | -0.500 ns | -1.785 ns (scaled estimate) | |
+| Hold, every corner and mode | not negative | +0.005 ns | +0.035 ns | +0.039 ns | +0.049 ns | +0.050 ns |
+| `rst_n` recovery in `func` | not negative | -0.088 ns | -0.075 ns | -0.080 ns | -0.074 ns | -0.076 ns |
+| Clock-pin slew at tt | 150 ps | 825 ps | 716 ps | 724 ps | 742 ps (1,580 pins over) | 742 ps |
+| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.544 / 1.733 ns | 0.409 / 1.723 ns | met / 1.731 ns | met / 1.922 ns | met / 1.920 ns |
+| Slew / capacitance pins at ss | none | 851 / 11 | 906 / 9 | 890 / 9 | 130 / 1 | 148 / 1 |
+| Router violations (sign-off), antennas, DRC, LVS shorts | none | 838, 1,608, 175, 81 | 970, 1,582, 156, 104 | 755, 1,566, 143, 79 | 996, 1,494, 188, 95 | 1,124, 1,471, 198, 135 |
+| Power, IR drop | reported, 3% | 118.73 mW, 0.534% | 118.67 mW, 0.534% | 118.75 mW, 0.534% | 118.96 mW, 0.536% | 119.21 mW, 0.538% |
+| ECO instances added, moved | 150, 300 | 127, 0 | 118, 0 | | | 117, 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | 15 pins over | none over (run eco-r8c) | | | none over (26.57 fF) |
 
-The skew took 0.96 ns off the worst path at sign-off and the router ended lower (799 violations against 1,022 after the same rounds, 413 of sign-off's 755 at the EM0/EM1 pair-channel mouth). The routed figure is still 2.3 ns under the global route's: on run8's database sign-off's extraction gives the worst path's nets 26 to 56% more capacitance than the global-route estimate, and 1.253 times the routed length times the kit's layer capacitance over all signal nets of 100 um or more (`scripts/cap_fit.py`). Run run16 (branch `cap-scale`) scales the estimate by that ratio; see below.
+Run15 (`runs/run15.rst`, branch `skew-on-run8`) added useful skew on the select's registers after the setup repair on the global route, in up to three passes (`flow/lib/useful_skew.tcl`, 7 registers, 11 delay cells): 0.96 ns off the worst path at sign-off against run8, and 799 router violations against 1,022. Its routed figure was still 1.8 ns under its global route's: sign-off's extraction gives the worst path's nets 26 to 56% more capacitance than the global-route estimate, and a quarter more over all signal nets of 100 um or more. With the estimate scaled, run16's repair on the global route saw 3,721 slew violations and -4.858 ns before repair, and sign-off's slew misses fell from 890 to 130 and the setup misses from 425 endpoints to 87; the router ended higher (996 against 755), again mostly at the EM0/EM1 pair-channel mouth. Useful skew put one select register 1.9 ns after the mean clock arrival, past the shift-mode port spread. The ECO on run15's base routed a base net that it freed from 705 to 4,278 um and fell to -5.014 ns; without the base's layer derates (run17) the ECO's detours on run16's base are fewer and shorter and R8 holds.
+
+Branch `skew-cap` (commit f8fa9c6; its run, run18, was started in this session and is not recorded at this commit) keeps the tree stage's repair off the reset ports' nets, which in run16 put a buf_2 between `rst_n`'s input buffer and its synchronizer (0.206 ns, against 0.074 ns missing), and holds useful skew within 0.95 ns of the mean clock arrival.
 
 ## Previous build: run8
 
@@ -122,11 +126,11 @@ The skew gained 0.28 ns at sign-off against run13, which shares its placement an
 
 Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the hand-off views of both revisions, the abstract included since run8; and the integration guide (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless run15's are given):
+Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
-- Routing. In run15 detailed routing stops at 799 violations (755 by sign-off, 413 of them at the EM0/EM1 pair-channel mouth), with 1,566 antenna nets, 143 DRC results and 79 LVS shorts. In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
-- Timing. Setup misses by 2.282 ns at ss in run15 (3.243 ns in run8, 4.545 ns in release 1.0), with `rst_n` recovery at -0.080 ns. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
-- Clocks. Clock-pin slew is 724 ps at tt in run15 (716 ps in run8): each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
+- Routing. In run16 detailed routing stops at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Timing. Setup misses by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net (branch `skew-cap`). In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
+- Clocks. Clock-pin slew is 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8 is closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
