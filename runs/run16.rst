@@ -49,7 +49,10 @@ The flow's own extraction    1.217        1.188        1.225        1.243
 The routed wire (8.65 m) is shorter than the global route's (10.07 m), so
 the shortfall is in the capacitance a micron, not in detours: the routed
 block's coupling and vias carry a quarter more than the kit's correlation.
-The global-route stage now scales each layer's capacitance by 1.25 (resistance
+The script stops on a DEF without its units or a complete NETS section, on
+a SPEF without nets, and on a layer that the kit's file does not give; it
+was seen to stop on the first 50 MB of run8's DEF. The global-route stage
+now scales each layer's capacitance by 1.25 (resistance
 and vias stay the kit's), so that its repairs see what sign-off will see.
 The earlier stages keep the kit's values.
 
