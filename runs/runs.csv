@@ -84,3 +84,6 @@ run16,route_detail,,,,,,,50946,390994,66,router violations by round 114170 68893
 run16,signoff,-2.053,,0.049,,792322,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; 996 router violations; 130 slew and 1 capacitance pins; clock-pin slew 742 ps (1580 pins); shift port spread 1.922 ns; rst_n recovery -0.074 ns; adopted
 run16-eco,eco,-2.070,,0.051,,,,50946,390994,,mcs_eco on run16's base with the base's derates (branch cap-scale): SIGNOFF OPEN with 23 checks passed; 1081 router violations; 2 dout pins over 27.56 fF; not adopted
 run17,eco,-2.153,,0.050,,793572,,50946,390994,,mcs_eco on run16's base without derates (branch eco-derate 398dd76): SIGNOFF OPEN with 23 checks passed; 1124 router violations; 117 instances added; no dout pin over 27.56 fF (26.57 fF); adopted
+run18,route_global,-1.953,-35.529,0.052,191,,,50946,390994,37,branch skew-cap (f8fa9c6): run16's tree with the reset nets kept from the tree stage's repair; useful skew held within 0.95 ns of the mean (14 cells; 3 registers held); before repair -4.381 ns; 33 congested gcells; global-route wire length 10.08 m
+run18,route_detail,,,,,,,50946,390994,60,router violations by round 114665 69268 65171 20759 12448 8819 7287 6414 5093 3768 1858 1247 on 12 threads beside two ECO runs; route repair's extraction -2.172 ns
+run18,signoff,-2.982,,0.015,,792982,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; rst_n recovery met (+0.063 ns); 1155 router violations; 166 slew pins; clock-pin slew 1158 ps; port spread func 0.535 and shift 1.472 ns; not adopted

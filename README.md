@@ -77,7 +77,7 @@ Run run16 (`runs/run16.rst`) is the build of main's flow as of the merges of bra
 
 Run15 (`runs/run15.rst`, branch `skew-on-run8`) added useful skew on the select's registers after the setup repair on the global route, in up to three passes (`flow/lib/useful_skew.tcl`, 7 registers, 11 delay cells): 0.96 ns off the worst path at sign-off against run8, and 799 router violations against 1,022. Its routed figure was still 1.8 ns under its global route's: sign-off's extraction gives the worst path's nets 26 to 56% more capacitance than the global-route estimate, and a quarter more over all signal nets of 100 um or more. With the estimate scaled, run16's repair on the global route saw 3,721 slew violations and -4.858 ns before repair, and sign-off's slew misses fell from 890 to 130 and the setup misses from 425 endpoints to 87; the router ended higher (996 against 755), again mostly at the EM0/EM1 pair-channel mouth. Useful skew put one select register 1.9 ns after the mean clock arrival, past the shift-mode port spread. The ECO on run15's base routed a base net that it freed from 705 to 4,278 um and fell to -5.014 ns; without the base's layer derates (run17) the ECO's detours on run16's base are fewer and shorter and R8 holds.
 
-Branch `skew-cap` (commit f8fa9c6; its run, run18, was started in this session and is not recorded at this commit) keeps the tree stage's repair off the reset ports' nets, which in run16 put a buf_2 between `rst_n`'s input buffer and its synchronizer (0.206 ns, against 0.074 ns missing), and holds useful skew within 0.95 ns of the mean clock arrival.
+Run run18 (`runs/run18.rst`, branch `skew-cap`, commit f8fa9c6, not adopted) kept the tree stage's repair off the reset ports' nets, which in run16 put a buf_2 between `rst_n`'s input buffer and its synchronizer (0.206 ns, against 0.074 ns missing), and held useful skew within 0.95 ns of the mean clock arrival. Its sign-off met the `rst_n` recovery (+0.063 ns) and cut the shift-mode spread to 1.472 ns, but setup fell to -2.982 ns, the func port spread to 0.535 ns and the clock-pin slew to 1,158 ps, so run16 stays the latest build; the reset change is wanted alone, the skew cap as built is not.
 
 ## Previous build: run8
 
@@ -129,7 +129,7 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
 - Routing. In run16 detailed routing stops at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
-- Timing. Setup misses by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net (branch `skew-cap`). In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
+- Timing. Setup misses by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
 - Clocks. Clock-pin slew is 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8 is closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
