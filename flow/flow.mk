@@ -83,11 +83,11 @@ cts: place_detail
 		--outputs $(OUT)/cts/$(DESIGN)_tree.odb \
 		-- env STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/cts.log flow/lib/cts.tcl
 	@$(STAMP) $(OUT)/cts/stamp --name cts_repair $(ECHO) tree: cts: \
-		--inputs $(OUT)/cts/$(DESIGN)_tree.odb flow/lib/cts_repair.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/cts/$(DESIGN)_tree.odb flow/lib/cts_repair.tcl flow/lib/reset_nets.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/cts/$(DESIGN)_func.odb \
 		-- env STAGE_IN=$(OUT)/cts/$(DESIGN)_tree.odb STAGE_OUT=$(OUT)/cts $(OPENROAD) -log $(OUT)/cts/repair.log flow/lib/cts_repair.tcl
 	@$(STAMP) $(OUT)/cts/shift.stamp --name cts_shift $(ECHO) shift: \
-		--inputs $(OUT)/cts/$(DESIGN)_func.odb flow/lib/cts_shift.tcl $(LIB_TCL) $(SHIFT_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/cts/$(DESIGN)_func.odb flow/lib/cts_shift.tcl flow/lib/reset_nets.tcl $(LIB_TCL) $(SHIFT_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/cts/$(DESIGN).odb \
 		-- env STAGE_IN=$(OUT)/cts/$(DESIGN)_func.odb STAGE_OUT=$(OUT)/cts SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(OUT)/cts/shift.log flow/lib/cts_shift.tcl
 	@for corner in slow fast; do \

@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/lib/reset_nets.tcl
 set out $::env(STAGE_OUT)
 
 # Read the constraints again with the tree in place
@@ -9,6 +10,9 @@ set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
 report_stage tree
+
+# Keep repair off the reset ports' nets (flow/lib/reset_nets.tcl)
+keep_reset_nets cts
 
 # Repair slew and capacitance that the tree and its delay cells left on data nets
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

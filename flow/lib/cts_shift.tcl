@@ -1,6 +1,7 @@
 # Hold repair in the shift mode
 
 source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/lib/reset_nets.tcl
 set out $::env(STAGE_OUT)
 
 # Read the shift mode's constraints against the built tree
@@ -13,24 +14,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "shift: hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns before repair"
 
-# Keep hold buffers off the reset ports' nets up to the synchronizers and the test-mode select
-# The func mode bounds rst_n to its synchronizer at 10 ns and had only 0.25 ns to spare, and two delay cells
-# that repair put on the port net took 2.3 ns of it (run run3). Behind the select, delay costs func nothing.
-foreach port {rst_n axi_rst_n} {
-  set frontier [list [get_nets $port]]
-  while {[llength $frontier]} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    set_dont_touch $net
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match *__buf_* [get_property [get_lib_cells -of_objects $cell] name]]} {
-        lappend frontier [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      }
-    }
-    puts "shift: no hold repair on [get_full_name $net]"
-  }
-}
+# Keep hold buffers off the reset ports' nets (flow/lib/reset_nets.tcl)
+keep_reset_nets shift
 
 # Repair hold at both corners, with the func repair's margin
 # A margin of 0.15 ns put 1,006 delay cells on scan paths (Q to SCD) that func repair had left at 0.10 ns.
