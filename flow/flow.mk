@@ -21,6 +21,7 @@ export FLOW_DIR := flow
 export FUNC_SDC
 export FLOW_SDC
 export ROUTE_SETUP
+export PLACE_SETUP
 
 .PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
@@ -54,7 +55,7 @@ scan: floorplan
 # Global placement and chain stitching
 place_global: scan
 	@$(STAMP) $(OUT)/place/global.stamp --name place_global $(ECHO) \
-		--inputs $(OUT)/scan/$(DESIGN).odb flow/lib/place_global.tcl flow/lib/anchors.tcl flow/lib/scan_stitch.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/scan/$(DESIGN).odb flow/lib/place_global.tcl $(PLACE_SETUP) flow/lib/anchors.tcl flow/lib/scan_stitch.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/place/$(DESIGN)_global.odb \
 		-- env STAGE_IN=$(OUT)/scan/$(DESIGN).odb STAGE_OUT=$(OUT)/place $(OPENROAD) -log $(OUT)/place/global.log flow/lib/place_global.tcl
 

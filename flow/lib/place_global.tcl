@@ -5,6 +5,13 @@ source $::env(FLOW_DIR)/lib/anchors.tcl
 set out $::env(STAGE_OUT)
 open_stage $::env(STAGE_IN)
 
+# Hold the placement exceptions' boxes at their share of the density
+source $::env(PLACE_SETUP)
+foreach {box density} $place_thin_boxes {
+  create_blockage -region $box -max_density $density
+  puts "place: box [join $box {, }] um held to $density% of the placement density"
+}
+
 # Place
 pad_cells
 set anchored [place_anchors $anchor_boxes]
