@@ -87,3 +87,11 @@ run17,eco,-2.153,,0.050,,793572,,50946,390994,,mcs_eco on run16's base without d
 run18,route_global,-1.953,-35.529,0.052,191,,,50946,390994,37,branch skew-cap (f8fa9c6): run16's tree with the reset nets kept from the tree stage's repair; useful skew held within 0.95 ns of the mean (14 cells; 3 registers held); before repair -4.381 ns; 33 congested gcells; global-route wire length 10.08 m
 run18,route_detail,,,,,,,50946,390994,60,router violations by round 114665 69268 65171 20759 12448 8819 7287 6414 5093 3768 1858 1247 on 12 threads beside two ECO runs; route repair's extraction -2.172 ns
 run18,signoff,-2.982,,0.015,,792982,54,50946,390994,,SIGNOFF OPEN with 22 checks passed; rst_n recovery met (+0.063 ns); 1155 router violations; 166 slew pins; clock-pin slew 1158 ps; port spread func 0.535 and shift 1.472 ns; not adopted
+run19,route_global,-1.813,-29.777,0.052,191,,,50946,390994,40,branch mouth-derate (3c8701a): run16's placement and tree; reset ports' nets kept from the tree stage's repair; before repair -4.381 ns; 33 congested gcells; global-route wire length 10.08 m
+run19,route_detail,,,,,,,50946,390994,78,router violations by round 116060 69345 64614 21689 13224 10076 8468 7128 5812 4361 2116 1352 on 12 threads over 8 cores; 1126 at the EM0/EM1 mouth; route repair's extraction -1.786 ns
+run19,signoff,-2.458,,,,,,50946,390994,,stopped after 24 checks (no DRC); rst_n recovery met; 1268 router violations; 1472 antenna nets; 87 LVS shorts; clock-pin slew 1119.7 ps; not adopted
+run20,place_detail,-3.483,-210.267,,,2845194,53,50946,390994,,branch mouth-thin (40d255c): the EM0/EM1 mouth held to 20% of the placement density; HPWL 6.82 m
+run20,route_global,-2.483,-33.371,0.032,116,,,50946,390994,46,before repair -4.628 ns with 3201 slew and 84 capacitance violations; 12 congested gcells; global-route wire length 10.12 m; 2015 cells in the spread boxes
+run20,route_detail,,,,,,,50946,390994,72,router violations by round 111222 66931 61258 18051 8852 6011 4295 3556 2637 1705 687 192 on 12 threads over 6 cores; 57 at the EM0/EM1 mouth; route repair's extraction -2.271 ns and hold -0.087 ns
+run20,signoff,-2.613,,0.023,,796697,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 180 router violations; 34 DRC; 33 LVS shorts; 1421 antenna nets; rst_n func recovery met; shift removal of rst_n -0.304 ns; clock-pin slew 1098 ps; adopted
+run20-eco,eco,-3.568,-99.14,0.022,,797949,,50946,390994,28,mcs_eco on run20's base: SIGNOFF OPEN with 23 checks passed; 118 instances added and 0 moved; the ECO's route left 202 router violations on its 510 nets; sign-off 369 router violations; 272 slew and 7 capacitance pins; 3 seek-copy dout pins over 27.56 fF (33.61 fF); adopted with its base

@@ -4,36 +4,36 @@ mcs,bench_cycles,32712
 mcs,bench_issue_latency_cycles,5
 mcs,bench_queue_depth,24
 mcs,bench_rerank_cycles,11
-mcs,cell_area_um2,792322
+mcs,cell_area_um2,796697
 mcs,core_area_um2,5.39243e+06
 mcs,die_area_um2,5.5616e+06
 mcs,excepted_endpoints,364
 mcs,exceptions,14
-mcs,hold_slack_ns,0.048909
+mcs,hold_slack_ns,-0.304045
 mcs,max_delays_ns,10
 mcs,period_ns,13.333
-mcs,power_mw,118.958
+mcs,power_mw,117.227
 mcs,rerank_cycles_beyond_sweep,5
-mcs,setup_slack_ns,-2.05335
+mcs,setup_slack_ns,-2.613
 mcs,synth_cells,50938
 mcs,timed_endpoints,47853
-mcs,wire_length_um,8.65294e+06
+mcs,wire_length_um,8.71751e+06
 mcs_eco,bench_accepts_per_cycle,1
 mcs_eco,bench_cycles,32712
 mcs_eco,bench_issue_latency_cycles,5
 mcs_eco,bench_queue_depth,24
 mcs_eco,bench_rerank_cycles,11
-mcs_eco,cell_area_um2,793572
+mcs_eco,cell_area_um2,797949
 mcs_eco,core_area_um2,5.39243e+06
 mcs_eco,die_area_um2,5.5616e+06
 mcs_eco,excepted_endpoints,364
 mcs_eco,exceptions,14
-mcs_eco,hold_slack_ns,0.049574
+mcs_eco,hold_slack_ns,-0.299222
 mcs_eco,max_delays_ns,10
 mcs_eco,period_ns,13.333
-mcs_eco,power_mw,119.21
+mcs_eco,power_mw,117.591
 mcs_eco,rerank_cycles_beyond_sweep,5
-mcs_eco,setup_slack_ns,-2.15315
+mcs_eco,setup_slack_ns,-3.56772
 mcs_eco,synth_cells,50120
 mcs_eco,timed_endpoints,47860
-mcs_eco,wire_length_um,8.68751e+06
+mcs_eco,wire_length_um,8.78903e+06

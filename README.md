@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run16.png)
+![Routed block](runs/run20.png)
 
-The picture is the final database of run run16 (`scripts/layout_png.py`; run15's is `runs/run15.png`, run8's `runs/run8.png`, release 1.0's, of run6, `runs/run6.png`): the extent-map row above, the band tables and seek copies below, the routed logic between them, and the met4 and met5 grid over all. No route crosses a macro. North is up.
+The picture is the final database of run run20 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
 
 ## RTL freeze and outline
 
@@ -57,9 +57,31 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
-## Latest build: run16, with the ECO of run17
+## Latest build: run20, with its ECO
 
-Run run16 (`runs/run16.rst`) is the build of main's flow as of the merges of branches `cap-scale` and `eco-derate` (commits 0cdecd0 and 398dd76; the flow files are main's at the commit of this record but for a comment in `flow/mcs/route.tcl`): run15's flow with the layer capacitances of the global-route estimate scaled by 1.25, the ratio of sign-off's ss extraction to routed length times the kit's values over run8's signal nets (`scripts/cap_fit.py`). Its placement and tree are run8's and run15's. It was made by `ROUTE_ALLOW_OVERFLOW=1 make route_global`, `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads and `make signoff-base SIGNOFF_FLAGS=--record`. Run run17 (`runs/run17.rst`) is `make signoff-eco SIGNOFF_FLAGS=--record` on run16's base with the ECO's nets routed without the base's layer derates. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` with 23, each with the same seven items open.
+Run run20 (`runs/run20.rst`) is the build of main's flow as of the merges of branches `mouth-derate` and `mouth-thin` (commits 3c8701a, f3cd42c and 40d255c; the flow files are main's at the commit of this record): run16's flow with two changes. The reset ports' nets are kept from the tree stage's repair (`flow/lib/reset_nets.tcl`), where in run16 a buf_2 on `rst_n`'s net left its func recovery 0.074 ns short; and global placement holds the mouth of the EM0/EM1 pair channel (x 660 to 860 um, y 579 to 786 um) to 20% of the placement density (`flow/mcs/place.tcl`), where 767 of run16's 1,052 router violations lay among cells at 31% of the box's area. Global placement and every later stage ran again. It was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads, `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` with 23, each with the same seven items open.
+
+| Target | Limit | run16 | run20 | `mcs_eco` on run20 |
+|---|---|---|---|---|
+| Router violations (sign-off) | none | 996 | 180 | 369 |
+| DRC results, LVS shorts | none | 188, 95 | 34, 33 | 45, 92 |
+| Antenna nets | none | 1,494 | 1,421 | 1,411 |
+| Setup at ss, `func` | not negative | -2.053 ns (87 endpoints) | -2.613 ns (`candidate_kind[39]` to `u_select.candidate_index[22]`, 79 endpoints) | -3.568 ns (144 endpoints) |
+| Hold in `func`, every corner | not negative | +0.049 ns | +0.023 ns (ff) | +0.022 ns (ff) |
+| `rst_n` recovery in `func` | not negative | -0.074 ns | met | met |
+| `rst_n` removal in `shift` | not negative | met | -0.304 ns at ss (6 registers of the issue unit) | -0.299 ns at ss |
+| Clock-pin slew at tt | 150 ps | 742 ps (1,580 pins over) | 1,098 ps (1,802 pins over) | 1,098 ps (1,812 pins over) |
+| Port-register spread, func / shift | 0.5 / 1.2 ns | met / 1.922 ns | 0.622 / 2.688 ns | 0.626 / 2.686 ns |
+| Slew / capacitance pins at ss | none | 130 / 1 | 163 / 1 (the `axi_clk` root's repeater, 683 fF) | 272 / 7 (worst `eco_lane_select_0/X`, 503.1 fF) |
+| Power, IR drop | reported, 3% | 118.96 mW, 0.536% | 117.23 mW, 0.526% | 117.59 mW, 0.529% |
+| ECO instances added, moved | 150, 300 | 117, 0 (run17) | | 118, 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | none over (run17) | | 3 pins over (33.61 fF) |
+
+The box took the router from 1,052 violations after its eleven rounds to 192 (57 left at the mouth), and with them sign-off's DRC results and LVS shorts; every round of the router was below run16's. It cost timing: setup is 0.56 ns worse on its worst path (with fewer endpoints and less in all), six issue-unit registers miss the shift-mode removal of `rst_n` (the reset reaches them through its buffer, the test-mode select and one hold buffer in 0.88 ns while their clock comes late through a loaded register branch, and no shift-mode repair runs after routing), and the `axi_clk` root's repeater drives a detoured net of 683 fF in the north band. Run run19 (`runs/run19.rst`, the reset change alone, on run16's placement) met the `rst_n` recovery but routed no better than run16 (1,352 violations, 1,126 at the mouth). The ECO on run20's base (`runs/run20.rst`) stays within its budget (118 instances added, none moved, every other wire held), but its route left 202 router violations on its nets and laid some long: setup falls to -3.568 ns, 272 pins over slew, and three seek-copy `dout` pins over 27.56 fF (33.61 fF), so R8, which held on run16's base (run17), does not hold on this one. Run run21 (`runs/run21.rst`, branch `route-more`, not merged) routes run20's database further in the route-box stage.
+
+## Previous build: run16, with the ECO of run17
+
+Run run16 (`runs/run16.rst`) is the build of main's flow as of the merges of branches `cap-scale` and `eco-derate` (commits 0cdecd0 and 398dd76, main's flow up to commit 824bbec): run15's flow with the layer capacitances of the global-route estimate scaled by 1.25, the ratio of sign-off's ss extraction to routed length times the kit's values over run8's signal nets (`scripts/cap_fit.py`). Its placement and tree are run8's and run15's. It was made by `ROUTE_ALLOW_OVERFLOW=1 make route_global`, `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads and `make signoff-base SIGNOFF_FLAGS=--record`. Run run17 (`runs/run17.rst`) is `make signoff-eco SIGNOFF_FLAGS=--record` on run16's base with the ECO's nets routed without the base's layer derates. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` with 23, each with the same seven items open.
 
 | Target | Limit | Release 1.0 (run6) | run8 | run15 | run16 | `mcs_eco` (run17) |
 |---|---|---|---|---|---|---|
@@ -77,7 +99,7 @@ Run run16 (`runs/run16.rst`) is the build of main's flow as of the merges of bra
 
 Run15 (`runs/run15.rst`, branch `skew-on-run8`) added useful skew on the select's registers after the setup repair on the global route, in up to three passes (`flow/lib/useful_skew.tcl`, 7 registers, 11 delay cells): 0.96 ns off the worst path at sign-off against run8, and 799 router violations against 1,022. Its routed figure was still 1.8 ns under its global route's: sign-off's extraction gives the worst path's nets 26 to 56% more capacitance than the global-route estimate, and a quarter more over all signal nets of 100 um or more. With the estimate scaled, run16's repair on the global route saw 3,721 slew violations and -4.858 ns before repair, and sign-off's slew misses fell from 890 to 130 and the setup misses from 425 endpoints to 87; the router ended higher (996 against 755), again mostly at the EM0/EM1 pair-channel mouth. Useful skew put one select register 1.9 ns after the mean clock arrival, past the shift-mode port spread. The ECO on run15's base routed a base net that it freed from 705 to 4,278 um and fell to -5.014 ns; without the base's layer derates (run17) the ECO's detours on run16's base are fewer and shorter and R8 holds.
 
-Run run18 (`runs/run18.rst`, branch `skew-cap`, commit f8fa9c6, not adopted) kept the tree stage's repair off the reset ports' nets, which in run16 put a buf_2 between `rst_n`'s input buffer and its synchronizer (0.206 ns, against 0.074 ns missing), and held useful skew within 0.95 ns of the mean clock arrival. Its sign-off met the `rst_n` recovery (+0.063 ns) and cut the shift-mode spread to 1.472 ns, but setup fell to -2.982 ns, the func port spread to 0.535 ns and the clock-pin slew to 1,158 ps, so run16 stays the latest build; the reset change is wanted alone, the skew cap as built is not.
+Run run18 (`runs/run18.rst`, branch `skew-cap`, commit f8fa9c6, not adopted) kept the tree stage's repair off the reset ports' nets, which in run16 put a buf_2 between `rst_n`'s input buffer and its synchronizer (0.206 ns, against 0.074 ns missing), and held useful skew within 0.95 ns of the mean clock arrival. Its sign-off met the `rst_n` recovery (+0.063 ns) and cut the shift-mode spread to 1.472 ns, but setup fell to -2.982 ns, the func port spread to 0.535 ns and the clock-pin slew to 1,158 ps, so run16 stayed the latest build; the reset change was wanted alone (runs run19 and run20 carry it), the skew cap as built was not.
 
 ## Previous build: run8
 
@@ -128,10 +150,10 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
-- Routing. In run16 detailed routing stops at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
-- Timing. Setup misses by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
-- Clocks. Clock-pin slew is 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
-- R8 is closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
+- Routing. In run20 detailed routing stops at 192 violations after its eleven rounds (180 by sign-off, 57 of the router's at the EM0/EM1 mouth), with 1,421 antenna nets, 34 DRC results and 33 LVS shorts, since global placement holds that mouth to 20% of the density; antenna repair and the repair after routing still wait for a clean route, and run21 (branch `route-more`) tries further routing calls on the routed database. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Timing. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
+- Clocks. In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
+- R8 does not hold on run20's base: the ECO's route there leaves three seek-copy `dout` pins over 27.56 fF (33.61 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
