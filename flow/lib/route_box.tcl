@@ -108,9 +108,30 @@ proc read_count {path} {
 }
 
 set violations_in [read_count $out/violations.txt]
-if {$violations_in == 0 || !$box_repair} {
-  puts [expr {$violations_in ? "box: box repair is off, so the routed database passes unchanged" : "box: the route is clean, so no box is repaired"}]
+if {$violations_in == 0} {
+  puts "box: the route is clean, so no box is repaired"
   file copy -force $out/violations.txt $out/box_violations.txt
+  write_db $out/${design}_box.odb
+  exit
+}
+
+# With box repair off, go on routing the routed database in further rounds, and repair antennas once it is clean
+# The router's own rounds end at route_detail_iterations. In run run20 they fell from 2,637 to 1,705, 687 and 192 in
+# the last four, spread over the die (57 at the EM0/EM1 mouth), so more rounds on the routed wires can finish what
+# the first call left. Each call starts from the wires that the last one left; the calls stop once a call does not
+# lower the count, or at route_more_calls.
+set route_more_calls 3
+if {!$box_repair} {
+  set left $violations_in
+  for {set call 1} {$call <= $route_more_calls} {incr call} {
+    set count [route_detail_rounds box_]
+    puts "box: further routing, call $call: $left router violations before, $count after"
+    if {$count == 0 || $count >= $left} {
+      break
+    }
+    set left $count
+  }
+  global_connect
   write_db $out/${design}_box.odb
   exit
 }
