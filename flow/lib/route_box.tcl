@@ -115,24 +115,31 @@ if {$violations_in == 0} {
   exit
 }
 
-# With box repair off, go on routing the routed database in further rounds, and repair antennas once it is clean
+# With box repair off, go on routing the routed database in a further call, and repair antennas once it is clean
 # The router's own rounds end at route_detail_iterations. In run run20 they fell from 2,637 to 1,705, 687 and 192 in
-# the last four, spread over the die (57 at the EM0/EM1 mouth), so more rounds on the routed wires can finish what
-# the first call left. Each call starts from the wires that the last one left; the calls stop once a call does not
-# lower the count, or at route_more_calls.
-set route_more_calls 3
+# the last four, spread over the die (57 at the EM0/EM1 mouth). A further call on the routed wires took them to 90,
+# and a second call from there to 178 (run run21), so one call is made, and the stage keeps the best database that it
+# has seen: the input, or a call's result that lowered the count.
+set route_more_calls 1
 if {!$box_repair} {
-  set left $violations_in
+  set best $violations_in
+  file copy -force $out/violations.txt $out/box_violations.txt
+  write_db $out/${design}_box.odb
   for {set call 1} {$call <= $route_more_calls} {incr call} {
-    set count [route_detail_rounds box_]
-    puts "box: further routing, call $call: $left router violations before, $count after"
-    if {$count == 0 || $count >= $left} {
+    set count [route_detail_rounds more_${call}_]
+    puts "box: further routing, call $call: $best router violations before, $count after"
+    if {$count >= $best} {
+      puts "box: call $call did not lower the count, so the database with $best violations is kept"
       break
     }
-    set left $count
+    set best $count
+    file copy -force $out/more_${call}_violations.txt $out/box_violations.txt
+    global_connect
+    write_db $out/${design}_box.odb
+    if {$count == 0} {
+      break
+    }
   }
-  global_connect
-  write_db $out/${design}_box.odb
   exit
 }
 
