@@ -95,3 +95,5 @@ run20,route_global,-2.483,-33.371,0.032,116,,,50946,390994,46,before repair -4.6
 run20,route_detail,,,,,,,50946,390994,72,router violations by round 111222 66931 61258 18051 8852 6011 4295 3556 2637 1705 687 192 on 12 threads over 6 cores; 57 at the EM0/EM1 mouth; route repair's extraction -2.271 ns and hold -0.087 ns
 run20,signoff,-2.613,,0.023,,796697,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 180 router violations; 34 DRC; 33 LVS shorts; 1421 antenna nets; rst_n func recovery met; shift removal of rst_n -0.304 ns; clock-pin slew 1098 ps; adopted
 run20-eco,eco,-3.568,-99.14,0.022,,797949,,50946,390994,28,mcs_eco on run20's base: SIGNOFF OPEN with 23 checks passed; 118 instances added and 0 moved; the ECO's route left 202 router violations on its 510 nets; sign-off 369 router violations; 272 slew and 7 capacitance pins; 3 seek-copy dout pins over 27.56 fF (33.61 fF); adopted with its base
+run21,route_box,,,,,,,50946,390994,17,branch route-more (67968d1): one further routing call on run20's routed database; router violations by round 192 192 192 179 166 166 142 139 135 117 107 90; a second call (commit 8138b39) went from 90 to 178
+run21,signoff,-2.613,,0.023,,796697,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 84 router violations; 10 DRC; 12 LVS shorts; 1421 antenna nets; timing as run20; adopted
