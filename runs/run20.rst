@@ -87,7 +87,7 @@ Routed wire length                              8.65 m         8.72 m
 What the box gained: the router's count fell by a factor of five, and with
 it DRC and LVS shorts; the 180 left are spread (56 in the 100 um tile at x
 700, y 500; 20 at x 1,500, y 1,200, where met2 and met4 shorts stand at the
-west edge of EM1's north face). Antennas still wait for a clean route.
+east end of EM1's north face). Antennas still wait for a clean route.
 
 What it cost, with the causes read from the reports:
 

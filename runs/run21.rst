@@ -72,3 +72,23 @@ y 500 to 550 um, at the south end of the mouth above BT0's pin strip, and 30
 in x 1,450 to 1,550 um, y 1,200 to 1,250 um, at the east end of EM1's north
 face. The branch is merged, and run21 is the
 latest build.
+
+The ECO on run21's base
+-----------------------
+
+``make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` on run21's base
+(the ECO stage on ``FLOW_CPUS`` 12 to 14, 28 minutes): SIGNOFF OPEN for
+``mcs_eco`` with 23 checks passed, the frozen check and the goals
+among them (124 instances added, none moved), and the held-wire check
+passed (563 base nets routed again by the ECO, 124 added, every other net's
+wires the base's). The ECO's first route left 350 router violations on the
+510 nets that it routed (202 on run20's base), and as on run20's base the
+block came out worse than its base: setup -3.577 ns (``lane_index[2]`` to
+``u_select.candidate_index[22]``, 137 endpoints, 96.22 ns in all), 279 pins
+over slew at ss (worst ``_55601_/A2``, 4.938 ns) and 7 over capacitance
+(worst ``entry_rank[80]/Q``, 783.7 fF against 365.3 fF, a base net that the
+ECO routed again), 402 router violations, 31 DRC results, 78 LVS
+shorts, 1,423 antenna nets, the shift-mode removal of ``rst_n`` -0.300 ns,
+clock-pin slew 1,098.5 ps and port spread 0.625 / 2.683 ns. R8: ``make eco-dout-load`` reads one seek-copy ``dout`` pin over 27.56 fF (30.44 fF at ``u_seek_table.u_copy1.u_macro/dout0[10]``), so R8 does not hold.
+The ECO's incremental route on these bases is the cause of its losses; it
+was not reworked in this session.

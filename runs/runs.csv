@@ -97,3 +97,4 @@ run20,signoff,-2.613,,0.023,,796697,,50946,390994,,SIGNOFF OPEN with 22 checks p
 run20-eco,eco,-3.568,-99.14,0.022,,797949,,50946,390994,28,mcs_eco on run20's base: SIGNOFF OPEN with 23 checks passed; 118 instances added and 0 moved; the ECO's route left 202 router violations on its 510 nets; sign-off 369 router violations; 272 slew and 7 capacitance pins; 3 seek-copy dout pins over 27.56 fF (33.61 fF); adopted with its base
 run21,route_box,,,,,,,50946,390994,17,branch route-more (67968d1): one further routing call on run20's routed database; router violations by round 192 192 192 179 166 166 142 139 135 117 107 90; a second call (commit 8138b39) went from 90 to 178
 run21,signoff,-2.613,,0.023,,796697,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 84 router violations; 10 DRC; 12 LVS shorts; 1421 antenna nets; timing as run20; adopted
+run21-eco,eco,-3.577,-96.22,0.022,,,,50946,390994,28,mcs_eco on run21's base: SIGNOFF OPEN with 23 checks passed; 124 instances added and 0 moved; the ECO's route left 350 router violations on its 510 nets; sign-off 402 router violations; 31 DRC; 78 LVS shorts; 279 slew and 7 capacitance pins; 1 seek-copy dout pin over 27.56 fF (30.44 fF); adopted with its base

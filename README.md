@@ -21,7 +21,7 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Release 1.0 and its targets
 
-Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run16's and run17's figures, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
+Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run20's figures and those of the ECO on its base, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
 
 | Target | Limit | Measured (release 1.0, base) |
 |---|---|---|
@@ -57,27 +57,27 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
-## Latest build: run20, with its ECO
+## Latest build: run21, with its ECO
 
-Run run20 (`runs/run20.rst`) is the build of main's flow as of the merges of branches `mouth-derate` and `mouth-thin` (commits 3c8701a, f3cd42c and 40d255c; the flow files are main's at the commit of this record): run16's flow with two changes. The reset ports' nets are kept from the tree stage's repair (`flow/lib/reset_nets.tcl`), where in run16 a buf_2 on `rst_n`'s net left its func recovery 0.074 ns short; and global placement holds the mouth of the EM0/EM1 pair channel (x 660 to 860 um, y 579 to 786 um) to 20% of the placement density (`flow/mcs/place.tcl`), where 767 of run16's 1,052 router violations lay among cells at 31% of the box's area. Global placement and every later stage ran again. It was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads, `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` with 23, each with the same seven items open.
+Run run21 (`runs/run21.rst`) is the build of main's flow as of the merge of branch `route-more` (commit 67968d1; the flow files are main's at the commit of this record): run20's build (`runs/run20.rst`, branches `mouth-derate` and `mouth-thin`, commits 3c8701a, f3cd42c and 40d255c) with the route-box stage changed to call the router once more on the routed database and keep the best database it has seen. Run20's flow is run16's with two changes. The reset ports' nets are kept from the tree stage's repair (`flow/lib/reset_nets.tcl`), where in run16 a buf_2 on `rst_n`'s net left its func recovery 0.074 ns short; and global placement holds the mouth of the EM0/EM1 pair channel (x 660 to 860 um, y 579 to 786 um) to 20% of the placement density (`flow/mcs/place.tcl`), where 767 of run16's 1,052 router violations lay among cells at 31% of the box's area. Run21's build folder took run20's up to the detailed route. It was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads, `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` with 23, each with the same seven items open.
 
-| Target | Limit | run16 | run20 | `mcs_eco` on run20 |
-|---|---|---|---|---|
-| Router violations (sign-off) | none | 996 | 180 | 369 |
-| DRC results, LVS shorts | none | 188, 95 | 34, 33 | 45, 92 |
-| Antenna nets | none | 1,494 | 1,421 | 1,411 |
-| Setup at ss, `func` | not negative | -2.053 ns (87 endpoints) | -2.613 ns (`candidate_kind[39]` to `u_select.candidate_index[22]`, 79 endpoints) | -3.568 ns (144 endpoints) |
-| Hold in `func`, every corner | not negative | +0.049 ns | +0.023 ns (ff) | +0.022 ns (ff) |
-| `rst_n` recovery in `func` | not negative | -0.074 ns | met | met |
-| `rst_n` removal in `shift` | not negative | met | -0.304 ns at ss (6 registers of the issue unit) | -0.299 ns at ss |
-| Clock-pin slew at tt | 150 ps | 742 ps (1,580 pins over) | 1,098 ps (1,802 pins over) | 1,098 ps (1,812 pins over) |
-| Port-register spread, func / shift | 0.5 / 1.2 ns | met / 1.922 ns | 0.622 / 2.688 ns | 0.626 / 2.686 ns |
-| Slew / capacitance pins at ss | none | 130 / 1 | 163 / 1 (the `axi_clk` root's repeater, 683 fF) | 272 / 7 (worst `eco_lane_select_0/X`, 503.1 fF) |
-| Power, IR drop | reported, 3% | 118.96 mW, 0.536% | 117.23 mW, 0.526% | 117.59 mW, 0.529% |
-| ECO instances added, moved | 150, 300 | 117, 0 (run17) | | 118, 0 |
-| Seek copies' `dout` loads (R8) | 27.56 fF | none over (run17) | | 3 pins over (33.61 fF) |
+| Target | Limit | run16 | run20 | `mcs_eco` on run20 | run21 | `mcs_eco` on run21 |
+|---|---|---|---|---| --- | --- |
+| Router violations (sign-off) | none | 996 | 180 | 369 | 84 | 402 |
+| DRC results, LVS shorts | none | 188, 95 | 34, 33 | 45, 92 | 10, 12 | 31, 78 |
+| Antenna nets | none | 1,494 | 1,421 | 1,411 | 1,421 | 1,423 |
+| Setup at ss, `func` | not negative | -2.053 ns (87 endpoints) | -2.613 ns (`candidate_kind[39]` to `u_select.candidate_index[22]`, 79 endpoints) | -3.568 ns (144 endpoints) | -2.613 ns (as run20) | -3.577 ns (137 endpoints) |
+| Hold in `func`, every corner | not negative | +0.049 ns | +0.023 ns (ff) | +0.022 ns (ff) | +0.023 ns (ff) | +0.022 ns (ff) |
+| `rst_n` recovery in `func` | not negative | -0.074 ns | met | met | met | met |
+| `rst_n` removal in `shift` | not negative | met | -0.304 ns at ss (6 registers of the issue unit) | -0.299 ns at ss | -0.304 ns at ss | -0.300 ns at ss |
+| Clock-pin slew at tt | 150 ps | 742 ps (1,580 pins over) | 1,098 ps (1,802 pins over) | 1,098 ps (1,812 pins over) | 1,098 ps (1,802 pins over) | 1,098 ps (1,813 pins over) |
+| Port-register spread, func / shift | 0.5 / 1.2 ns | met / 1.922 ns | 0.622 / 2.688 ns | 0.626 / 2.686 ns | 0.622 / 2.688 ns | 0.625 / 2.683 ns |
+| Slew / capacitance pins at ss | none | 130 / 1 | 163 / 1 (the `axi_clk` root's repeater, 683 fF) | 272 / 7 (worst `eco_lane_select_0/X`, 503.1 fF) | 165 / 1 (as run20) | 279 / 7 (worst `entry_rank[80]/Q`, 783.7 fF) |
+| Power, IR drop | reported, 3% | 118.96 mW, 0.536% | 117.23 mW, 0.526% | 117.59 mW, 0.529% | 117.23 mW, 0.526% | 117.60 mW, 0.529% |
+| ECO instances added, moved | 150, 300 | 117, 0 (run17) | | 118, 0 |  | 124, 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | none over (run17) | | 3 pins over (33.61 fF) |  | 1 pin over (30.44 fF) |
 
-The box took the router from 1,052 violations after its eleven rounds to 192 (57 left at the mouth), and with them sign-off's DRC results and LVS shorts; every round of the router was below run16's. It cost timing: setup is 0.56 ns worse on its worst path (with fewer endpoints and less in all), six issue-unit registers miss the shift-mode removal of `rst_n` (the reset reaches them through its buffer, the test-mode select and one hold buffer in 0.88 ns while their clock comes late through a loaded register branch, and no shift-mode repair runs after routing), and the `axi_clk` root's repeater drives a detoured net of 683 fF in the north band. Run run19 (`runs/run19.rst`, the reset change alone, on run16's placement) met the `rst_n` recovery but routed no better than run16 (1,352 violations, 1,126 at the mouth). The ECO on run20's base (`runs/run20.rst`) stays within its budget (118 instances added, none moved, every other wire held), but its route left 202 router violations on its nets and laid some long: setup falls to -3.568 ns, 272 pins over slew, and three seek-copy `dout` pins over 27.56 fF (33.61 fF), so R8, which held on run16's base (run17), does not hold on this one. Run run21 (`runs/run21.rst`, branch `route-more`, not merged) routes run20's database further in the route-box stage.
+The box took the router from 1,052 violations after its eleven rounds to 192 (57 left at the mouth), and with them sign-off's DRC results and LVS shorts; every round of the router was below run16's. It cost timing: setup is 0.56 ns worse on its worst path (with fewer endpoints and less in all), six issue-unit registers miss the shift-mode removal of `rst_n` (the reset reaches them through its buffer, the test-mode select and one hold buffer in 0.88 ns while their clock comes late through a loaded register branch, and no shift-mode repair runs after routing), and the `axi_clk` root's repeater drives a detoured net of 683 fF in the north band. Run run19 (`runs/run19.rst`, the reset change alone, on run16's placement) met the `rst_n` recovery but routed no better than run16 (1,352 violations, 1,126 at the mouth). The ECO on run20's base (`runs/run20.rst`) stays within its budget (118 instances added, none moved, every other wire held), but its route left 202 router violations on its nets and laid some long: setup falls to -3.568 ns, 272 pins over slew, and three seek-copy `dout` pins over 27.56 fF (33.61 fF), so R8, which held on run16's base (run17), does not hold on this one. Run21's further routing call took the router from run20's 192 violations to 90 (sign-off 84), DRC from 34 to 10 results and LVS from 33 to 12 shorts, with timing unchanged; a second call from there went back to 178, so the stage makes one. The ECO on run21's base (`runs/run21.rst`) fares as on run20's: 124 instances added, none moved, every other wire held, but its route left 350 router violations on its nets; setup -3.577 ns, 402 router violations, and one seek-copy `dout` pin over 27.56 fF (30.44 fF at `u_copy1` `dout0[10]`), so R8 does not hold on the latest base either.
 
 ## Previous build: run16, with the ECO of run17
 
@@ -150,10 +150,10 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
-- Routing. In run20 detailed routing stops at 192 violations after its eleven rounds (180 by sign-off, 57 of the router's at the EM0/EM1 mouth), with 1,421 antenna nets, 34 DRC results and 33 LVS shorts, since global placement holds that mouth to 20% of the density; antenna repair and the repair after routing still wait for a clean route, and run21 (branch `route-more`) tries further routing calls on the routed database. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Routing. In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair and the repair after routing still wait for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
 - Timing. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
 - Clocks. In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
-- R8 does not hold on run20's base: the ECO's route there leaves three seek-copy `dout` pins over 27.56 fF (33.61 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
+- R8 does not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
 - Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
