@@ -3,8 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size: twice the 36,000-cell estimate, as a ceiling
-cells = 72000
+# planned size: the 36,000-cell estimate (sign-off allows 1.5 times it)
+cells = 36000
 
 [limits]
 ir_drop_pct = 3

@@ -36,7 +36,7 @@ Release 1.0 is commit d631406, on whose flow and configuration the release runs 
 | Power on the workload | reported | 118.73 mW (74.80 mW of it the macros' assumed figures) |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.534% (9.62 mV) |
 | Die area | 5,550,000 to 5,573,000 um2 | 5,561,597 um2 |
-| Cells (planned about 36,000, ceiling 72,000) | `QUEUE_DEPTH` nearest 36,000 | 50,938 synthesized at depth 24; 67,193 placed; cell area 771,346 um2, 54.0% of the core with the macros |
+| Cells (planned about 36,000; sign-off allows 1.5 times it, 54,000) | `QUEUE_DEPTH` nearest 36,000 | 50,938 synthesized at depth 24; 67,193 placed; cell area 771,346 um2, 54.0% of the core with the macros |
 | Commands accepted per cycle; acceptance to `iss_valid`; re-rank | 1.0; 5; 11 cycles | 1.000; 5; 11 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 |
 | Structure, equivalence, gate simulation, crossings, grid, placement, macros, corners, SDC, exceptions, constrained, goals | pass | pass |
