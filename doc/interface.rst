@@ -48,10 +48,11 @@ if the ``clk`` domain had already carried it out and its acknowledge had
 crossed. A request in flight when ``axi_rst_n`` asserts is dropped on the AXI
 side, and the ``clk`` side may still carry it out.
 
-Reads and writes that wait together are taken alternately, the write first
-after ``axi_rst_n``. A write whose
-address was taken before ``rst_n`` waits for its data and then executes once
-the ``clk`` domain is back.
+When a read and a write wait together, the kind not taken last goes first,
+the write after ``axi_rst_n``. A write whose
+address was taken before ``rst_n`` and whose data comes after the readies
+have fallen waits for its data and then executes once the ``clk`` domain is
+back.
 
 The registers that drive macro pins (chip selects, write enables, addresses,
 data and masks) are reset by a copy of ``rst_n`` that asserts and releases on
@@ -186,7 +187,8 @@ when the target head differs from the current head. The distance class of the
 absolute cylinder distance ``d`` is ``d`` when ``d`` is below 64, and otherwise
 ``64 + 4 * (e - 6) + d[e-1:e-2]``, where ``e`` is the position of the most
 significant set bit of ``d``. The cheapest eligible entry is offered. Equal
-prices go to reads, then to the oldest entry.
+prices go to reads, then to the oldest entry, once the head position is
+known.
 
 Until the first ``head_valid`` after ``rst_n`` the head position is unknown
 and the oldest eligible entry is offered. When exactly one entry is valid and
@@ -264,7 +266,8 @@ rejection first.
 ======== ========== ===========================================================
 Bits     Field      Meaning
 ======== ========== ===========================================================
-37       cache      The command's data lies in the media cache
+37       cache      The command's data lies in the media cache; 0 in a
+                    rejection record
 36:11    address    Media-cache address: a write's new extent, a move's source,
                     a read resolved to the cache. 0 otherwise
 10:8     status     See below
@@ -320,8 +323,8 @@ Offset  Name             Type Fields
 ======= ================ ==== =============================================================
 0x0000  CONTROL          RW   [0] intake enable, [1] write pricing in ``mcs_eco``
                               (both cleared by ``rst_n``)
-0x0004  STATUS           RO   [0] head valid, [1] queue empty, [15:8] valid entries,
-                              [23:16] completion credits in use
+0x0004  STATUS           RO   [0] head valid, [1] queue empty (valid entries = 0),
+                              [15:8] valid entries, [23:16] completion credits in use
 0x0008  GEOMETRY         RW   [3:0] angle bits A (0 to 10), [6:4] head bits H (0 to 4)
 0x000C  CACHE_CYLINDER   RW   [19:0] first cylinder of the media cache
 0x0010  CACHE_START      RW   [25:0]
@@ -373,14 +376,10 @@ Table access and commands on one resource
   Firmware and intake on one set are ordered by the gap: commands accepted
   before it see the old word, commands after it the new one.
 * Band table: an issue's pointer update wins port 0, and firmware waits a
-  cycle. A firmware write to a band's pointer makes a waiting move of that
-  band eligible exactly as an issue does. A write that lands while a move
-  of that band is being issued is applied after the issue's update, and
-  only its strobed bytes replace the updated pointer. A move waiting at
-  another value stays queued until the pointer reaches its ``lba``, so
-  firmware never moves a band's pointer past or away from a queued move
-  that it still needs, and the ordering models check only writes made
-  while no move of the band is outstanding.
+  cycle. Firmware writes a band's pointer only while no move of that band is
+  outstanding, from its acceptance (the intake pipeline included) to its
+  completion record. A queued move waits until its band's pointer reaches
+  its ``lba``.
 * Seek table: a firmware access delays the current pass by a cycle.
 
 Firmware recovery after ``rst_n``

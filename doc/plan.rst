@@ -91,7 +91,7 @@ offer register from intake in cycle 4 without waiting for a price, and it is
 on ``iss_valid`` in cycle 5. When other entries are located it is priced by
 the passes. An arrival located just after its group has entered the running
 pass waits for the next one, so its first offer can come as late as
-2 x ``QUEUE_DEPTH``/4 + 8 cycles after acceptance (20 cycles). Only the
+2 x ``QUEUE_DEPTH``/4 + 9 cycles after acceptance (21 cycles). Only the
 empty-queue latency and the re-rank after a head update are bounds.
 
 A rejected command holds its entry from the end of cycle 2 to the end of
@@ -188,8 +188,9 @@ have used. Its read data is ready two cycles after that. Commands accepted
 before the gap see the old word and commands after it the new one, so a
 valid extent loaded while intake runs can collide with a write that took a
 way of the same set just before the gap. Firmware therefore loads valid
-extents only while intake is disabled, and writes a band pointer only while
-no move of that band is outstanding (the Miyazaki-MCS interface, section
+extents only while intake is disabled, and writes a band's pointer only
+while no move of that band is outstanding, from its acceptance (the intake
+pipeline included) to its completion record (the Miyazaki-MCS interface, section
 Table access and commands on one resource). Both rules came from the
 ordering models.
 
@@ -209,8 +210,9 @@ queue prices that arrival in its first group.
 Stage Work
 ===== ========================================================================
 L1    Entry location, snapshotted through a ``QUEUE_DEPTH``/4-to-1
-      multiplexer a cycle ahead, except for group 0, which starts every pass
-      and is read straight from its entries. Absolute cylinder distance,
+      multiplexer a cycle ahead, except for group 0 of a pass started by a
+      head update, a transfer or an idle queue, which is read straight from
+      its entries. Absolute cylinder distance,
       7-bit distance class, head-switch bit and angle gap (target angle minus
       head angle). The seek-table address is presented.
 L2    Seek-table read. The read half of the word is registered straight from
@@ -982,8 +984,8 @@ It adds about 80 instances, within the limits of 150 added and 300 moved.
 Macros, the clock tree and the existing placement are frozen. The lanes run
 on a gated clock, so the new flop joins the ungated ``clk`` leaf and the
 ``clk`` scan chain in the ECO room instead, and takes a register write even
-while the queue is empty. The RTL and testbench changes are to be patches in
-``eco/``, the ECO itself a script on the routed ``mcs`` database, and
-``mcs_eco`` is to have its own sign-off configuration with the same limits
-and a frozen table. The base revision ships without the change, and both
-revisions are delivered. None of the ECO is built yet.
+while the queue is empty. The RTL and testbench changes are patches in
+``eco/``, the ECO is a stage of the flow that applies the change to the
+routed ``mcs`` database (``make eco-final``), and ``mcs_eco`` has its own
+sign-off configuration with the same limits and a frozen table. The base
+revision ships without the change, and both revisions are delivered.
