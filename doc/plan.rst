@@ -263,7 +263,7 @@ sources:
 * the result of a completed pass whose sequence number is current, which
   replaces the standing offer,
 * the only eligible entry, two cycles after it becomes the only one, when
-  there is no offer,
+  there is no offer and it is still the only one,
 * a command leaving intake in cycle 4, when there is no offer and no
   eligible entry.
 

@@ -283,12 +283,13 @@ module mcs_select
   end
 
   // Offer a finished pass, a lone entry, or an arrival into an empty scheduler.
+  // The lone entry is registered a cycle ahead, so it loads only while it is still the only offerable entry.
   // A pass result is registered with the epoch of its own cycle, so it is current exactly when no restart
   // follows. The head update is left out of the index choice because the offer register ignores a load then.
   assign final_ready = final_valid_q && final_found_q && !transfer_q;
   assign final_current = final_ready && !head_update;
   assign final_load = final_current && offerable[final_index_q];
-  assign lone_load = !final_current && lone_valid_q && !offer_valid && offerable[lone_index_q];
+  assign lone_load = !final_current && lone_valid_q && !offer_valid && offerable[lone_index_q] && !several_eligible;
   assign bypass_load = !final_current && !lone_valid_q && !offer_valid && intake_valid && entry_ready[intake_index] && !(|entry_eligible);
 
   assign load = final_load | lone_load | bypass_load;

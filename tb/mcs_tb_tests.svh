@@ -934,6 +934,81 @@
 
   // Pricing and the offer
 
+  // A destage move standing as the offer is taken in the two cycles after a head update, which frees a read that
+  // waited for it; meanwhile a dearer read was the only offerable entry. Between the second cycle after the update
+  // and the re-rank bound nothing but the re-ranked winner may be offered (interface, Pricing and the offer).
+  task automatic offer_inside_rerank();
+    logic [31:0] x;
+    logic [33:0] source;
+    logic [33:0] old_head;
+    logic [33:0] new_head;
+    logic [33:0] dear;
+    int move;
+    int lone;
+    int waiter;
+    int band;
+    $display("[%0t] pricing: no early offer inside the re-rank after a move's two beats", $time);
+    x = lba_of(0, 12, 0);
+    band = 45;
+    clear_sets(12, 1);
+    band_write(band, x);
+    iss_ready_percent = 100;
+    send(OP_WRITE, x, 1);
+    expect_status_later(ST_DONE);
+    wait_quiet();
+
+    iss_ready_percent = 0;
+    send(OP_MOVE, x, 1, band);
+    expect_status_later(ST_DONE);
+    move = last_sent();
+    wait_sent();
+    source = record_of(move).location;
+
+    // The move, and the read of its blocks, lie a short wait past both head positions; the other read far off
+    old_head = {10'(int'(source[33:24]) - int'(seek_table[0][15:0]) - 20), source[23:0]};
+    new_head = {10'(int'(source[33:24]) - int'(seek_table[0][15:0]) - 60), source[23:0]};
+    do dear = random_position(); while (price_of(dear, old_head) <= 800 || price_of(dear, new_head) <= 800);
+    while (!head_allowed()) @(negedge clk);
+    head_update(old_head);
+    send(OP_READ, home_read_lba(), 8, 0, 0, dear);
+    lone = last_sent();
+    send(OP_READ, x, 1);
+    waiter = last_sent();
+    wait_sent();
+    wait_cycles(STABLE_CYCLES + 4);
+    check_count++;
+    if (!(iss_valid && iss_data[11] && iss_data[5:0] == record_of(move).command.tag)) begin
+      fail($sformatf("offer inside re-rank: the move (tag %0d) is not the standing offer: valid %b data %h",
+                     record_of(move).command.tag, iss_valid, iss_data));
+      drain();
+      return;
+    end
+    if (price_of(record_of(waiter).location, new_head) >= price_of(record_of(lone).location, new_head))
+      fail("bench: offer inside re-rank: the waiting read is not the cheaper at the new head");
+    while (!head_allowed()) @(negedge clk);
+
+    // Cycle 0 carries head_valid; iss_ready is high in cycles 1 and 2 only
+    @(negedge clk);
+    head_request_position = new_head;
+    head_request = 1'b1;
+    @(negedge clk);
+    check_count++;
+    if (!head_valid) fail("bench: offer inside re-rank: head_valid not driven");
+    iss_pulse = 1'b1;
+    @(negedge clk);
+    iss_pulse = 1'b1;
+    for (int step = 2; step <= SWEEP; step++) begin
+      @(negedge clk);
+      check_count++;
+      if (step >= 3 && iss_valid && iss_data[5:0] != record_of(waiter).command.tag)
+        fail($sformatf("offer of tag %0d in cycle %0d after a head update, inside the re-rank; the re-ranked winner is tag %0d",
+                       iss_data[5:0], step, record_of(waiter).command.tag));
+    end
+    check_count++;
+    if (!record_of(move).issued) fail("bench: offer inside re-rank: the move was not taken in cycles 1 and 2");
+    drain();
+  endtask
+
   task automatic test_pricing();
     logic [33:0] location;
     logic [33:0] position;
@@ -1152,6 +1227,7 @@
       wait_cycles(STABLE_CYCLES + 4);
     end
     drain();
+    offer_inside_rerank();
     $display("pricing: re-rank at most %0d cycles over %0d updates, first offer at most %0d cycles", rerank_max,
              rerank_samples, latency_max);
     check_counters("pricing end");
