@@ -41,7 +41,11 @@ set useful_skew_passes 3
 # was left lay in one box at the mouth of the EM0/EM1 pair channel (run run4). Those rounds are left to the box repair
 # below. These values replace the setup's 64 rounds and three antenna rounds, and 12 threads its 8 (run6 had 14; 12
 # leave three cores for placement trials beside the routing runs).
-set route_detail_iterations 11
+# Sixteen rounds since run run20: with the EM0/EM1 mouth thinned its rounds fell by 28% to 72% each and were still
+# falling at the eleventh (2,637, 1,705, 687, 192), and a further call of eleven rounds on its routed wires took the
+# 192 to 90 in about 15 minutes (run run21), so five more rounds cost little against the antenna and route repair
+# that wait for a clean route.
+set route_detail_iterations 16
 set antenna_rounds 2
 set thread_count 12
 set_thread_count $thread_count
