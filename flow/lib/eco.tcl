@@ -104,44 +104,97 @@ set room_step [expr {$eco_room_depth / 2.0}]
 set before [signatures]
 
 # Find the sources of the CONTROL[1] register's load enable and read-back
-# The gate of the CONTROL clock holds config_write[0] = valid & write & local_hit & (word == 0), as NOR(word != 0, NAND3(...)).
+# The gate of the CONTROL clock holds config_write[0] = valid & write & local_hit & (word == 0). Synthesis gives it
+# a different shape in each netlist: NOR(word != 0, NAND3(valid, write, local_hit)) up to run21, and in run22
+# NOR(word != 0, INV(NOR(INV(write), NAND2(local_hit, valid)))) with buffers between. So the product is read by
+# its logic: through buffers, inverters, and gates whose wanted output makes every input a literal, for as long as
+# the request's valid and write registers lie up the cone; what stays is a literal. The read-back decode is the
+# same product with the write bit inverted.
+set request_flops {reg_req_valid reg_req_write}
+proc cone_has_request {net depth} {
+  global request_flops
+  set inst [source_inst $net]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  if {[$inst getName] in $request_flops} {
+    return 1
+  }
+  if {$depth == 0 || [regexp {__(s?df|s?dl|dlclkp|sdlclkp)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] eq "SIGNAL" && [$term isInputSignal] && [$term getNet] ne "NULL" &&
+        [cone_has_request [$term getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc product_literals {net want} {
+  global request_flops
+  set inst [source_inst $net]
+  if {$inst eq "NULL" || [$inst getName] in $request_flops || ![cone_has_request $net 6]} {
+    return [list [list $net $want]]
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(inv|clkinv|nand|nor|and|or)\d?_\d+$} $master -> kind]} {
+    error "eco: the CONTROL decode has a $master ([$inst getName]) that this script does not read"
+  }
+  if {$kind in {inv clkinv}} {
+    return [product_literals [pin_net $inst A] [expr {!$want}]]
+  }
+  if {($kind eq "nand" && !$want) || ($kind eq "and" && $want)} {
+    set input_want 1
+  } elseif {($kind eq "nor" && $want) || ($kind eq "or" && !$want)} {
+    set input_want 0
+  } else {
+    error "eco: the CONTROL decode needs [$inst getName] ($master) at $want, which is no product"
+  }
+  set literals {}
+  foreach pin {A B C D} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      lappend literals {*}[product_literals [pin_net $inst $pin] $input_want]
+    }
+  }
+  return $literals
+}
 set control_gate [find_inst {u_registers.g_config_gate[0].u_gate.u_cell}]
 set config_write [pin_net $control_gate GATE]
 set decode [source_inst $config_write]
-if {$decode eq "NULL" || ![string match *__nor2_* [[$decode getMaster] getName]]} {
-  error "eco: config_write\[0\] does not come from a NOR2"
+if {$decode eq "NULL"} {
+  error "eco: config_write\[0\] has no driver"
 }
-set word_nonzero ""
-set request_nand ""
-foreach pin {A B} {
-  set net [pin_net $decode $pin]
-  set inst [source_inst $net]
-  if {$inst ne "NULL" && [string match *__nand3_* [[$inst getMaster] getName]]} {
-    set request_nand $inst
-  } else {
-    set word_nonzero $net
-  }
-}
-if {$request_nand eq "" || $word_nonzero eq ""} {
-  error "eco: the CONTROL decode has another structure"
-}
-set request_valid ""
-set request_write ""
-set local_hit ""
-foreach pin {A B C} {
-  set net [pin_net $request_nand $pin]
+set read_positive {}
+set read_negative {}
+set request_found {}
+foreach literal [product_literals $config_write 1] {
+  lassign $literal net want
   set inst [source_inst $net]
   set name [expr {$inst eq "NULL" ? "" : [$inst getName]}]
-  switch -- $name {
-    reg_req_valid {set request_valid $net}
-    reg_req_write {set request_write $net}
-    default {set local_hit $net}
+  if {$name in $request_flops} {
+    if {!$want || [[[[source_net $net] getFirstOutput] getMTerm] getName] ne "Q"} {
+      error "eco: the CONTROL decode reads $name other than at Q, 1"
+    }
+    lappend request_found $name
+    if {$name eq "reg_req_write"} {
+      set want 0
+    }
+  }
+  if {$want} {
+    lappend read_positive $net
+  } else {
+    lappend read_negative $net
   }
 }
-if {$request_valid eq "" || $request_write eq "" || $local_hit eq ""} {
-  error "eco: the CONTROL write decode has another structure"
+if {[lsort $request_found] ne [lsort $request_flops]} {
+  error "eco: the CONTROL decode holds [join $request_found {, }] of [join $request_flops {, }] once each"
 }
-puts "eco: config_write\[0\] [$config_write getName], word != 0 [$word_nonzero getName], local_hit [$local_hit getName]"
+set literal_count [expr {[llength $read_positive] + [llength $read_negative]}]
+if {[llength $read_negative] > 2 || $literal_count > 4} {
+  error "eco: the CONTROL read decode needs [llength $read_positive] true and [llength $read_negative] inverted inputs"
+}
+puts "eco: config_write\[0\] [$config_write getName]; read decode of [join [lmap net $read_positive {$net getName}] {, }] and not [join [lmap net $read_negative {$net getName}] {, }]"
 
 # Pick the place of the new register
 # Lanes first, so that the register sits between the select cells that it feeds.
@@ -307,8 +360,20 @@ set response_next [pin_net $response D]
 set control_read [new_net eco_control_read]
 set response_merged [new_net eco_response_bit1]
 lassign [center $decode] decode_x decode_y
-add_cell sky130_fd_sc_hd__and4bb_4 eco_control_decode [expr {$decode_x / double($dbu)}] [expr {$decode_y / double($dbu)}] [dict create \
-  A_N $word_nonzero B_N $request_write C $local_hit D $request_valid X $control_read]
+# An and4 with as many inverted inputs as the decode has, its spare true inputs tied to the last true literal
+set decode_pins [dict create X $control_read]
+set decode_cell [lindex {sky130_fd_sc_hd__and4_4 sky130_fd_sc_hd__and4b_4 sky130_fd_sc_hd__and4bb_4} [llength $read_negative]]
+foreach pin {A_N B_N} net $read_negative {
+  if {$net ne ""} {
+    dict set decode_pins $pin $net
+  }
+}
+set true_pins [lrange {A B C D} [llength $read_negative] end]
+foreach pin $true_pins {
+  set net [lindex $read_positive [expr {min([lsearch $true_pins $pin], [llength $read_positive] - 1)}]]
+  dict set decode_pins $pin $net
+}
+add_cell $decode_cell eco_control_decode [expr {$decode_x / double($dbu)}] [expr {$decode_y / double($dbu)}] $decode_pins
 lassign [center $response] response_x response_y
 [$response findITerm D] disconnect
 add_cell sky130_fd_sc_hd__a21o_1 eco_response_merge [expr {$response_x / double($dbu)}] [expr {$response_y / double($dbu)}] [dict create \
