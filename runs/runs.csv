@@ -98,3 +98,8 @@ run20-eco,eco,-3.568,-99.14,0.022,,797949,,50946,390994,28,mcs_eco on run20's ba
 run21,route_box,,,,,,,50946,390994,17,branch route-more (67968d1): one further routing call on run20's routed database; router violations by round 192 192 192 179 166 166 142 139 135 117 107 90; a second call (commit 8138b39) went from 90 to 178
 run21,signoff,-2.613,,0.023,,796697,,50946,390994,,SIGNOFF OPEN with 22 checks passed; 84 router violations; 10 DRC; 12 LVS shorts; 1421 antenna nets; timing as run20; adopted
 run21-eco,eco,-3.577,-96.22,0.022,,,,50946,390994,28,mcs_eco on run21's base: SIGNOFF OPEN with 23 checks passed; 124 instances added and 0 moved; the ECO's route left 350 router violations on its 510 nets; sign-off 402 router violations; 31 DRC; 78 LVS shorts; 279 slew and 7 capacitance pins; 1 seek-copy dout pin over 27.56 fF (30.44 fF); adopted with its base
+run22,route_global,-0.910,-8.322,0.045,0,,,49674,386249,23,main at 65c335f from synthesis on a new machine (RTL of 55f633c): before repair -3.355 ns with 2349 slew and 58 capacitance violations; no overflow; global-route wire length 9.27 m; worst path u_select.transfer_q to u_seek_table.u_copy0.u_macro/addr1[0]
+run22,route_detail,,,,,,,49674,386249,115,sixteen rounds on 12 threads: router violations by round 104307 64072 59836 15389 7032 4531 3304 2473 1840 1377 581 297 201 188 186 161 and 157 in the report
+run22,route_box,,,,,,,49674,386249,57,one further routing call of sixteen rounds: 158 158 158 156 156 156 150 150 150 150 109 106 106 106 106 81; routed wire 7.95 m
+run22,signoff,-0.430,-1.085,-0.021,,,,49674,386249,,SIGNOFF OPEN with 22 checks passed; 77 router violations; 6 DRC; 17 LVS shorts; 1297 antenna nets; register paths -0.175 ns; worst the rst_n bypass bound; shift removal of rst_n -0.091 ns; clock-pin slew 302 ps; port spread 0.622 / 0.802 ns; 58 slew and 1 capacitance pins; adopted
+run22-eco,eco,-0.437,-2.18,-0.073,,,,49867,,47,mcs_eco on run22's base (ECO stage of a2ee942): SIGNOFF OPEN with 23 checks passed; 106 instances added (141 with 35 diodes) and 0 moved; the ECO's first route left 109 router violations on its 480 nets; sign-off 157 router violations; 15 DRC; 52 LVS shorts; 91 slew and 1 capacitance pins; R8 holds (worst dout 25.41 fF); adopted with its base

@@ -2,13 +2,13 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run20.png)
+![Routed block](runs/run22.png)
 
-The picture is the final database of run run20 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
+The picture is the final database of run run22 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. Run20's picture is `runs/run20.png`, and `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit b93baf3, the last commit that changed `rtl/`. The reports of runs first-route and signoff-first call for no RTL change: what they show lies in the clock tree, routing and repair, not in the logic. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit b93baf3. One change has followed it, from a failing test: commit 55f633c loads the lone-entry offer only while its entry is still the only offerable one, since after a head update a dearer entry could otherwise be offered inside the re-rank; run run22 is the first build with it, and every build before run22 has the RTL of b93baf3. The reports of runs first-route and signoff-first call for no RTL change: what they show lies in the clock tree, routing and repair, not in the logic. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 The outline was fixed at freeze and the floorplan takes it as figures (`core_size` in the setup file), so that no later netlist moves it. `make outline` shows how it was computed, by the specification's definition of utilization (synthesized cell area plus macro area over core area, before scan, taps and buffering), at 46% and 3:1:
 
@@ -21,7 +21,7 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Release 1.0 and its targets
 
-Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run20's figures and those of the ECO on its base, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
+Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run22's figures and those of the ECO on its base, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
 
 | Target | Limit | Measured (release 1.0, base) |
 |---|---|---|
@@ -57,7 +57,28 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
-## Latest build: run21, with its ECO
+## Latest build: run22, with its ECO
+
+Run run22 (`runs/run22.rst`) is the build of main's flow from synthesis, at commit 65c335f for the base and a2ee942 for the ECO stage: the RTL with the mended lone-entry offer (commit 55f633c), sixteen detailed-routing rounds in place of eleven (commit 65c335f), and run21's flow otherwise; the ECO stage now reads the CONTROL write decode by its logic, since synthesis gave it another shape (commit a2ee942). It was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads, then `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 23, each with the same seven items open.
+
+| Target | Limit | run21 | `mcs_eco` on run21 | run22 | `mcs_eco` on run22 |
+|---|---|---|---|---|---|
+| Router violations (sign-off) | none | 84 | 402 | 77 (41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face) | 157 (its first route left 109 on its own nets, 350 on run21's base) |
+| DRC results, LVS shorts | none | 10, 12 | 31, 78 | 6, 17 | 15, 52 |
+| Antenna nets | none | 1,421 | 1,423 | 1,297 | 1,280 |
+| Setup at ss, `func` | not negative | -2.613 ns | -3.577 ns | -0.430 ns (`rst_n` to the reset bypass mux, 10 endpoints); register paths -0.175 ns (`candidate_kind[15]` to `offer_index[0]`) | -0.437 ns (`rst_n` to the reset bypass mux, 15 endpoints) |
+| Hold, every corner and mode | not negative | +0.023 ns (ff) | +0.022 ns (ff) | -0.021 ns at ss (one endpoint, `offer_index[0]` to `entry_home[186]/SCD`) | -0.073 ns at ss (the same endpoint) |
+| `rst_n` removal in `shift` | not negative | -0.304 ns at ss | -0.300 ns at ss | -0.091 ns at ss (6 registers of the issue unit) | -0.086 ns at ss |
+| Clock-pin slew at tt | 150 ps | 1,098 ps (1,802 pins over) | 1,098 ps (1,813 pins over) | 302 ps (1,655 pins over) | 302 ps (1,651 pins over) |
+| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.622 / 2.688 ns | 0.625 / 2.683 ns | 0.622 / 0.802 ns | 0.627 / 0.812 ns |
+| Slew / capacitance pins at ss | none | 165 / 1 | 279 / 7 | 58 / 1 (worst slew `u_seek_table.u_copy0.u_macro/addr0[4]`, 1.261 ns; `u_copy0` `dout0[4]` at 27.62 fF) | 91 / 1 (worst slew `wire9004/A`, 1.625 ns, behind an ECO select; `eco_seek_mux_0_0/X` at 200.8 fF) |
+| Power, IR drop | reported, 3% | 117.23 mW, 0.526% | 117.60 mW, 0.529% | 117.71 mW, 0.530% | 118.02 mW, 0.533% |
+| ECO instances added, moved | 150, 300 | | 124, 0 | | 141 (106 by sign-off's count, which leaves out 35 diodes), 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | | 1 pin over (30.44 fF) | | none over (worst 25.41 fF at `u_copy1` `dout0[15]`) |
+
+The new netlist (49,674 synthesized cells against 50,946) placed and routed better than run21's on the same flow: the global route has no overflow for the first time (116 in 12 gcells in run20), its setup after repair is -0.910 ns (-2.483 ns), and the routed wire is 7.95 m (8.72 m); where the placement gained was not traced. Sixteen rounds left 157 router violations (192 after eleven in run20), and the further call 81. At sign-off the register paths miss setup by 0.175 ns and the shift-mode spread is met; what misses is the reset bypass path's 10 ns bound (the port's input delay now counts from a register clocked at 4.879 ns, against 4.385 ns in run20), one scan-data hold endpoint by 0.021 ns, the shift-mode `rst_n` removal by 0.091 ns, the func port spread by 0.122 ns, 58 slew pins and one seek-copy `dout` pin of the base by 0.06 fF. The ECO on run22's base stays within its budget with every other wire held, and its first route left 109 router violations on its own nets (350 on run21's base); R8 holds again (no seek-copy `dout` pin over 27.56 fF, `make eco-dout-load`), and its timing follows the base's (setup -0.437 ns, the same hold endpoint at -0.073 ns), with 157 router violations, 15 DRC results and 52 LVS shorts, and 91 slew pins (worst behind an ECO select) and one ECO mux over capacitance (200.8 fF against 186.8 fF).
+
+## Previous build: run21, with its ECO (RTL of commit b93baf3)
 
 Run run21 (`runs/run21.rst`) is the build of main's flow as of the merge of branch `route-more` (commit 67968d1; the flow files are main's at the commit of this record): run20's build (`runs/run20.rst`, branches `mouth-derate` and `mouth-thin`, commits 3c8701a, f3cd42c and 40d255c) with the route-box stage changed to call the router once more on the routed database and keep the best database it has seen. Run20's flow is run16's with two changes. The reset ports' nets are kept from the tree stage's repair (`flow/lib/reset_nets.tcl`), where in run16 a buf_2 on `rst_n`'s net left its func recovery 0.074 ns short; and global placement holds the mouth of the EM0/EM1 pair channel (x 660 to 860 um, y 579 to 786 um) to 20% of the placement density (`flow/mcs/place.tcl`), where 767 of run16's 1,052 router violations lay among cells at 31% of the box's area. Run21's build folder took run20's up to the detailed route. It was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads, `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` with 23, each with the same seven items open.
 
@@ -150,12 +171,12 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
-- Routing. In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair and the repair after routing still wait for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
-- Timing. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
-- Clocks. In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
-- R8 does not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
+- Routing. In run22 sixteen detailed rounds leave 157 router violations and the further call 81 (77 by sign-off: 41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face), with 1,297 antenna nets, 6 DRC results and 17 LVS shorts; its global route has no overflow. In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair and the repair after routing still wait for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Timing. In run22 the register paths miss setup by 0.175 ns at ss (`candidate_kind[15]` to `offer_index[0]`), the reset bypass path misses its 10 ns bound by 0.430 ns (the input delay counts from a register clocked at 4.879 ns), one scan-data hold endpoint misses by 0.021 ns (`offer_index[0]` to `entry_home[186]/SCD`), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.091 ns at ss. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
+- Clocks. In run22 clock-pin slew is 302 ps at tt (1,655 pins over 150 ps) and the func port registers spread by 0.622 ns (`lookup_band[9]` early); the shift spread is met (0.802 ns). In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
+- R8 holds on run22's base (worst 25.41 fF, `make eco-dout-load`). It did not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
-- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; one mutant survives in the base (the AXI read preference after `axi_rst_n`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
+- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
 ## Using the repository
