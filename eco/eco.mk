@@ -35,14 +35,14 @@ eco-synth: eco-rtl kit
 
 # Apply the change to the routed base before fill, then fill and write the outputs
 # The route stage's output is taken rather than the final database, so that fill is placed once, around the new cells.
-ECO_BASE ?= $(OUT)/route/$(DESIGN)_repaired.odb
+ECO_BASE ?= $(OUT)/route/$(DESIGN)_hold.odb
 # One diode round, as each took 6 to 8 minutes on the run3 base (run eco-held)
 ECO_ROUTE_ITERATIONS ?= 16
 ECO_ANTENNA_ROUNDS ?= 1
 ECO_THREADS ?= 4
 eco-final: eco-synth
 	@$(STAMP) $(ECO_OUT)/final/stamp --name eco_final --echo eco: detail: \
-		--inputs $(ECO_BASE) flow/lib/eco.tcl flow/lib/names.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/reroute.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(ECO_BASE) flow/lib/eco.tcl flow/lib/names.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/held_route.tcl flow/lib/hold_delay.tcl flow/lib/routed.tcl flow/lib/reroute.tcl $(HOLD_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(ECO_OUT)/final/$(DESIGN).odb $(ECO_OUT)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).v \
 		-- env STAGE_IN=$(ECO_BASE) STAGE_OUT=$(ECO_OUT)/final ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 		ECO_THREADS=$(ECO_THREADS) $(OPENROAD) -log $(ECO_OUT)/final/eco.log flow/lib/eco.tcl

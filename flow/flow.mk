@@ -21,9 +21,10 @@ export FLOW_DIR := flow
 export FUNC_SDC
 export FLOW_SDC
 export ROUTE_SETUP
+export HOLD_SETUP
 export PLACE_SETUP
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair final ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair route_hold final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
 	check-sdc check-reset-bypass check-floorplan check-place check-floorplan-bad early
 
@@ -120,19 +121,26 @@ route_box: route_detail
 # Repair on extracted parasitics, and route the changes
 route_repair: route_box
 	@$(STAMP) $(OUT)/route/repair.stamp --name route_repair $(ECHO) detail: repair: routed: repaired: \
-		--inputs $(OUT)/route/$(DESIGN)_box.odb $(OUT)/route/box_violations.txt flow/lib/route_repair.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_box.odb $(OUT)/route/box_violations.txt flow/lib/route_repair.tcl flow/lib/routed.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_repaired.odb \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_box.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/repair.log flow/lib/route_repair.tcl
+
+# Hold repair by delay cells on the extracted route, their nets routed with every other net's wires held
+route_hold: route_repair
+	@$(STAMP) $(OUT)/route/hold.stamp --name route_hold $(ECHO) hold: held: eco_route: \
+		--inputs $(OUT)/route/$(DESIGN)_repaired.odb flow/lib/route_hold.tcl flow/lib/hold_delay.tcl flow/lib/held_route.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/routed.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(HOLD_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN)_hold.odb \
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_repaired.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/hold.log flow/lib/route_hold.tcl
 
 # Fill, final database, DEF and GDS
 KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
-final: route_repair
+final: route_hold
 	@$(STAMP) $(OUT)/final/stamp --name final $(ECHO) \
-		--inputs $(OUT)/route/$(DESIGN)_repaired.odb flow/lib/final.tcl flow/lib/names.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_hold.odb flow/lib/final.tcl flow/lib/names.tcl $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/final/$(DESIGN).odb $(OUT)/final/$(DESIGN).def $(OUT)/final/$(DESIGN).v \
-		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_repaired.odb STAGE_OUT=$(OUT)/final $(OPENROAD) -log $(OUT)/final/final.log flow/lib/final.tcl
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_hold.odb STAGE_OUT=$(OUT)/final $(OPENROAD) -log $(OUT)/final/final.log flow/lib/final.tcl
 	@$(STAMP) $(OUT)/final/gds.stamp --name gds --echo stream_gds: \
 		--inputs $(OUT)/final/$(DESIGN).def scripts/stream_gds.py $(KIT_GDS) $(KIT_VIEWS) \
 		--outputs $(OUT)/final/$(DESIGN).gds \

@@ -2,7 +2,10 @@
 
 source $::env(FLOW_DIR)/lib/util.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
-source $::env(FLOW_DIR)/lib/eco_wires.tcl
+source $::env(FLOW_DIR)/lib/routed.tcl
+source $::env(FLOW_DIR)/lib/held_route.tcl
+source $::env(FLOW_DIR)/lib/hold_delay.tcl
+source $::env(HOLD_SETUP)
 source $::env(FLOW_DIR)/lib/names.tcl
 set_thread_count $::env(ECO_THREADS)
 set out $::env(STAGE_OUT)
@@ -462,133 +465,6 @@ foreach {lane port} $lane_ports {
 }
 puts "eco: added [llength $added] cells"
 
-# Name the nets of the pins and nets that router errors cite
-proc cited_nets {output} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach line [split $output "\n"] {
-    if {![string match {*ERROR DRT-*} $line]} {
-      continue
-    }
-    if {[regexp {on net (\S+)} $line match name] && [set net [$block findNet $name]] ne "NULL"} {
-      dict set nets $net 1
-    }
-    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([A-Za-z_0-9\\\[\]]+)} $line] {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-        dict set nets [[$inst findITerm $pin_name] getNet] 1
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
-# Count the router's violations, and those that touch the given nets
-proc count_report {report nets} {
-  set names [dict create]
-  foreach net $nets {
-    dict set names [$net getName] 1
-  }
-  set total 0
-  set touching 0
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr total
-    } elseif {[regexp {^\s*srcs:} $line]} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        if {[dict exists $names $name]} {
-          incr touching
-          break
-        }
-      }
-    }
-  }
-  close $handle
-  return [list $total $touching]
-}
-
-# Route nets in a scratch session that holds every other net's wires, and copy their new wires in
-# Routing this database in place reworks every violation of the unconverged base (about 47,700 nets in run
-# eco-trial). Nets with wires over the given new cells are routed again too, and so is the net of a pin that the
-# router can not reach (DRT-1231).
-proc route_held {nets cells name} {
-  global out
-  set block [ord::get_db_block]
-  set scratch $out/held_$name
-  file mkdir $scratch
-
-  # Write the patched database as DEF
-  # The DEF reader refuses SOFT beside PARTIAL on a placement blockage, which the writer puts there, so the
-  # scratch copy drops SOFT. Placement blockages do not bear on routing.
-  write_def $scratch/patched.def
-  set handle [open $scratch/patched.def]
-  set text [read $handle]
-  close $handle
-  set handle [open $scratch/patched.def w]
-  puts -nonewline $handle [string map {"+ SOFT + PARTIAL" "+ PARTIAL"} $text]
-  close $handle
-  unset text
-
-  # Route, freeing cited nets
-  set ::env(ECO_DEF) $scratch/patched.def
-  set ::env(ECO_NETS) $scratch/nets.txt
-  set ::env(ECO_SCRATCH) $scratch
-  set ::env(ECO_REPORT) $scratch/drc.rpt
-  set ::env(ECO_ROUTED) $scratch/routed.def
-  set ::env(ECO_FREED) $scratch/freed.txt
-  set ::env(ECO_CELLS) $scratch/cells.txt
-  set handle [open $scratch/cells.txt w]
-  foreach inst $cells {
-    puts $handle [$inst getName]
-  }
-  close $handle
-  set start [clock seconds]
-  for {set attempt 1} {1} {incr attempt} {
-    set handle [open $scratch/nets.txt w]
-    foreach net $nets {
-      puts $handle [$net getName]
-    }
-    close $handle
-    set failed [catch {exec openroad -exit -no_init -no_splash $::env(FLOW_DIR)/lib/eco_route.tcl >& $scratch/route_$attempt.log}]
-    set handle [open $scratch/route_$attempt.log]
-    set output [read $handle]
-    close $handle
-    foreach line [split $output "\n"] {
-      if {[string match "eco_route:*" $line]} {
-        puts $line
-      }
-    }
-    if {!$failed} {
-      break
-    }
-    set cited [lmap net [cited_nets $output] {expr {$net in $nets ? [continue] : $net}}]
-    puts "eco: the scratch route stopped (attempt $attempt, see $scratch/route_$attempt.log), [llength $cited] more nets freed"
-    if {![llength $cited] || $attempt >= 4} {
-      error "eco: the scratch route stopped, see $scratch/route_$attempt.log"
-    }
-    lappend nets {*}$cited
-  }
-
-  # Copy the routed wires in
-  set handle [open $scratch/freed.txt]
-  while {[gets $handle line] >= 0} {
-    lappend nets [$block findNet $line]
-  }
-  close $handle
-  set wiring [read_def_wiring $scratch/routed.def [lmap net $nets {$net getName}]]
-  foreach net $nets {
-    if {[dict exists $wiring [$net getName]] && [llength [dict get $wiring [$net getName]]]} {
-      put_wiring $net [dict get $wiring [$net getName]]
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  lassign [count_report $scratch/drc.rpt $nets] total touching
-  puts "eco: $name, [llength $nets] nets routed in [expr {[clock seconds] - $start}] s, $touching router violations on them ($total in the report)"
-  return $nets
-}
-
 legalize $added
 set rerouted [clear_changed $before]
 puts "eco: [llength $rerouted] nets to route"
@@ -765,6 +641,21 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Repair hold where the ECO's cells and routes left an endpoint under the margin, within the ECO's instances
+# The base is repaired the same way (stage route_hold), so this pass sees only what the ECO changed: run22's ECO
+# added 13 fF to a gated clock branch of the queue (entry 5's arrival gate, clkbuf_3_4_0), which took
+# entry_home[186]/SCD from -0.021 to -0.073 ns at ss.
+set_propagated_clock [all_clocks]
+write_db $out/hold_0.odb
+lassign [repair_hold_routed $out/hold_0.odb eco_hold eco [expr {$eco_instance_limit - [llength $added]}]] hold_cells hold_nets
+lappend added {*}$hold_cells
+foreach net $hold_nets {
+  if {$net ni $rerouted} {
+    lappend rerouted $net
+  }
+}
+file delete $out/hold_0.odb
 
 # Read the dout loads on the final route, for the log (sign-off's extraction is the measure: make eco-dout-load)
 set loads [dout_loads dout_final]

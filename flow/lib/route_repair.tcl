@@ -3,51 +3,13 @@
 source $::env(FLOW_DIR)/lib/util.tcl
 source $::env(FLOW_DIR)/lib/route_rounds.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
+source $::env(FLOW_DIR)/lib/routed.tcl
 set out $::env(STAGE_OUT)
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 source $::env(ROUTE_SETUP)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# Extract the routed wires
-# One extraction serves both corners here; sign-off extracts each corner with its own rules. OpenRCX rewrites the
-# wires that it reads, and in run run6 a database saved after it had other wires on 67,303 nets (compare_wires.py),
-# which brought back 2,191 met3 minimum-area results at sign-off (m3.6), so a database that is saved from here is
-# extracted in a session of its own.
-proc extract_routed {name {odb ""}} {
-  global platform_dir out
-  if {$odb ne ""} {
-    set script $out/$name.extract.tcl
-    set handle [open $script w]
-    puts $handle [join [list "read_db $odb" "define_process_corner -ext_model_index 0 X" \
-      "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" "write_spef $out/$name.spef"] \n]
-    close $handle
-    exec openroad -exit -no_init -no_splash -log $out/$name.extract.log $script >/dev/null 2>@1
-  } else {
-    if {![info exists ::process_corner_defined]} {
-      define_process_corner -ext_model_index 0 X
-      set ::process_corner_defined 1
-    }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out/$name.spef
-  }
-  read_spef $out/$name.spef
-}
-
-# Write setup, hold and electrical figures to a report and the log
-proc report_routed {name} {
-  global out
-  set report $out/$name.rpt
-  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  puts [format "%s: setup %.3f ns, tns %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $name \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] $slew $cap]
-}
 
 extract_routed routed $::env(STAGE_IN)
 report_routed routed
@@ -117,5 +79,5 @@ route_detail_rounds repair_
 # Save, then measure again
 global_connect
 write_db $out/${design}_repaired.odb
-extract_routed repaired
+extract_routed repaired $out/${design}_repaired.odb
 report_routed repaired
