@@ -103,3 +103,6 @@ run22,route_detail,,,,,,,49674,386249,115,sixteen rounds on 12 threads: router v
 run22,route_box,,,,,,,49674,386249,57,one further routing call of sixteen rounds: 158 158 158 156 156 156 150 150 150 150 109 106 106 106 106 81; routed wire 7.95 m
 run22,signoff,-0.430,-1.085,-0.021,,,,49674,386249,,SIGNOFF OPEN with 22 checks passed; 77 router violations; 6 DRC; 17 LVS shorts; 1297 antenna nets; register paths -0.175 ns; worst the rst_n bypass bound; shift removal of rst_n -0.091 ns; clock-pin slew 302 ps; port spread 0.622 / 0.802 ns; 58 slew and 1 capacitance pins; adopted
 run22-eco,eco,-0.437,-2.18,-0.073,,,,49867,,47,mcs_eco on run22's base (ECO stage of a2ee942): SIGNOFF OPEN with 23 checks passed; 106 instances added (141 with 35 diodes) and 0 moved; the ECO's first route left 109 router violations on its 480 nets; sign-off 157 router violations; 15 DRC; 52 LVS shorts; 91 slew and 1 capacitance pins; R8 holds (worst dout 25.41 fF); adopted with its base
+run23,route_hold,-0.451,-1.072,0.036,,,,49674,386249,13,main at 3f8c1dd on run22's routed database: extraction at each flow corner with the kit's rules; 2 endpoints under the 20 ps hold margin (entry_home[186]/SCD at -0.021 ns; entry_home[139]/D at +0.016 ns); 2 dlygate4sd1_1; held routes of 13 19 and 24 nets left 7 9 and 1 router violations; the last kept
+run23,signoff,-0.430,-1.09,0.036,,,,49674,386249,,SIGNOFF OPEN with 22 checks passed; hold met in func and shift at every corner (+0.187 ss +0.054 tt +0.036 ff); 77 router violations; 6 DRC; 17 LVS shorts; 1296 antenna nets; register paths -0.173 ns; worst the rst_n bypass bound; shift removal of rst_n -0.091 ns; clock-pin slew 302 ps (1661 pins); 58 slew and 1 capacitance pins; adopted
+run23-eco,eco,-0.920,-3.915,0.029,,,,49867,,44,mcs_eco on run23's base (ECO stage of 3f8c1dd): SIGNOFF OPEN with 23 checks passed; hold met at every corner and mode (+0.029 ns ff); the ECO's hold pass found no endpoint under 20 ps; 110 instances added and 0 moved; its first route left 93 router violations on its 480 nets; sign-off 154 router violations; 13 DRC; 43 LVS shorts; 1278 antenna nets; setup -0.920 ns (lane 0 seek bit 8 through eco_seek_mux_0_8 at 167.7 fF); 87 slew and 1 capacitance pins; R8 holds (worst dout 24.68 fF); adopted with its base

@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run22.png)
+![Routed block](runs/run23.png)
 
-The picture is the final database of run run22 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. Run20's picture is `runs/run20.png`, and `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
+The picture is the final database of run run23 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. Run20's picture is `runs/run20.png`, and `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Run22's picture, before the two delay cells of run23, is `runs/run22.png`. Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
 
 ## RTL freeze and outline
 
@@ -57,26 +57,26 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
-## Latest build: run22, with its ECO
+## Latest build: run23, with its ECO
 
-Run run22 (`runs/run22.rst`) is the build of main's flow from synthesis, at commit 65c335f for the base and a2ee942 for the ECO stage: the RTL with the mended lone-entry offer (commit 55f633c), sixteen detailed-routing rounds in place of eleven (commit 65c335f), and run21's flow otherwise; the ECO stage now reads the CONTROL write decode by its logic, since synthesis gave it another shape (commit a2ee942). It was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads, then `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 23, each with the same seven items open.
+Run run23 (`runs/run23.rst`) is run22's build carried on from the route repair stage at commit 3f8c1dd, which repairs hold on the routed database: the `route_hold` stage extracts the route at each flow corner with the kit's rules, puts a delay cell (`dlygate4sd1_1`) in front of each endpoint under 20 ps of hold slack, and routes the changed nets with every other net's wires held (`flow/lib/route_hold.tcl`, `flow/lib/hold_delay.tcl`, settings in `flow/mcs/hold.tcl`); the ECO stage ends with the same pass within its instance budget. Run run22 (`runs/run22.rst`) is the build of main's flow from synthesis, at commit 65c335f: the RTL with the mended lone-entry offer (commit 55f633c), sixteen detailed-routing rounds in place of eleven, and run21's flow otherwise; the ECO stage reads the CONTROL write decode by its logic (commit a2ee942). Run23 was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads on run22's build folder, then `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 23, each with the same seven items open.
 
-| Target | Limit | run21 | `mcs_eco` on run21 | run22 | `mcs_eco` on run22 |
+| Target | Limit | run22 | `mcs_eco` on run22 | run23 | `mcs_eco` on run23 |
 |---|---|---|---|---|---|
-| Router violations (sign-off) | none | 84 | 402 | 77 (41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face) | 157 (its first route left 109 on its own nets, 350 on run21's base) |
-| DRC results, LVS shorts | none | 10, 12 | 31, 78 | 6, 17 | 15, 52 |
-| Antenna nets | none | 1,421 | 1,423 | 1,297 | 1,280 |
-| Setup at ss, `func` | not negative | -2.613 ns | -3.577 ns | -0.430 ns (`rst_n` to the reset bypass mux, 10 endpoints); register paths -0.175 ns (`candidate_kind[15]` to `offer_index[0]`) | -0.437 ns (`rst_n` to the reset bypass mux, 15 endpoints) |
-| Hold, every corner and mode | not negative | +0.023 ns (ff) | +0.022 ns (ff) | -0.021 ns at ss (one endpoint, `offer_index[0]` to `entry_home[186]/SCD`) | -0.073 ns at ss (the same endpoint) |
-| `rst_n` removal in `shift` | not negative | -0.304 ns at ss | -0.300 ns at ss | -0.091 ns at ss (6 registers of the issue unit) | -0.086 ns at ss |
-| Clock-pin slew at tt | 150 ps | 1,098 ps (1,802 pins over) | 1,098 ps (1,813 pins over) | 302 ps (1,655 pins over) | 302 ps (1,651 pins over) |
-| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.622 / 2.688 ns | 0.625 / 2.683 ns | 0.622 / 0.802 ns | 0.627 / 0.812 ns |
-| Slew / capacitance pins at ss | none | 165 / 1 | 279 / 7 | 58 / 1 (worst slew `u_seek_table.u_copy0.u_macro/addr0[4]`, 1.261 ns; `u_copy0` `dout0[4]` at 27.62 fF) | 91 / 1 (worst slew `wire9004/A`, 1.625 ns, behind an ECO select; `eco_seek_mux_0_0/X` at 200.8 fF) |
-| Power, IR drop | reported, 3% | 117.23 mW, 0.526% | 117.60 mW, 0.529% | 117.71 mW, 0.530% | 118.02 mW, 0.533% |
-| ECO instances added, moved | 150, 300 | | 124, 0 | | 141 (106 by sign-off's count, which leaves out 35 diodes), 0 |
-| Seek copies' `dout` loads (R8) | 27.56 fF | | 1 pin over (30.44 fF) | | none over (worst 25.41 fF at `u_copy1` `dout0[15]`) |
+| Router violations (sign-off) | none | 77 (41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face) | 157 (its first route left 109 on its own nets) | 77, the same places | 154 (its first route left 93 on its own nets) |
+| DRC results, LVS shorts | none | 6, 17 | 15, 52 | 6, 17 | 13, 43 |
+| Antenna nets | none | 1,297 | 1,280 | 1,296 | 1,278 |
+| Setup at ss, `func` | not negative | -0.430 ns (`rst_n` to the reset bypass mux, 10 endpoints); register paths -0.175 ns (`candidate_kind[15]` to `offer_index[0]`) | -0.437 ns (`rst_n` to the reset bypass mux, 15 endpoints) | -0.430 ns (the same bypass bound); register paths -0.173 ns (the same path) | -0.920 ns (`u_copy0` `dout0[8]` through `eco_seek_mux_0_8` to `u_lane0.seek_q[8]`, 27 endpoints); register paths -0.280 ns |
+| Hold, every corner and mode | not negative | -0.021 ns at ss (`offer_index[0]` to `entry_home[186]/SCD`) | -0.073 ns at ss (the same endpoint) | met: +0.036 ns at ff, +0.054 ns at tt, +0.187 ns at ss | met: +0.029 ns at ff, +0.044 ns at tt, +0.168 ns at ss |
+| `rst_n` removal in `shift` | not negative | -0.091 ns at ss (6 registers of the issue unit) | -0.086 ns at ss | -0.091 ns at ss (the same registers) | -0.085 ns at ss |
+| Clock-pin slew at tt | 150 ps | 302 ps (1,655 pins over) | 302 ps (1,651 pins over) | 302 ps (1,661 pins over) | 302 ps (1,651 pins over) |
+| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.622 / 0.802 ns | 0.627 / 0.812 ns | 0.622 / 0.802 ns | 0.628 / 0.812 ns |
+| Slew / capacitance pins at ss | none | 58 / 1 (worst slew `u_seek_table.u_copy0.u_macro/addr0[4]`, 1.261 ns; `u_copy0` `dout0[4]` at 27.62 fF) | 91 / 1 (worst slew `wire9004/A`, 1.625 ns, behind an ECO select; `eco_seek_mux_0_0/X` at 200.8 fF) | 58 / 1 (the same pins) | 87 / 1 (worst slew `wire8877/A`, 1.570 ns, behind an ECO select; `eco_seek_mux_0_2/X` at 191.9 fF) |
+| Power, IR drop | reported, 3% | 117.71 mW, 0.530% | 118.02 mW, 0.533% | 117.70 mW, 0.530% | 118.05 mW, 0.533% |
+| ECO instances added, moved | 150, 300 | | 106 by sign-off's count (141 with 35 diodes), 0 | | 110 by sign-off's count, 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | | none over (worst 25.41 fF) | | none over (worst 24.68 fF at `u_copy1` `dout0[10]`) |
 
-The new netlist (49,674 synthesized cells against 50,946) placed and routed better than run21's on the same flow: the global route has no overflow for the first time (116 in 12 gcells in run20), its setup after repair is -0.910 ns (-2.483 ns), and the routed wire is 7.95 m (8.72 m); where the placement gained was not traced. Sixteen rounds left 157 router violations (192 after eleven in run20), and the further call 81. At sign-off the register paths miss setup by 0.175 ns and the shift-mode spread is met; what misses is the reset bypass path's 10 ns bound (the port's input delay now counts from a register clocked at 4.879 ns, against 4.385 ns in run20), one scan-data hold endpoint by 0.021 ns, the shift-mode `rst_n` removal by 0.091 ns, the func port spread by 0.122 ns, 58 slew pins and one seek-copy `dout` pin of the base by 0.06 fF. The ECO on run22's base stays within its budget with every other wire held, and its first route left 109 router violations on its own nets (350 on run21's base); R8 holds again (no seek-copy `dout` pin over 27.56 fF, `make eco-dout-load`), and its timing follows the base's (setup -0.437 ns, the same hold endpoint at -0.073 ns), with 157 router violations, 15 DRC results and 52 LVS shorts, and 91 slew pins (worst behind an ECO select) and one ECO mux over capacitance (200.8 fF against 186.8 fF).
+Run22's netlist (49,674 synthesized cells against 50,946) placed and routed better than run21's on the same flow: the global route has no overflow for the first time (116 in 12 gcells in run20), its setup after repair is -0.910 ns (-2.483 ns), and the routed wire is 7.95 m (8.72 m); where the placement gained was not traced. Sixteen rounds left 157 router violations (192 after eleven in run20), and the further call 81. Run23's hold stage found two endpoints under its margin on that route (`entry_home[186]/SCD` at -0.021 ns at the slow corner, `entry_home[139]/D` at +0.016 ns at the fast one), put a delay cell before each, and routed 24 nets with one router violation left on them (none in sign-off's router check, which reads 77 as in run22). Hold is now met at every corner and mode in both revisions; what misses in the base is the reset bypass path's 10 ns bound (the port's input delay counts from a register clocked at 4.879 ns), the register paths by 0.173 ns, the shift-mode `rst_n` removal by 0.091 ns, the func port spread by 0.122 ns, 58 slew pins and one seek-copy `dout` pin of the base by 0.06 fF. The ECO on run23's base stays within its budget with every other wire held, R8 holds (`make eco-dout-load`), and its closing hold pass found nothing to repair; but its route gave lane 0's bit-8 seek select a long net (`eco_seek_mux_0_8` drives 167.7 fF with 1.35 ns of slew at ss), so its setup is -0.920 ns against -0.437 ns on run22's base, with 154 router violations, 13 DRC results and 43 LVS shorts.
 
 ## Previous build: run21, with its ECO (RTL of commit b93baf3)
 
@@ -171,12 +171,12 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
-- Routing. In run22 sixteen detailed rounds leave 157 router violations and the further call 81 (77 by sign-off: 41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face), with 1,297 antenna nets, 6 DRC results and 17 LVS shorts; its global route has no overflow. In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair and the repair after routing still wait for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
-- Timing. In run22 the register paths miss setup by 0.175 ns at ss (`candidate_kind[15]` to `offer_index[0]`), the reset bypass path misses its 10 ns bound by 0.430 ns (the input delay counts from a register clocked at 4.879 ns), one scan-data hold endpoint misses by 0.021 ns (`offer_index[0]` to `entry_home[186]/SCD`), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.091 ns at ss. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
+- Routing. In run22 sixteen detailed rounds leave 157 router violations and the further call 81 (77 by sign-off: 41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face), with 1,297 antenna nets, 6 DRC results and 17 LVS shorts; its global route has no overflow. Run23's hold stage leaves that route as it was by sign-off's count (77 router violations, 6 DRC results, 17 LVS shorts, 1,296 antenna nets). In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair and the repair after routing still wait for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Timing. In run23 the register paths miss setup by 0.173 ns at ss (`candidate_kind[15]` to `offer_index[0]`), the reset bypass path misses its 10 ns bound by 0.430 ns (the input delay counts from a register clocked at 4.879 ns), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.091 ns at ss; hold is met at every corner and mode in both revisions. In `mcs_eco` on run23's base setup misses by 0.920 ns, on lane 0's bit-8 seek path through the ECO's select (`eco_seek_mux_0_8` drives 167.7 fF), where on run22's base its worst was the reset bypass bound (-0.437 ns). In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
 - Clocks. In run22 clock-pin slew is 302 ps at tt (1,655 pins over 150 ps) and the func port registers spread by 0.622 ns (`lookup_band[9]` early); the shift spread is met (0.802 ns). In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
-- R8 holds on run22's base (worst 25.41 fF, `make eco-dout-load`). It did not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
+- R8 holds on run23's base (worst 24.68 fF, `make eco-dout-load`) and held on run22's (25.41 fF). It did not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
-- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the SPEF of every corner comes from the one nominal extraction rule set.
+- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the hold stage times the slow and fast corners only (sign-off also times tt, which has stood between them), and its held route can leave router violations on the nets that it routes (one on run23's, which sign-off's router check does not list); the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
 ## Using the repository
@@ -192,13 +192,13 @@ You need the `signoff` command (the project's sign-off tool, installed on the bu
 | `make xcheck` | Four-state Icarus simulation: no control output is unknown after reset |
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make final` | The flow on to the clock tree, global routing with repair on its estimate, detailed routing, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), fill, the final database, DEF, netlist and GDS |
+| `make final` | The flow on to the clock tree, global routing with repair on its estimate, detailed routing, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), hold repair by delay cells on the extracted route with the changed nets routed and every other wire held (`route_hold`), fill, the final database, DEF, netlist and GDS |
 | `make signoff` | `make final`, then side by side: the scan-shift check, the reset-bypass proof and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load` (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
 | `make scan-shift` | Shifts a pattern through all eight chains of the final netlist (`scan-shift-placed` does so after global placement, `scan-shift-bad` on two broken chains) |
 | `make outline` | Core and die outline at 46% and 3:1 from the synthesized area (the floorplan uses the frozen figures) |
 | `make views` | Hand-off views of the final database: GDS, netlist, SPEF, Liberty at ss, tt and ff, mode SDCs and, last, the LEF abstract (`make views-check` reads them back) |
 | `make eco-bench` | Applies the ECO patches to copies under `build/eco/src` and runs bench, mutants and coverage on them |
-| `make eco-final` | Synthesizes the patched RTL and applies the ECO to the routed base database, routing only its nets with every other wire held (`eco-scan-shift` shifts its chains) |
+| `make eco-final` | Synthesizes the patched RTL and applies the ECO to the routed base database, routing only its nets with every other wire held, and ends with the same hold repair (`eco-scan-shift` shifts its chains) |
 | `make eco-held-wires` | Compares every base net that the ECO did not route with its base wires, word for word |
 | `make eco-dout-load` | Loads of the seek copies' `dout` pins after the ECO, from the `mcs_eco` sign-off's ss extraction, against their 27.56 fF limit |
 | `make eco-views` | The hand-off views of `mcs_eco` under `build/eco/views` (`eco-views-check` reads them back) |
