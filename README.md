@@ -21,7 +21,7 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Release 1.0 and its targets
 
-Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run22's figures and those of the ECO on its base, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
+Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run23's figures and those of the ECO on its base, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
 
 | Target | Limit | Measured (release 1.0, base) |
 |---|---|---|
