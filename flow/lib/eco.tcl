@@ -85,6 +85,14 @@ proc add_cell {master name x y pins} {
   return $inst
 }
 
+# The goal on cells_added in the ECO's sign-off configuration, and the ECO's cells that it counts
+# Sign-off's count leaves diodes out: run23's ECO added 141 instances, 31 of them diodes, and sign-off counted 110.
+set eco_instance_limit 150
+proc counted_added {} {
+  global added diode_cell
+  return [llength [lmap inst $added {expr {[[$inst getMaster] getName] eq $diode_cell ? [continue] : $inst}}]]
+}
+
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -463,9 +471,9 @@ foreach {lane port} $lane_ports {
     $entry connect $selected
   }
 }
-puts "eco: added [llength $added] cells"
+puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
 
-legalize $added
+legalize_clear_of_clocks $added eco
 set rerouted [clear_changed $before]
 puts "eco: [llength $rerouted] nets to route"
 set rerouted [route_held $rerouted $added route]
@@ -521,8 +529,6 @@ proc dout_loads {name} {
 # other load of the net. On the dout nets of run8's ECO this extraction read 0.88 to 1.04 times sign-off's ss
 # figure, so the bar is the limit times 0.87; 23 of those 128 nets stood over it.
 set dout_buffer_ff 24.0
-# The goal on cells_added in the ECO's sign-off configuration
-set eco_instance_limit 150
 proc buffer_dout_pins {name} {
   global dout_buffer_ff rerouted macro_halo dbu high_buffer added eco_instance_limit
   set loads [dout_loads ${name}_check]
@@ -532,7 +538,7 @@ proc buffer_dout_pins {name} {
     if {$load <= $dout_buffer_ff} {
       continue
     }
-    if {[llength $added] >= $eco_instance_limit} {
+    if {[counted_added] >= $eco_instance_limit} {
       puts [format "eco: %s loads %.2f fF as routed, but the ECO's %d instances are spent" $pin $load $eco_instance_limit]
       continue
     }
@@ -558,7 +564,7 @@ proc buffer_dout_pins {name} {
   }
   puts "eco: $name, [llength $buffers] dout nets buffered at their pins"
   if {[llength $buffers]} {
-    legalize $buffers
+    legalize_clear_of_clocks $buffers eco
     foreach net [route_held [clear_changed $before] $buffers $name] {
       if {$net ni $rerouted} {
         lappend rerouted $net
@@ -568,6 +574,101 @@ proc buffer_dout_pins {name} {
   return [llength $buffers]
 }
 buffer_dout_pins dout
+
+# Size up each cell of the ECO whose output path misses setup, or whose output net carries a slow edge, as routed
+# The ECO's route depends on its base. On run23's base it gave lane 0's selects long output nets: eco_seek_mux_0_8,
+# a mux2_2, drove 167.7 fF with 1.35 ns of slew at ss, on the half-cycle path from u_copy0's dout0[8] to
+# u_lane0.seek_q[8], which missed setup by 0.920 ns at sign-off, and eco_seek_mux_0_2 broke its capacitance limit.
+# So the route is extracted, and each cell of the ECO whose output pin has negative setup slack, or an edge over
+# eco_drive_slew at any pin of its net, takes the smallest larger size of its kind that clears both, timed on the
+# same wires, or else the largest. On that run's sign-off parasitics, mux2_4 took the path to -0.347 ns and mux2_8 to
+# -0.005 ns. The sized cells are legalized, their nets are routed again, and the next pass measures the new route.
+# A larger cell loads its inputs more (a mux2_8's A1 by 3.5 fF over a mux2_2's), which the dout rounds below measure.
+set eco_drive_kinds {
+  {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__mux2_8}
+  {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+  {sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__and2_4}
+  {sky130_fd_sc_hd__a21o_1 sky130_fd_sc_hd__a21o_2 sky130_fd_sc_hd__a21o_4}
+}
+# The constraints' limit of 0.75 ns, less the flow's slew margin
+set eco_drive_slew [expr {0.75 * (1.0 - $slew_margin / 100.0)}]
+set eco_drive_passes 2
+
+# Give a cell's output pin in the timer, its setup slack and the slowest edge on its net, in ns
+proc drive_figures {inst} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+  set slew 0.0
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    set slew [expr {max($slew, [get_property $other slew_max])}]
+  }
+  return [list $pin [get_property $pin slack_max] $slew]
+}
+
+# Give each sizable cell of the ECO with its sizes, setup slack and slowest edge, as the timer reads them now
+proc eco_drive_cells {} {
+  global added eco_drive_kinds
+  set cells {}
+  foreach inst $added {
+    set master [[$inst getMaster] getName]
+    foreach sizes $eco_drive_kinds {
+      if {$master in $sizes} {
+        lassign [drive_figures $inst] pin slack slew
+        lappend cells [list $inst $sizes $slack $slew]
+      }
+    }
+  }
+  return $cells
+}
+
+proc repair_eco_drive {} {
+  global rerouted out eco_drive_slew eco_drive_passes
+  set_propagated_clock [all_clocks]
+  for {set pass 1} {1} {incr pass} {
+    write_db $out/drive_$pass.odb
+    extract_routed drive_$pass $out/drive_$pass.odb
+    file delete $out/drive_$pass.odb
+    set weak [lmap cell [eco_drive_cells] {
+      expr {[lindex $cell 2] < 0.0 || [lindex $cell 3] > $eco_drive_slew ? $cell : [continue]}
+    }]
+    puts "eco: drive pass $pass, [llength $weak] cells of the ECO miss setup or drive an edge over [format %.3f $eco_drive_slew] ns"
+    if {![llength $weak] || $pass > $eco_drive_passes} {
+      foreach cell $weak {
+        lassign $cell inst kind slack slew
+        puts [format "eco: %s (%s) stays with %.3f ns of setup slack and a %.3f ns edge" [$inst getName] \
+          [[$inst getMaster] getName] $slack $slew]
+      }
+      break
+    }
+    set before [signatures]
+    set sized {}
+    foreach cell [lsort -real -index 2 $weak] {
+      lassign $cell inst kind slack slew
+      set from [[$inst getMaster] getName]
+      foreach master [lrange $kind [expr {[lsearch $kind $from] + 1}] end] {
+        replace_cell [get_cells [$inst getName]] $master
+        lassign [drive_figures $inst] pin slack slew
+        if {$slack >= 0.0 && $slew <= $eco_drive_slew} {
+          break
+        }
+      }
+      if {[[$inst getMaster] getName] ne $from} {
+        lappend sized $inst
+        puts [format "eco: %s from %s to %s, %.3f ns of setup slack and a %.3f ns edge on the same wires" [$inst getName] \
+          $from [[$inst getMaster] getName] $slack $slew]
+      }
+    }
+    if {![llength $sized]} {
+      break
+    }
+    legalize_clear_of_clocks $sized eco
+    foreach net [route_held [clear_changed $before] $sized drive_$pass] {
+      if {$net ni $rerouted} {
+        lappend rerouted $net
+      }
+    }
+  }
+}
+repair_eco_drive
 
 # Name the pins of a net that break an antenna rule
 proc antenna_pins {net report} {
@@ -607,7 +708,7 @@ for {set round 1} {1} {incr round} {
   set diodes {}
   foreach term $open_pins {
     # Within the ECO's instances: on run9's base the diodes of the first round alone took it to 168
-    if {[llength $added] >= $eco_instance_limit} {
+    if {[counted_added] >= $eco_instance_limit} {
       puts "eco: [[$term getInst] getName]/[[$term getMTerm] getName] gets no diode, since the ECO's $eco_instance_limit instances are spent"
       continue
     }
@@ -620,7 +721,7 @@ for {set round 1} {1} {incr round} {
   if {![llength $diodes]} {
     break
   }
-  legalize $diodes
+  legalize_clear_of_clocks $diodes eco
   foreach net [route_held [clear_changed $before] $diodes antenna_$round] {
     if {$net ni $rerouted} {
       lappend rerouted $net
@@ -630,7 +731,7 @@ for {set round 1} {1} {incr round} {
 dict for {net pins} $violators {
   puts "eco: [$net getName] still breaks the antenna rule at [join [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] {, }]"
 }
-puts "eco: added [llength $added] cells"
+puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
 
 # Measure the dout nets again once the diodes are in, and buffer those that later reroutes lengthened
 # In the trial on run8's base, rerouting round the diodes raised eight dout nets that had stood under the bar to 24.0
@@ -648,7 +749,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # entry_home[186]/SCD from -0.021 to -0.073 ns at ss.
 set_propagated_clock [all_clocks]
 write_db $out/hold_0.odb
-lassign [repair_hold_routed $out/hold_0.odb eco_hold eco [expr {$eco_instance_limit - [llength $added]}]] hold_cells hold_nets
+lassign [repair_hold_routed $out/hold_0.odb eco_hold eco [expr {$eco_instance_limit - [counted_added]}]] hold_cells hold_nets
 lappend added {*}$hold_cells
 foreach net $hold_nets {
   if {$net ni $rerouted} {
@@ -656,6 +757,13 @@ foreach net $hold_nets {
   }
 }
 file delete $out/hold_0.odb
+
+# Read the ECO's cells on the final route, as the hold pass last extracted it, for the log
+set cells [eco_drive_cells]
+set slowest [lindex [lsort -real -index 3 $cells] end]
+set tightest [lindex [lsort -real -index 2 $cells] 0]
+puts [format "eco: ECO cells as finally routed: worst setup slack %.3f ns at %s, slowest edge %.3f ns at %s" \
+  [lindex $tightest 2] [[lindex $tightest 0] getName] [lindex $slowest 3] [[lindex $slowest 0] getName]]
 
 # Read the dout loads on the final route, for the log (sign-off's extraction is the measure: make eco-dout-load)
 set loads [dout_loads dout_final]

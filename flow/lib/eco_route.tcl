@@ -22,84 +22,20 @@ while {[gets $handle name] >= 0} {
 }
 close $handle
 
-# Bin the new cells by place, 10 um to a bin
-set bin_size 10000
-set cell_bins [dict create]
+# Bin the new cells by place
+set boxes {}
 set handle [open $::env(ECO_CELLS)]
 while {[gets $handle name] >= 0} {
   set box [[$block findInst $name] getBBox]
-  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
-    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
-      dict lappend cell_bins $x,$y $cell
-    }
-  }
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 close $handle
-
-# Tell whether a box meets a new cell
-proc on_new_cell {x1 y1 x2 y2} {
-  global bin_size cell_bins
-  for {set x [expr {$x1 / $bin_size}]} {$x <= $x2 / $bin_size} {incr x} {
-    for {set y [expr {$y1 / $bin_size}]} {$y <= $y2 / $bin_size} {incr y} {
-      if {![dict exists $cell_bins $x,$y]} {
-        continue
-      }
-      foreach cell [dict get $cell_bins $x,$y] {
-        lassign $cell cell_x1 cell_y1 cell_x2 cell_y2
-        if {$x1 < $cell_x2 && $x2 > $cell_x1 && $y1 < $cell_y2 && $y2 > $cell_y1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Give the shapes of a regular wire, or "free" when one on li1 or met1 meets a new cell
-# Segments come from the database's own geometry (dbWire getShape at each point's id), so that default and explicit
-# extensions come out exactly as the router would read them. Patch rectangles come back as "patch".
-# A held wire over a new cell's pins shorts them, and the router can not move it, so such a net is routed again.
-proc wire_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes {}
-  set started 0
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    switch -- $op \
-      $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - \
-      $::odb::dbWireDecoder_SHORT - $::odb::dbWireDecoder_VWIRE {
-        set started 0
-      } \
-      $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
-        if {$started} {
-          set shape [$wire getShape [$decoder getJunctionId]]
-          set layer [$shape getTechLayer]
-          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          if {[$layer getName] in {li1 met1} && [on_new_cell {*}$box]} {
-            return free
-          }
-          lappend shapes [list $layer {*}$box]
-        }
-        set started 1
-      } \
-      $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
-        lassign [$decoder getPoint] x y
-        set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-        if {[[$via getBottomLayer] getName] eq "li1" && [on_new_cell $x $y $x $y]} {
-          return free
-        }
-        lappend shapes [list $via $x $y]
-      } \
-      $::odb::dbWireDecoder_RECT {
-        lappend shapes patch
-      }
-  }
-  return $shapes
-}
+set cell_bins [bin_boxes $boxes]
 
 # Hold every other signal net as special wiring, which the router keeps as fixed shapes
 # Each held segment is also an obstruction while the global router runs, so that it routes around the held wires.
+# A held wire on li1 or met1 over a new cell's pins would short them, and the router can not move it, so such a net
+# is routed again.
 set start [clock seconds]
 set held 0
 set freed {}
@@ -110,7 +46,7 @@ foreach net [$block getNets] {
     continue
   }
   if {![dict exists $to_route $net] && [$net getWire] ne "NULL"} {
-    set shapes [wire_shapes [$net getWire]]
+    set shapes [wire_shapes [$net getWire] [list bins_meet $cell_bins]]
     if {$shapes eq "free"} {
       dict set to_route $net 1
       lappend freed [$net getName]

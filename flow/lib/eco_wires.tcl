@@ -161,3 +161,77 @@ proc wiring_rects {ops} {
   }
   return $rects
 }
+
+# Index boxes, each a list that starts x1 y1 x2 y2 in database units, in bins of 10 um
+proc bin_boxes {boxes} {
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set x [expr {$x1 / 10000}]} {$x <= $x2 / 10000} {incr x} {
+      for {set y [expr {$y1 / 10000}]} {$y <= $y2 / 10000} {incr y} {
+        dict lappend bins $x,$y $box
+      }
+    }
+  }
+  return $bins
+}
+
+# Give the first indexed box that overlaps a box, or an empty list; a box of one point meets the boxes that hold it
+proc bins_meet {bins x1 y1 x2 y2} {
+  for {set x [expr {$x1 / 10000}]} {$x <= $x2 / 10000} {incr x} {
+    for {set y [expr {$y1 / 10000}]} {$y <= $y2 / 10000} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach box [dict get $bins $x,$y] {
+        lassign $box box_x1 box_y1 box_x2 box_y2
+        if {$x1 < $box_x2 && $x2 > $box_x1 && $y1 < $box_y2 && $y2 > $box_y1} {
+          return $box
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Give the shapes of a regular wire: {layer x1 y1 x2 y2} for a segment, {via x y} for a via, and "patch" for a patch
+# rectangle, or "free" when a segment on li1 or met1, or a via from li1, meets a box of the command prefix meets
+# Segments come from the database's own geometry (dbWire getShape at each point's id), so that default and explicit
+# extensions come out exactly as the router would read them.
+proc wire_shapes {wire {meets {}}} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set started 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - \
+      $::odb::dbWireDecoder_SHORT - $::odb::dbWireDecoder_VWIRE {
+        set started 0
+      } \
+      $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+        if {$started} {
+          set shape [$wire getShape [$decoder getJunctionId]]
+          set layer [$shape getTechLayer]
+          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {[llength $meets] && [$layer getName] in {li1 met1} && [llength [{*}$meets {*}$box]]} {
+            return free
+          }
+          lappend shapes [list $layer {*}$box]
+        }
+        set started 1
+      } \
+      $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
+        lassign [$decoder getPoint] x y
+        set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {[llength $meets] && [[$via getBottomLayer] getName] eq "li1" && [llength [{*}$meets $x $y $x $y]]} {
+          return free
+        }
+        lappend shapes [list $via $x $y]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        lappend shapes patch
+      }
+  }
+  return $shapes
+}

@@ -4,6 +4,98 @@
 
 source $::env(FLOW_DIR)/lib/eco_wires.tcl
 
+# The clock trees' nets: each net of clock type or with a clock pin among its loads, and each net that feeds one of
+# those through a buffer, an inverter or a clock gate's clock pin
+proc clock_nets {} {
+  set found [dict create]
+  set queue {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach term [$net getITerms] {
+      if {!$clock && [$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      dict set found $net 1
+      lappend queue $net
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {__(clk)?(buf|inv|dlybuf\w*|dlygate\w*)_\d+$} $master]} {
+      set input [[$driver getInst] findITerm A]
+    } elseif {[regexp {__s?dlclkp_\d+$} $master]} {
+      set input [[$driver getInst] findITerm CLK]
+    } else {
+      continue
+    }
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && ![dict exists $found [$input getNet]]} {
+      dict set found [$input getNet] 1
+      lappend queue [$input getNet]
+    }
+  }
+  return [dict keys $found]
+}
+
+# Legalize new cells clear of the clock trees' li1 and met1 wires
+# The held route routes again every net whose li1 or met1 wire meets a new cell (eco_route.tcl). On run23's base
+# one of the two hold delay cells stood on net12245, a gated leaf of the queue's tree, whose new route put five
+# registers' clock pins over 150 ps at tt by the flow's extraction (six by sign-off). So each new cell that meets
+# such a wire is legalized again with a placement blockage over its place, up to four times, and the clock trees
+# keep the wires that the tree stage and its routing gave them.
+proc legalize_clear_of_clocks {cells {tag held}} {
+  set block [ord::get_db_block]
+  legalize $cells
+  set shapes {}
+  foreach net [clock_nets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[llength $shape] == 5 && [[lindex $shape 0] getName] in {li1 met1}} {
+        lappend shapes [list {*}[lrange $shape 1 4] [$net getName]]
+      } elseif {[llength $shape] == 3 && [[[lindex $shape 0] getBottomLayer] getName] eq "li1"} {
+        lassign $shape via x y
+        lappend shapes [list $x $y $x $y [$net getName]]
+      }
+    }
+  }
+  set bins [bin_boxes $shapes]
+  set blockages {}
+  for {set round 1} {1} {incr round} {
+    set met {}
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set shape [bins_meet $bins [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[llength $shape]} {
+        lappend met $inst
+        puts "$tag: [$inst getName] stands on a wire of clock net [lindex $shape 4] (legalization $round)"
+      }
+    }
+    if {![llength $met] || $round > 4} {
+      break
+    }
+    foreach inst $met {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    legalize $met
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "$tag: [llength $cells] new cells legalized, [llength $met] of them on a clock tree's li1 or met1 wires"
+}
+
 # Name the nets of the pins and nets that router errors cite
 proc cited_nets {output} {
   set block [ord::get_db_block]
@@ -74,7 +166,8 @@ proc report_nets {report} {
 # eco-trial). Nets with wires over the given new cells are routed again too, and so is the net of a pin that the
 # router can not reach (DRT-1231). With widen rounds, a route that leaves violations is made again from the same
 # database with the held nets that those violations cite freed as well, up to that many times, and the route with
-# the fewest violations in its report is kept: a held wire can not yield to a routed one.
+# the fewest violations in its report is kept: a held wire can not yield to a routed one. A clock net stays held in
+# those rounds: on run23's base the second route freed clknet_leaf_301_clk_regs and routed it again.
 proc route_held {nets cells name {tag eco} {widen_rounds 0}} {
   global out
   set block [ord::get_db_block]
@@ -102,6 +195,7 @@ proc route_held {nets cells name {tag eco} {widen_rounds 0}} {
     puts $handle [$inst getName]
   }
   close $handle
+  set clocks [clock_nets]
   set start [clock seconds]
   set best ""
   for {set widen 0} {1} {incr widen} {
@@ -155,7 +249,7 @@ proc route_held {nets cells name {tag eco} {widen_rounds 0}} {
     if {!$touching || $widen >= $widen_rounds} {
       break
     }
-    set cited [lmap net [report_nets $::env(ECO_REPORT)] {expr {$net in $routed ? [continue] : $net}}]
+    set cited [lmap net [report_nets $::env(ECO_REPORT)] {expr {$net in $routed || $net in $clocks ? [continue] : $net}}]
     if {![llength $cited]} {
       break
     }
