@@ -473,7 +473,7 @@ foreach {lane port} $lane_ports {
 }
 puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
 
-legalize_clear_of_clocks $added eco
+legalize_clear_of_wires $added eco
 set rerouted [clear_changed $before]
 puts "eco: [llength $rerouted] nets to route"
 set rerouted [route_held $rerouted $added route]
@@ -529,6 +529,18 @@ proc dout_loads {name} {
 # other load of the net. On the dout nets of run8's ECO this extraction read 0.88 to 1.04 times sign-off's ss
 # figure, so the bar is the limit times 0.87; 23 of those 128 nets stood over it.
 set dout_buffer_ff 24.0
+# Legalize new or resized cells where they free the fewest held wires, and route the nets that changed since the
+# signatures before with every other net's wires held
+proc place_and_route {cells before name} {
+  global rerouted
+  legalize_clear_of_wires $cells eco
+  foreach net [route_held [clear_changed $before] $cells $name] {
+    if {$net ni $rerouted} {
+      lappend rerouted $net
+    }
+  }
+}
+
 proc buffer_dout_pins {name} {
   global dout_buffer_ff rerouted macro_halo dbu high_buffer added eco_instance_limit
   set loads [dout_loads ${name}_check]
@@ -564,12 +576,7 @@ proc buffer_dout_pins {name} {
   }
   puts "eco: $name, [llength $buffers] dout nets buffered at their pins"
   if {[llength $buffers]} {
-    legalize_clear_of_clocks $buffers eco
-    foreach net [route_held [clear_changed $before] $buffers $name] {
-      if {$net ni $rerouted} {
-        lappend rerouted $net
-      }
-    }
+    place_and_route $buffers $before $name
   }
   return [llength $buffers]
 }
@@ -631,19 +638,15 @@ proc repair_eco_drive {} {
       expr {[lindex $cell 2] < 0.0 || [lindex $cell 3] > $eco_drive_slew ? $cell : [continue]}
     }]
     puts "eco: drive pass $pass, [llength $weak] cells of the ECO miss setup or drive an edge over [format %.3f $eco_drive_slew] ns"
-    if {![llength $weak] || $pass > $eco_drive_passes} {
-      foreach cell $weak {
-        lassign $cell inst kind slack slew
-        puts [format "eco: %s (%s) stays with %.3f ns of setup slack and a %.3f ns edge" [$inst getName] \
-          [[$inst getMaster] getName] $slack $slew]
-      }
-      break
-    }
     set before [signatures]
     set sized {}
     foreach cell [lsort -real -index 2 $weak] {
       lassign $cell inst kind slack slew
       set from [[$inst getMaster] getName]
+      if {$pass > $eco_drive_passes || $from eq [lindex $kind end]} {
+        puts [format "eco: %s (%s) stays with %.3f ns of setup slack and a %.3f ns edge" [$inst getName] $from $slack $slew]
+        continue
+      }
       foreach master [lrange $kind [expr {[lsearch $kind $from] + 1}] end] {
         replace_cell [get_cells [$inst getName]] $master
         lassign [drive_figures $inst] pin slack slew
@@ -660,12 +663,7 @@ proc repair_eco_drive {} {
     if {![llength $sized]} {
       break
     }
-    legalize_clear_of_clocks $sized eco
-    foreach net [route_held [clear_changed $before] $sized drive_$pass] {
-      if {$net ni $rerouted} {
-        lappend rerouted $net
-      }
-    }
+    place_and_route $sized $before drive_$pass
   }
 }
 repair_eco_drive
@@ -721,12 +719,7 @@ for {set round 1} {1} {incr round} {
   if {![llength $diodes]} {
     break
   }
-  legalize_clear_of_clocks $diodes eco
-  foreach net [route_held [clear_changed $before] $diodes antenna_$round] {
-    if {$net ni $rerouted} {
-      lappend rerouted $net
-    }
-  }
+  place_and_route $diodes $before antenna_$round
 }
 dict for {net pins} $violators {
   puts "eco: [$net getName] still breaks the antenna rule at [join [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] {, }]"

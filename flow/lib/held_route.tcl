@@ -46,54 +46,116 @@ proc clock_nets {} {
   return [dict keys $found]
 }
 
-# Legalize new cells clear of the clock trees' li1 and met1 wires
-# The held route routes again every net whose li1 or met1 wire meets a new cell (eco_route.tcl). On run23's base
-# one of the two hold delay cells stood on net12245, a gated leaf of the queue's tree, whose new route put five
-# registers' clock pins over 150 ps at tt by the flow's extraction (six by sign-off). So each new cell that meets
-# such a wire is legalized again with a placement blockage over its place, up to four times, and the clock trees
-# keep the wires that the tree stage and its routing gave them.
-proc legalize_clear_of_clocks {cells {tag held}} {
-  set block [ord::get_db_block]
-  legalize $cells
-  set shapes {}
+# Give the held nets' li1 and met1 wires and li1 vias as boxes {x1 y1 x2 y2 net clock}, clock 1 on a clock tree's net
+proc low_wire_boxes {} {
+  set clocks [dict create]
   foreach net [clock_nets] {
-    if {[$net getWire] eq "NULL"} {
+    dict set clocks $net 1
+  }
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
+    set clock [dict exists $clocks $net]
     foreach shape [wire_shapes [$net getWire]] {
       if {[llength $shape] == 5 && [[lindex $shape 0] getName] in {li1 met1}} {
-        lappend shapes [list {*}[lrange $shape 1 4] [$net getName]]
+        lappend boxes [list {*}[lrange $shape 1 4] [$net getName] $clock]
       } elseif {[llength $shape] == 3 && [[[lindex $shape 0] getBottomLayer] getName] eq "li1"} {
         lassign $shape via x y
-        lappend shapes [list $x $y $x $y [$net getName]]
+        lappend boxes [list $x $y $x $y [$net getName] $clock]
       }
     }
   }
-  set bins [bin_boxes $shapes]
-  set blockages {}
-  for {set round 1} {1} {incr round} {
-    set met {}
-    foreach inst $cells {
-      set box [$inst getBBox]
-      set shape [bins_meet $bins [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[llength $shape]} {
-        lappend met $inst
-        puts "$tag: [$inst getName] stands on a wire of clock net [lindex $shape 4] (legalization $round)"
+  return $boxes
+}
+
+# Give the held nets whose li1 or met1 wires meet a cell, as a dict from name to clock
+proc nets_on_cell {bins inst} {
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  set nets [dict create]
+  for {set x [expr {$x1 / 10000}]} {$x <= $x2 / 10000} {incr x} {
+    for {set y [expr {$y1 / 10000}]} {$y <= $y2 / 10000} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach wire [dict get $bins $x,$y] {
+        lassign $wire wire_x1 wire_y1 wire_x2 wire_y2 name clock
+        if {$x1 < $wire_x2 && $x2 > $wire_x1 && $y1 < $wire_y2 && $y2 > $wire_y1} {
+          dict set nets $name $clock
+        }
       }
     }
-    if {![llength $met] || $round > 4} {
+  }
+  return $nets
+}
+
+# Legalize new cells where they free the fewest held wires, and none of a clock tree
+# The held route routes again every net whose li1 or met1 wire meets a new cell (eco_route.tcl), and a net routed
+# again can lengthen or run beside another. On run23's base hold_delay_0 stood on net12245, a gated leaf of the
+# queue's tree, whose new route put six more clock pins over 150 ps at tt by sign-off (1,661 against 1,655). Kept off
+# the clock wires alone (commit ce7a5d1), hold_delay_1 still freed _28531_ and _28532_, whose new routes ran beside
+# net12230 and put one more pin over (1,656): 10 um away it would have freed none. So each new cell that meets a
+# held wire is legalized again with a placement blockage over its place, up to place_clear_rounds times, and then
+# takes the place it has visited that meets no clock net's wire and the fewest held nets, the earliest of equals.
+set place_clear_rounds 6
+proc legalize_clear_of_wires {cells {tag held}} {
+  global place_clear_rounds
+  set block [ord::get_db_block]
+  legalize $cells
+  set bins [bin_boxes [low_wire_boxes]]
+  set visits [dict create]
+  set blockages {}
+  for {set round 1} {1} {incr round} {
+    set moved {}
+    foreach inst $cells {
+      set nets [nets_on_cell $bins $inst]
+      set clock [expr {1 in [dict values $nets]}]
+      dict lappend visits $inst [list [$inst getLocation] [dict size $nets] $clock]
+      if {[dict size $nets]} {
+        lappend moved $inst
+      }
+    }
+    if {![llength $moved] || $round > $place_clear_rounds} {
       break
     }
-    foreach inst $met {
+    foreach inst $moved {
       set box [$inst getBBox]
       lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    legalize $met
+    legalize $moved
   }
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
-  puts "$tag: [llength $cells] new cells legalized, [llength $met] of them on a clock tree's li1 or met1 wires"
+  set back {}
+  foreach inst $cells {
+    set best [lindex [lsort -integer -index 2 [lsort -integer -index 1 [dict get $visits $inst]]] 0]
+    if {[lindex $best 0] ne [$inst getLocation]} {
+      $inst setLocation {*}[lindex $best 0]
+      lappend back $inst
+    }
+  }
+  if {[llength $back]} {
+    legalize $back
+  }
+  set freeing 0
+  set on_clock 0
+  foreach inst $cells {
+    set nets [nets_on_cell $bins $inst]
+    if {[dict size $nets]} {
+      incr freeing
+      puts "$tag: [$inst getName] stands on the wires of [join [dict keys $nets] {, }]"
+    }
+    if {1 in [dict values $nets]} {
+      incr on_clock
+    }
+  }
+  puts "$tag: [llength $cells] new cells legalized, $freeing of them on held wires, $on_clock on a clock tree's"
 }
 
 # Name the nets of the pins and nets that router errors cite

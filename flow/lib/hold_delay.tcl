@@ -42,7 +42,7 @@ proc insert_hold_delay {term name} {
 # Extract the routed database, and repair every endpoint under the margin, pass by pass
 # Each pass measures the route as it stands, in a session of its own, puts a delay cell before each endpoint under
 # hold_repair_margin whose setup slack is at least hold_repair_setup_floor, legalizes the new cells with every other
-# cell locked and clear of the clock trees' wires, and routes the changed nets with every other net's wires held,
+# cell locked where they free the fewest held wires, and routes the changed nets with every other net's wires held,
 # freeing the held signal nets that the route's violations cite for up to hold_repair_widen more routes. An endpoint still under the margin
 # gets another cell in the next pass. At most budget cells are added. Returns the new cells and the routed nets.
 proc repair_hold_routed {odb name tag budget} {
@@ -81,7 +81,7 @@ proc repair_hold_routed {odb name tag budget} {
       break
     }
     lappend cells {*}$new
-    legalize_clear_of_clocks $new $tag
+    legalize_clear_of_wires $new $tag
     foreach net [route_held [clear_changed $before] $new ${name}_$pass $tag $hold_repair_widen] {
       if {$net ni $routed} {
         lappend routed $net
