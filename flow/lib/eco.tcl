@@ -473,7 +473,10 @@ foreach {lane port} $lane_ports {
 }
 puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
 
-legalize_clear_of_wires $added eco
+# The ECO's cells stand in the crowded rooms by the seek copies, where 75 of its 83 cells still met held wires after
+# six legalizations and the drifted selects left 45 dout nets to buffer (run run24, its second ECO try), so they keep
+# off the clock trees' wires only.
+legalize_clear_of_wires $added eco 1
 set rerouted [clear_changed $before]
 puts "eco: [llength $rerouted] nets to route"
 set rerouted [route_held $rerouted $added route]
@@ -533,7 +536,7 @@ set dout_buffer_ff 24.0
 # signatures before with every other net's wires held
 proc place_and_route {cells before name} {
   global rerouted
-  legalize_clear_of_wires $cells eco
+  legalize_clear_of_wires $cells eco 1
   foreach net [route_held [clear_changed $before] $cells $name] {
     if {$net ni $rerouted} {
       lappend rerouted $net

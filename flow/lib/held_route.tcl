@@ -102,12 +102,17 @@ proc nets_on_cell {bins inst} {
 # net12230 and put one more pin over (1,656): 10 um away it would have freed none. So each new cell that meets a
 # held wire is legalized again with a placement blockage over its place, up to place_clear_rounds times, and then
 # takes the place it has visited that meets no clock net's wire and the fewest held nets, the earliest of equals.
+# With clocks_only, only the clock trees' wires count.
 set place_clear_rounds 6
-proc legalize_clear_of_wires {cells {tag held}} {
+proc legalize_clear_of_wires {cells {tag held} {clocks_only 0}} {
   global place_clear_rounds
   set block [ord::get_db_block]
   legalize $cells
-  set bins [bin_boxes [low_wire_boxes]]
+  set boxes [low_wire_boxes]
+  if {$clocks_only} {
+    set boxes [lmap box $boxes {expr {[lindex $box 5] ? $box : [continue]}}]
+  }
+  set bins [bin_boxes $boxes]
   set visits [dict create]
   set blockages {}
   for {set round 1} {1} {incr round} {
@@ -155,7 +160,7 @@ proc legalize_clear_of_wires {cells {tag held}} {
       incr on_clock
     }
   }
-  puts "$tag: [llength $cells] new cells legalized, $freeing of them on held wires, $on_clock on a clock tree's"
+  puts "$tag: [llength $cells] new cells legalized, $freeing of them on [expr {$clocks_only ? "a clock tree's" : "held"}] wires, $on_clock on a clock tree's"
 }
 
 # Name the nets of the pins and nets that router errors cite
