@@ -485,14 +485,14 @@ set rerouted [route_held $rerouted $added route]
 # OpenRCX rewrites the wires that it reads, so the routed database is saved and extracted elsewhere. Returns each
 # dout pin's net capacitance in fF, wire and pins, at the slow corner.
 proc dout_loads {name} {
-  global out slow_lib macro_libs platform_dir
+  global out slow_lib macro_libs extract_rules
   set odb $out/$name.odb
   write_db $odb
   set script $out/$name.tcl
   set handle [open $script w]
   puts $handle [join [list "read_liberty $slow_lib" {*}[lmap lib $macro_libs {expr {"read_liberty $lib"}}] "read_db $odb" \
     "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" "write_spef $out/$name.spef" \
+    "extract_parasitics -ext_model_file [dict get $extract_rules slow]" "write_spef $out/$name.spef" \
     "read_spef $out/$name.spef" {foreach pin [get_pins -hierarchical u_seek_table.u_copy*.u_macro/dout*] {
       sta::redirect_string_begin
       report_net -digits 6 [get_full_name [get_nets -of_objects $pin]]
@@ -529,9 +529,11 @@ proc dout_loads {name} {
 # 38.38 fF at SP1 dout0[23], with 195 um of wire for a mux 80 um away), and three pins were over in the base itself:
 # the router runs the branches in the south band up to 2.4 times their pins' distance, so the load is measured on the
 # route rather than foretold from the places. A net over dout_buffer_ff gets a buf_2 by its pin, which drives every
-# other load of the net. On the dout nets of run8's ECO this extraction read 0.88 to 1.04 times sign-off's ss
-# figure, so the bar is the limit times 0.87; 23 of those 128 nets stood over it.
-set dout_buffer_ff 24.0
+# other load of the net. The nets are extracted with the kit's maximum rules, as sign-off's ss corner is: the
+# platform's single rule file read 0.85 to 1.03 times sign-off's figure on run24's ECO, whose u_copy1 dout0[18] it
+# read at 23.47 fF against sign-off's 27.66, while the kit's rules read 27.66. The bar leaves 1.56 fF for the
+# routes of the later rounds, which measure again.
+set dout_buffer_ff 26.0
 # Legalize new or resized cells where they free the fewest held wires, and route the nets that changed since the
 # signatures before with every other net's wires held
 proc place_and_route {cells before name} {
