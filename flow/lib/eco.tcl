@@ -473,6 +473,104 @@ foreach {lane port} $lane_ports {
 }
 puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
 
+# Size up each cell of the ECO whose output path misses setup, or whose output net carries a slow edge
+# Lane 0's selects stand by the seek copy's high dout pins, far from where the lane's path leaves the macro net, so
+# their outputs are long: on run23's base eco_seek_mux_0_8, a mux2_2, drove 167.7 fF with 1.35 ns of slew at ss, on
+# the half-cycle path from u_copy0's dout0[8] to u_lane0.seek_q[8], which missed setup by 0.920 ns at sign-off, and
+# eco_seek_mux_0_2 broke its capacitance limit. Each cell of the ECO whose output pin has negative setup slack, or an
+# edge over eco_drive_slew at any pin of its net, takes the smallest larger size of its kind that clears both on the
+# same wires, or else the largest; on that run's sign-off parasitics, mux2_4 took the path to -0.347 ns and mux2_8
+# to -0.005 ns. The cells are sized on the placement's estimate before the first route, since a cell sized after it
+# is legalized again and its nets routed on their own: on run24's base that route of seven sized selects left 58
+# router violations on its 61 nets. After the first route, passes on the extracted route size what is still weak,
+# route the sized cells' nets again, and measure the new route. A larger cell loads its inputs more (a mux2_8's A1
+# by 3.5 fF over a mux2_2's), which the dout rounds measure.
+set eco_drive_kinds {
+  {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__mux2_8}
+  {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+  {sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__and2_4}
+  {sky130_fd_sc_hd__a21o_1 sky130_fd_sc_hd__a21o_2 sky130_fd_sc_hd__a21o_4}
+}
+# The constraints' limit of 0.75 ns, less the flow's slew margin
+set eco_drive_slew [expr {0.75 * (1.0 - $slew_margin / 100.0)}]
+set eco_drive_passes 2
+
+# Give a cell's output pin in the timer, its setup slack and the slowest edge on its net, in ns
+proc drive_figures {inst} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+  set slew 0.0
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    set slew [expr {max($slew, [get_property $other slew_max])}]
+  }
+  return [list $pin [get_property $pin slack_max] $slew]
+}
+
+# Give each sizable cell of the ECO with its sizes, setup slack and slowest edge, as the timer reads them now
+proc eco_drive_cells {} {
+  global added eco_drive_kinds
+  set cells {}
+  foreach inst $added {
+    set master [[$inst getMaster] getName]
+    foreach sizes $eco_drive_kinds {
+      if {$master in $sizes} {
+        lassign [drive_figures $inst] pin slack slew
+        lappend cells [list $inst $sizes $slack $slew]
+      }
+    }
+  }
+  return $cells
+}
+
+# Size the ECO's cells that miss setup or drive an edge over eco_drive_slew as the timer reads them now, and return
+# the sized cells; with last set, none is sized and each is reported as it stays
+proc size_weak_cells {label last} {
+  global eco_drive_slew
+  set weak [lmap cell [eco_drive_cells] {
+    expr {[lindex $cell 2] < 0.0 || [lindex $cell 3] > $eco_drive_slew ? $cell : [continue]}
+  }]
+  puts "eco: $label, [llength $weak] cells of the ECO miss setup or drive an edge over [format %.3f $eco_drive_slew] ns"
+  set sized {}
+  foreach cell [lsort -real -index 2 $weak] {
+    lassign $cell inst kind slack slew
+    set from [[$inst getMaster] getName]
+    if {$last || $from eq [lindex $kind end]} {
+      puts [format "eco: %s (%s) stays with %.3f ns of setup slack and a %.3f ns edge" [$inst getName] $from $slack $slew]
+      continue
+    }
+    foreach master [lrange $kind [expr {[lsearch $kind $from] + 1}] end] {
+      replace_cell [get_cells [$inst getName]] $master
+      lassign [drive_figures $inst] pin slack slew
+      if {$slack >= 0.0 && $slew <= $eco_drive_slew} {
+        break
+      }
+    }
+    lappend sized $inst
+    puts [format "eco: %s from %s to %s, %.3f ns of setup slack and a %.3f ns edge on the same wires" [$inst getName] \
+      $from [[$inst getMaster] getName] $slack $slew]
+  }
+  return $sized
+}
+
+proc repair_eco_drive {} {
+  global out eco_drive_passes
+  for {set pass 1} {1} {incr pass} {
+    write_db $out/drive_$pass.odb
+    extract_routed drive_$pass $out/drive_$pass.odb
+    file delete $out/drive_$pass.odb
+    set before [signatures]
+    set sized [size_weak_cells "drive pass $pass" [expr {$pass > $eco_drive_passes}]]
+    if {![llength $sized]} {
+      break
+    }
+    place_and_route $sized $before drive_$pass
+  }
+}
+
+# Size the ECO's weak cells on the placement's estimate before the first route
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+size_weak_cells "placement estimate" 0
+
 # The ECO's cells stand in the crowded rooms by the seek copies, where 75 of its 83 cells still met held wires after
 # six legalizations and the drifted selects left 45 dout nets to buffer (run run24, its second ECO try), so they keep
 # off the clock trees' wires only.
@@ -587,90 +685,6 @@ proc buffer_dout_pins {name} {
 }
 buffer_dout_pins dout
 
-# Size up each cell of the ECO whose output path misses setup, or whose output net carries a slow edge, as routed
-# The ECO's route depends on its base. On run23's base it gave lane 0's selects long output nets: eco_seek_mux_0_8,
-# a mux2_2, drove 167.7 fF with 1.35 ns of slew at ss, on the half-cycle path from u_copy0's dout0[8] to
-# u_lane0.seek_q[8], which missed setup by 0.920 ns at sign-off, and eco_seek_mux_0_2 broke its capacitance limit.
-# So the route is extracted, and each cell of the ECO whose output pin has negative setup slack, or an edge over
-# eco_drive_slew at any pin of its net, takes the smallest larger size of its kind that clears both, timed on the
-# same wires, or else the largest. On that run's sign-off parasitics, mux2_4 took the path to -0.347 ns and mux2_8 to
-# -0.005 ns. The sized cells are legalized, their nets are routed again, and the next pass measures the new route.
-# A larger cell loads its inputs more (a mux2_8's A1 by 3.5 fF over a mux2_2's), which the dout rounds below measure.
-set eco_drive_kinds {
-  {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__mux2_8}
-  {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
-  {sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__and2_4}
-  {sky130_fd_sc_hd__a21o_1 sky130_fd_sc_hd__a21o_2 sky130_fd_sc_hd__a21o_4}
-}
-# The constraints' limit of 0.75 ns, less the flow's slew margin
-set eco_drive_slew [expr {0.75 * (1.0 - $slew_margin / 100.0)}]
-set eco_drive_passes 2
-
-# Give a cell's output pin in the timer, its setup slack and the slowest edge on its net, in ns
-proc drive_figures {inst} {
-  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
-  set slew 0.0
-  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-    set slew [expr {max($slew, [get_property $other slew_max])}]
-  }
-  return [list $pin [get_property $pin slack_max] $slew]
-}
-
-# Give each sizable cell of the ECO with its sizes, setup slack and slowest edge, as the timer reads them now
-proc eco_drive_cells {} {
-  global added eco_drive_kinds
-  set cells {}
-  foreach inst $added {
-    set master [[$inst getMaster] getName]
-    foreach sizes $eco_drive_kinds {
-      if {$master in $sizes} {
-        lassign [drive_figures $inst] pin slack slew
-        lappend cells [list $inst $sizes $slack $slew]
-      }
-    }
-  }
-  return $cells
-}
-
-proc repair_eco_drive {} {
-  global rerouted out eco_drive_slew eco_drive_passes
-  set_propagated_clock [all_clocks]
-  for {set pass 1} {1} {incr pass} {
-    write_db $out/drive_$pass.odb
-    extract_routed drive_$pass $out/drive_$pass.odb
-    file delete $out/drive_$pass.odb
-    set weak [lmap cell [eco_drive_cells] {
-      expr {[lindex $cell 2] < 0.0 || [lindex $cell 3] > $eco_drive_slew ? $cell : [continue]}
-    }]
-    puts "eco: drive pass $pass, [llength $weak] cells of the ECO miss setup or drive an edge over [format %.3f $eco_drive_slew] ns"
-    set before [signatures]
-    set sized {}
-    foreach cell [lsort -real -index 2 $weak] {
-      lassign $cell inst kind slack slew
-      set from [[$inst getMaster] getName]
-      if {$pass > $eco_drive_passes || $from eq [lindex $kind end]} {
-        puts [format "eco: %s (%s) stays with %.3f ns of setup slack and a %.3f ns edge" [$inst getName] $from $slack $slew]
-        continue
-      }
-      foreach master [lrange $kind [expr {[lsearch $kind $from] + 1}] end] {
-        replace_cell [get_cells [$inst getName]] $master
-        lassign [drive_figures $inst] pin slack slew
-        if {$slack >= 0.0 && $slew <= $eco_drive_slew} {
-          break
-        }
-      }
-      if {[[$inst getMaster] getName] ne $from} {
-        lappend sized $inst
-        puts [format "eco: %s from %s to %s, %.3f ns of setup slack and a %.3f ns edge on the same wires" [$inst getName] \
-          $from [[$inst getMaster] getName] $slack $slew]
-      }
-    }
-    if {![llength $sized]} {
-      break
-    }
-    place_and_route $sized $before drive_$pass
-  }
-}
 repair_eco_drive
 
 # Name the pins of a net that break an antenna rule
