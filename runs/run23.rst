@@ -106,9 +106,12 @@ Power, IR drop                                  117.71 mW,     117.70 mW,
                                                 0.530%         0.530%
 =============================================== ============== ===============
 
-Six more clock pins stand over 150 ps than in run22. The widened route
-routed one clock leaf net again (``clknet_leaf_301_clk_regs``); whether the
-six lie on it was not traced.
+Six more clock pins stand over 150 ps than in run22. ``runs/run24.rst``
+traces them by the flow's nominal extraction: five sinks of ``net12245``,
+a gated leaf whose wire lay over ``hold_delay_0`` and which the held route
+therefore routed again, and two of ``net12230``, whose neighbours the route
+moved, less one of ``net12240``; the re-routed ``clknet_leaf_301_clk_regs``
+put none over.
 
 The ECO on run23's base
 -----------------------
@@ -157,8 +160,10 @@ Hold is met in ``mcs_eco`` as in the base. Its setup is worse than on
 run22's base: the ECO's route on this base gave lane 0's bit-8 seek select
 a long net, and ``eco_seek_mux_0_8`` (mux2_2) drives 167.7 fF with 1.35 ns
 of slew at ss on the half-cycle path from the seek copy's falling-edge
-read to ``u_lane0.seek_q[8]``; it is also the pin over capacitance (191.9
-fF against 186.8 fF). The ECO's own route differs from run22's because two
+read to ``u_lane0.seek_q[8]``. The pin over capacitance is another lane-0
+select's, ``eco_seek_mux_0_2/X`` (191.9 fF against 186.8 fF), whose net
+also carries the worst slew pin, ``wire8877/A`` (1.570 ns). The ECO's own
+route differs from run22's because two
 base cells and 24 base nets changed; no other cause was looked for, and no
 repair of it was made in this run. The ``dout`` worst is by ``make
 eco-dout-load`` (``u_copy1`` ``dout0[10]``), none over 27.56 fF.
