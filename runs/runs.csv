@@ -106,3 +106,6 @@ run22-eco,eco,-0.437,-2.18,-0.073,,,,49867,,47,mcs_eco on run22's base (ECO stag
 run23,route_hold,-0.451,-1.072,0.036,,,,49674,386249,13,main at 3f8c1dd on run22's routed database: extraction at each flow corner with the kit's rules; 2 endpoints under the 20 ps hold margin (entry_home[186]/SCD at -0.021 ns; entry_home[139]/D at +0.016 ns); 2 dlygate4sd1_1; held routes of 13 19 and 24 nets left 7 9 and 1 router violations; the last kept
 run23,signoff,-0.430,-1.09,0.036,,,,49674,386249,,SIGNOFF OPEN with 22 checks passed; hold met in func and shift at every corner (+0.187 ss +0.054 tt +0.036 ff); 77 router violations; 6 DRC; 17 LVS shorts; 1296 antenna nets; register paths -0.173 ns; worst the rst_n bypass bound; shift removal of rst_n -0.091 ns; clock-pin slew 302 ps (1661 pins); 58 slew and 1 capacitance pins; adopted
 run23-eco,eco,-0.920,-3.915,0.029,,,,49867,,44,mcs_eco on run23's base (ECO stage of 3f8c1dd): SIGNOFF OPEN with 23 checks passed; hold met at every corner and mode (+0.029 ns ff); the ECO's hold pass found no endpoint under 20 ps; 110 instances added and 0 moved; its first route left 93 router violations on its 480 nets; sign-off 154 router violations; 13 DRC; 43 LVS shorts; 1278 antenna nets; setup -0.920 ns (lane 0 seek bit 8 through eco_seek_mux_0_8 at 167.7 fF); 87 slew and 1 capacitance pins; R8 holds (worst dout 24.68 fF); adopted with its base
+run24,route_hold,-0.451,-1.096,0.036,,,,49674,386249,14,main at e4d3077 on run22's routed database: new cells placed where they free the fewest held wires and none of a clock tree's; widen rounds keep clock nets held; 2 dlygate4sd1_1 (hold_delay_1 frees no net; hold_delay_0 frees 2); held routes of 6 9 and 13 nets left 3 4 and 1 router violations; the last kept
+run24,signoff,-0.430,-1.114,0.036,,,,49674,386249,,SIGNOFF OPEN with 22 checks passed; clock-pin slew 302 ps with 1655 pins over 150 ps (1661 in run23); hold met in func and shift at every corner (+0.187 ss +0.055 tt +0.036 ff); 77 router violations; 6 DRC; 17 LVS shorts; 1297 antenna nets; register paths -0.179 ns; worst the rst_n bypass bound; adopted
+run24-eco,eco,-0.443,-1.789,0.035,,,,49867,,68,mcs_eco on run24's base (ECO stage of 7b27eb6): SIGNOFF OPEN with 22 checks passed (lock not applicable in the second checkout); lane-0 selects sized after the first route (5 to mux2_8; 1 to mux2_4); u_lane0.seek_q[8] -0.133 ns; worst the rst_n bypass bound at -0.443 ns; register paths -0.218 ns; 108 instances added and 0 moved; 166 router violations; 18 DRC; 46 LVS shorts; 1270 antenna nets; 69 slew and 0 capacitance pins; R8 holds (worst dout 25.94 fF on the kit's rules); adopted with its base

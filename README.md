@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run23.png)
+![Routed block](runs/run24.png)
 
-The picture is the final database of run run23 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. Run20's picture is `runs/run20.png`, and `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Run22's picture, before the two delay cells of run23, is `runs/run22.png`. Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
+The picture is the final database of run run24 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. Run20's picture is `runs/run20.png`, and `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Run23's picture is `runs/run23.png`, and run22's, before any hold delay cell, `runs/run22.png`. Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
 
 ## RTL freeze and outline
 
@@ -21,7 +21,7 @@ The outline was fixed at freeze and the floorplan takes it as figures (`core_siz
 
 ## Release 1.0 and its targets
 
-Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run23's figures and those of the ECO on its base, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
+Release 1.0 is commit d631406, on whose flow and configuration the release runs ran (the commits after it up to the release record add records and documents only): the build of run run6 (`runs/run6.rst`) with the route repair stage's fix, made by `ROUTE_ALLOW_OVERFLOW=1 make signoff SIGNOFF_FLAGS=--record` on the build folder of run6 (the tree stage on from run6, placement from run5), then `signoff run signoff/mcs.toml --release` and the same for `signoff/mcs_eco.toml` (`runs/release-1.0.rst`). **Neither revision is signed off.** The base's sign-off is SIGNOFF OPEN with 22 checks passed and seven open (routing, antenna, DRC, LVS, slack, clocks, electrical), each on `signoff/pending`; its `--release` run is SIGNOFF FAIL on the same seven. The `mcs_eco` record run was killed by the machine's memory limit while four sign-off runs ran at once, so its figures below come from its `--release` run. A clean `make signoff` stops at the global route's overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set. Commits after the release: bcd0450 builds the views' abstract last; 1ea79d2 blocks met5 in the west and east margins at global routing and b098fcf takes those blockages off the abstract (run run8, below). The pending list now carries run24's figures and those of the ECO on its base, with earlier runs' after them; the release's own are in `runs/release-1.0.rst`.
 
 | Target | Limit | Measured (release 1.0, base) |
 |---|---|---|
@@ -57,26 +57,26 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
-## Latest build: run23, with its ECO
+## Latest build: run24, with its ECO
 
-Run run23 (`runs/run23.rst`) is run22's build carried on from the route repair stage at commit 3f8c1dd, which repairs hold on the routed database: the `route_hold` stage extracts the route at each flow corner with the kit's rules, puts a delay cell (`dlygate4sd1_1`) in front of each endpoint under 20 ps of hold slack, and routes the changed nets with every other net's wires held (`flow/lib/route_hold.tcl`, `flow/lib/hold_delay.tcl`, settings in `flow/mcs/hold.tcl`); the ECO stage ends with the same pass within its instance budget. Run run22 (`runs/run22.rst`) is the build of main's flow from synthesis, at commit 65c335f: the RTL with the mended lone-entry offer (commit 55f633c), sixteen detailed-routing rounds in place of eleven, and run21's flow otherwise; the ECO stage reads the CONTROL write decode by its logic (commit a2ee942). Run23 was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 12 threads on run22's build folder, then `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record`. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 23, each with the same seven items open.
+Run run24 (`runs/run24.rst`) is run23's build carried on from the route repair stage by the flow of commit e4d3077 (the base) and 7b27eb6 (the ECO; the commits between them leave the base's stages as they were). The hold stage (`route_hold`) now places its delay cells where they free the fewest held wires and none of a clock tree's, and its widen rounds keep clock nets held (`flow/lib/held_route.tcl`); the ECO keeps its cells off the clock trees' wires, measures the seek copies' `dout` nets with the kit's maximum extraction rules (as sign-off's ss corner does), and after its first route extracts the route and sizes each of its cells whose output misses setup or carries an edge over 0.675 ns to the smallest larger size that clears both (`flow/lib/eco.tcl`). Run23 (`runs/run23.rst`) was run22's build (`runs/run22.rst`, the build of main's flow from synthesis at commit 65c335f) with the first hold stage (commit 3f8c1dd). Run24 was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 8 threads on run23's build folder, then `make signoff-base SIGNOFF_FLAGS=--record`, and `make signoff-eco SIGNOFF_FLAGS=--record` at commit 7b27eb6. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 22 (its lock check was not applicable in the second checkout that built it, and passes in the main one), each with the same seven items open.
 
-| Target | Limit | run22 | `mcs_eco` on run22 | run23 | `mcs_eco` on run23 |
+| Target | Limit | run23 | `mcs_eco` on run23 | run24 | `mcs_eco` on run24 |
 |---|---|---|---|---|---|
-| Router violations (sign-off) | none | 77 (41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face) | 157 (its first route left 109 on its own nets) | 77, the same places | 154 (its first route left 93 on its own nets) |
-| DRC results, LVS shorts | none | 6, 17 | 15, 52 | 6, 17 | 13, 43 |
-| Antenna nets | none | 1,297 | 1,280 | 1,296 | 1,278 |
-| Setup at ss, `func` | not negative | -0.430 ns (`rst_n` to the reset bypass mux, 10 endpoints); register paths -0.175 ns (`candidate_kind[15]` to `offer_index[0]`) | -0.437 ns (`rst_n` to the reset bypass mux, 15 endpoints) | -0.430 ns (the same bypass bound); register paths -0.173 ns (the same path) | -0.920 ns (`u_copy0` `dout0[8]` through `eco_seek_mux_0_8` to `u_lane0.seek_q[8]`, 27 endpoints); register paths -0.280 ns |
-| Hold, every corner and mode | not negative | -0.021 ns at ss (`offer_index[0]` to `entry_home[186]/SCD`) | -0.073 ns at ss (the same endpoint) | met: +0.036 ns at ff, +0.054 ns at tt, +0.187 ns at ss | met: +0.029 ns at ff, +0.044 ns at tt, +0.168 ns at ss |
-| `rst_n` removal in `shift` | not negative | -0.091 ns at ss (6 registers of the issue unit) | -0.086 ns at ss | -0.091 ns at ss (the same registers) | -0.085 ns at ss |
-| Clock-pin slew at tt | 150 ps | 302 ps (1,655 pins over) | 302 ps (1,651 pins over) | 302 ps (1,661 pins over) | 302 ps (1,651 pins over) |
-| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.622 / 0.802 ns | 0.627 / 0.812 ns | 0.622 / 0.802 ns | 0.628 / 0.812 ns |
-| Slew / capacitance pins at ss | none | 58 / 1 (worst slew `u_seek_table.u_copy0.u_macro/addr0[4]`, 1.261 ns; `u_copy0` `dout0[4]` at 27.62 fF) | 91 / 1 (worst slew `wire9004/A`, 1.625 ns, behind an ECO select; `eco_seek_mux_0_0/X` at 200.8 fF) | 58 / 1 (the same pins) | 87 / 1 (worst slew `wire8877/A`, 1.570 ns, behind an ECO select; `eco_seek_mux_0_2/X` at 191.9 fF) |
-| Power, IR drop | reported, 3% | 117.71 mW, 0.530% | 118.02 mW, 0.533% | 117.70 mW, 0.530% | 118.05 mW, 0.533% |
-| ECO instances added, moved | 150, 300 | | 106 by sign-off's count (141 with 35 diodes), 0 | | 110 by sign-off's count, 0 |
-| Seek copies' `dout` loads (R8) | 27.56 fF | | none over (worst 25.41 fF) | | none over (worst 24.68 fF at `u_copy1` `dout0[10]`) |
+| Router violations (sign-off) | none | 77 (41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face) | 154 (its first route left 93 on its own nets) | 77, the same places | 166 (its first route left 86 on its own nets) |
+| DRC results, LVS shorts | none | 6, 17 | 13, 43 | 6, 17 | 18, 46 |
+| Antenna nets | none | 1,296 | 1,278 | 1,297 | 1,270 |
+| Setup at ss, `func` | not negative | -0.430 ns (`rst_n` to the reset bypass mux, 10 endpoints); register paths -0.173 ns (`candidate_kind[15]` to `offer_index[0]`) | -0.920 ns (`u_copy0` `dout0[8]` through `eco_seek_mux_0_8` to `u_lane0.seek_q[8]`, 27 endpoints); register paths -0.280 ns | -0.430 ns (the same bypass bound); register paths -0.179 ns (the same path) | -0.443 ns (`rst_n` to the reset bypass mux, 14 endpoints: the bound's reference register is clocked 13 ps later); register paths -0.218 ns (`u_select.transfer_q` to `u_lane3.prefetch_ok_q`); `u_lane0.seek_q[8]` -0.133 ns |
+| Hold, every corner and mode | not negative | met: +0.036 ns at ff, +0.054 ns at tt, +0.187 ns at ss | met: +0.029 ns at ff, +0.044 ns at tt, +0.168 ns at ss | met: +0.036 ns at ff, +0.055 ns at tt, +0.187 ns at ss | met: +0.035 ns at ff, +0.055 ns at tt, +0.182 ns at ss |
+| `rst_n` removal in `shift` | not negative | -0.091 ns at ss (6 registers of the issue unit) | -0.085 ns at ss | -0.091 ns at ss (the same registers) | -0.089 ns at ss |
+| Clock-pin slew at tt | 150 ps | 302 ps (1,661 pins over) | 302 ps (1,651 pins over) | 302 ps (1,655 pins over) | 302 ps (1,650 pins over) |
+| Port-register spread, func / shift | 0.5 / 1.2 ns | 0.622 / 0.802 ns | 0.628 / 0.812 ns | 0.622 / 0.802 ns | 0.626 / 0.802 ns |
+| Slew / capacitance pins at ss | none | 58 / 1 (worst slew `u_seek_table.u_copy0.u_macro/addr0[4]`, 1.261 ns; `u_copy0` `dout0[4]` at 27.62 fF) | 87 / 1 (worst slew `wire8877/A`, 1.570 ns, on the output net of the ECO's select `eco_seek_mux_0_2`, whose `X` is the pin over capacitance at 191.9 fF) | 58 / 1 (the same pins) | 69 / 0 (worst slew `u_seek_table.u_copy0.u_macro/addr0[4]`, 1.253 ns; no pin over capacitance) |
+| Power, IR drop | reported, 3% | 117.71 mW, 0.530% | 118.05 mW, 0.533% | 117.71 mW, 0.530% | 118.04 mW, 0.533% |
+| ECO instances added, moved | 150, 300 | | 110 by sign-off's count, 0 | | 108 by sign-off's count, 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | | none over (worst 24.68 fF at `u_copy1` `dout0[10]`) | | none over (worst 25.94 fF at `u_copy0` `dout1[28]`) |
 
-Run22's netlist (49,674 synthesized cells against 50,946) placed and routed better than run21's on the same flow: the global route has no overflow for the first time (116 in 12 gcells in run20), its setup after repair is -0.910 ns (-2.483 ns), and the routed wire is 7.95 m (8.72 m); where the placement gained was not traced. Sixteen rounds left 157 router violations (192 after eleven in run20), and the further call 81. Run23's hold stage found two endpoints under its margin on that route (`entry_home[186]/SCD` at -0.021 ns at the slow corner, `entry_home[139]/D` at +0.016 ns at the fast one), put a delay cell before each, and routed 24 nets with one router violation left on them (none in sign-off's router check, which reads 77 as in run22). Hold is now met at every corner and mode in both revisions; what misses in the base is the reset bypass path's 10 ns bound (the port's input delay counts from a register clocked at 4.879 ns), the register paths by 0.173 ns, the shift-mode `rst_n` removal by 0.091 ns, the func port spread by 0.122 ns, 58 slew pins and one seek-copy `dout` pin of the base by 0.06 fF. The ECO on run23's base stays within its budget with every other wire held, R8 holds (`make eco-dout-load`), and its closing hold pass found nothing to repair; but its route gave lane 0's bit-8 seek select a long net (`eco_seek_mux_0_8` drives 167.7 fF with 1.35 ns of slew at ss), so its setup is -0.920 ns against -0.437 ns on run22's base, with 154 router violations, 13 DRC results and 43 LVS shorts.
+The hold stage's two delay cells now free no clock net: `hold_delay_1` frees no held net at all, `hold_delay_0` two signal nets, and the stage routed 13 nets with one router violation left on them by the router's own count (none in sign-off's router check). The base's clock pins over 150 ps are back to run22's 1,655 with hold met everywhere. Two base figures are worse than run23's: 1,297 antenna nets (run22's count; run23's re-route of the clock leaf `net12245` had taken that net under the ratio while putting its sinks over 150 ps) and the register paths by 5.5 ps (run23's re-routed `clknet_leaf_301_clk_regs` delayed the capture by 1.9 ps, and `net11425`, freed by the widen rounds, now runs beside the path's `nor2_8` output). In `mcs_eco` the lane-0 selects that the route gave long outputs were sized after the first route (five to mux2_8, one to mux2_4, and `eco_pricing_lane_drive` to buf_12), so `u_lane0.seek_q[8]` is at -0.133 ns (-0.920 ns on run23's base), there is no capacitance miss and 18 fewer slew pins, and R8 holds on the kit's extraction (worst 25.94 fF). But its worst setup is -0.443 ns, 6 ps past the -0.437 ns of the ECO on run22's base: the reset bypass bound, whose input delay counts from the latest-clocked reference register, which in this ECO is `entry_home[24]` at 4.892 ns (the base's `entry_length[95]` at 4.879 ns). Its router violations (166 against 154), DRC results (18 against 13), LVS shorts (46 against 43) and shift-mode removal (-0.089 against -0.085 ns) are also worse than on run23's base: the ECO's held routes left 28 to 81 router violations in each round, and its `dout` buffers and diodes stood on clock wires in eight places, where those clock nets were routed again (`runs/run24.rst`).
 
 ## Previous build: run21, with its ECO (RTL of commit b93baf3)
 
@@ -171,12 +171,12 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
-- Routing. In run22 sixteen detailed rounds leave 157 router violations and the further call 81 (77 by sign-off: 41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face), with 1,297 antenna nets, 6 DRC results and 17 LVS shorts; its global route has no overflow. Run23's hold stage leaves that route as it was by sign-off's count (77 router violations, 6 DRC results, 17 LVS shorts, 1,296 antenna nets). In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair and the repair after routing still wait for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
-- Timing. In run23 the register paths miss setup by 0.173 ns at ss (`candidate_kind[15]` to `offer_index[0]`), the reset bypass path misses its 10 ns bound by 0.430 ns (the input delay counts from a register clocked at 4.879 ns), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.091 ns at ss; hold is met at every corner and mode in both revisions. In `mcs_eco` on run23's base setup misses by 0.920 ns, on lane 0's bit-8 seek path through the ECO's select (`eco_seek_mux_0_8` drives 167.7 fF), where on run22's base its worst was the reset bypass bound (-0.437 ns). In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
-- Clocks. In run22 clock-pin slew is 302 ps at tt (1,655 pins over 150 ps) and the func port registers spread by 0.622 ns (`lookup_band[9]` early); the shift spread is met (0.802 ns). In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
-- R8 holds on run23's base (worst 24.68 fF, `make eco-dout-load`) and held on run22's (25.41 fF). It did not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
+- Routing. In run22 sixteen detailed rounds leave 157 router violations and the further call 81 (77 by sign-off: 41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face), with 1,297 antenna nets, 6 DRC results and 17 LVS shorts; its global route has no overflow. Run24's hold stage leaves that route as it was by sign-off's count (77 router violations, 6 DRC results, 17 LVS shorts, 1,297 antenna nets). In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair and the repair after routing still wait for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Timing. In run24 the register paths miss setup by 0.179 ns at ss (`candidate_kind[15]` to `offer_index[0]`; 0.173 ns in run23, whose re-routed clock leaf delayed the capture), the reset bypass path misses its 10 ns bound by 0.430 ns (the input delay counts from a register clocked at 4.879 ns), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.091 ns at ss; hold is met at every corner and mode in both revisions. In `mcs_eco` on run24's base setup misses by 0.443 ns at ss on the reset bypass bound (the ECO's own seek path through `eco_seek_mux_0_8`, which missed by 0.920 ns on run23's base, is at -0.133 ns), against -0.437 ns on run22's base; its register paths miss by 0.218 ns. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
+- Clocks. In run24 clock-pin slew is 302 ps at tt (1,655 pins over 150 ps, as in run22) and the func port registers spread by 0.622 ns (`lookup_band[9]` early); the shift spread is met (0.802 ns). In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
+- R8 holds on run24's base (worst 25.94 fF, `make eco-dout-load`), with the ECO now measuring the `dout` nets on the kit's maximum extraction rules: a try on the platform's single rule file left `u_copy1` `dout0[18]` at 27.66 fF by sign-off (`runs/run24.rst`). It held on run23's (24.68 fF) and run22's (25.41 fF). It did not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
-- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the hold stage times the slow and fast corners only (sign-off also times tt, which has stood between them), and its held route can leave router violations on the nets that it routes (one on run23's, which sign-off's router check does not list); the SPEF of every corner comes from the one nominal extraction rule set.
+- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the hold stage times the slow and fast corners only (sign-off also times tt, which has stood between them), and its held route can leave router violations on the nets that it routes (one on run24's, which sign-off's router check does not list); the nets that a held route frees and routes again can couple onto their neighbours, and nothing measures that before sign-off (in run24 the widen rounds' `net11425` took the register path 3.4 ps later); the ECO's diodes and `dout` buffers can still stand on a clock tree's wires after six legalizations (the clock nets under them are then routed again); the ECO's sizing can not shorten a select's output that the route detours, and a select at its largest size stays as it is; after `replace_cell`, OpenROAD's worst-slack figure read -13.66 ns in a scratch session in which no path was under -1 ns, so the ECO's sizing reads each output pin's own slack and never that figure; the SPEF of every corner comes from the one nominal extraction rule set.
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
 ## Using the repository
