@@ -339,7 +339,9 @@ Offset  Name             Type Fields
 0x5000  SEEK_TABLE       RW   256 words: offset 0x5000 + address * 4; writes go to both copies
 ======= ================ ==== =============================================================
 
-Unlisted bits read as 0, and the two low address bits are ignored. Register
+Unlisted bits read as 0, and the two low address bits are ignored. The RW
+registers and the counters read 0 after ``rst_n`` until they are written or
+count again. Register
 writes take effect in the ``clk`` domain before the write response.
 ``ACCEPTED`` counts every command taken on the command port, rejected ones
 included, and ``REJECTED`` those rejected at intake. A ``GEOMETRY`` value with

@@ -1344,6 +1344,12 @@
     check_register(REG_STATUS, "STATUS in the first AXI access after rst_n");
     check_register(REG_CONTROL, "CONTROL after rst_n");
     check_register(REG_GEOMETRY, "GEOMETRY after rst_n");
+    // Every configuration register reads its reset value of 0 until firmware writes it again
+    check_register(REG_CACHE_CYLINDER, "CACHE_CYLINDER after rst_n");
+    check_register(REG_CACHE_START, "CACHE_START after rst_n");
+    check_register(REG_CACHE_END, "CACHE_END after rst_n");
+    check_register(REG_CACHE_TAIL, "CACHE_TAIL after rst_n");
+    check_register(REG_APPEND, "APPEND after rst_n");
     wait_cycles(20);
     check_count++;
     if (!presenting) fail("the command held across rst_n was taken before intake was enabled");
