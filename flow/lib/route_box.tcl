@@ -125,6 +125,17 @@ if {!$box_repair} {
   set best $violations_in
   file copy -force $out/violations.txt $out/box_violations.txt
   write_db $out/${design}_box.odb
+
+  # Diodes on the routed wires ahead of the call, whose rounds route them in with the rest
+  # The detailed rounds repair antennas only on a clean route, and the call is made because the route is not.
+  set antenna_nets [check_antennas -report_file $out/more_antenna_before.rpt]
+  puts "box: $antenna_nets nets over the antenna ratio before the further call"
+  if {$antenna_nets} {
+    set cells_before [llength [$block getInsts]]
+    repair_antennas $antenna_diode_cell -iterations 1 -ratio_margin 30
+    check_placement -verbose
+    puts "box: [expr {[llength [$block getInsts]] - $cells_before}] diodes inserted on the routed wires"
+  }
   for {set call 1} {$call <= $route_more_calls} {incr call} {
     set count [route_detail_rounds more_${call}_]
     puts "box: further routing, call $call: $best router violations before, $count after"

@@ -112,8 +112,28 @@ detailed_placement
 check_incremental_route [end_incremental_route $out/congestion_timing.rpt] repair_timing
 estimate_parasitics -global_routing
 
-# Leave antenna repair to detailed routing
-# On the routed estimate repair_antennas ran for over 25 minutes on the residual overflow without finishing.
+# Repair antennas on the global routes, with jumpers and diodes
+# Detailed routing repairs antennas only on a clean route, which this block's route has never been, so run run22's
+# ended with 1,297 nets over the ratio. The 30% margin leaves room for the detailed wires, which run longer than
+# their estimate. On run4's overflow this repair ran for over 25 minutes without finishing; run22's global route has
+# none.
+set antenna_options {-iterations 5 -ratio_margin 30}
+if {$route_overflow_allowed} {
+  lappend antenna_options -allow_congestion
+}
+utl::teeStringBegin
+repair_antennas $antenna_diode_cell {*}$antenna_options
+set antenna_text [utl::teeStringEnd]
+if {[string match "*GRT-0115*" $antenna_text]} {
+  check_incremental_route 1 repair_antennas
+}
+check_placement -verbose
+set antenna_counts [regexp -all -inline {GRT-0012\] Found (\d+) antenna violations} $antenna_text]
+if {![llength $antenna_counts]} {
+  error "route: repair_antennas printed no count of antenna violations (GRT-0012)"
+}
+puts "route: antenna violations on the global routes by repair iteration: [join [lmap {line count} $antenna_counts {set count}] {, }]"
+estimate_parasitics -global_routing
 write_guides $out/$design.guide
 
 # Save

@@ -22,14 +22,15 @@ proc count_violations {report} {
 # which lists at most 10,000 of each kind, so it tells a clean route from a dirty one but may fall short of the log's,
 # and PREFIXreport.txt names that report.
 proc route_detail_rounds {prefix} {
-  global route_detail_iterations antenna_rounds
+  global route_detail_iterations antenna_rounds antenna_diode_cell
   set out $::env(STAGE_OUT)
   set report $out/${prefix}drc.rpt
   detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter $route_detail_iterations -verbose 1
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set left [count_violations $report]
     if {$left} {
-      puts "detail: $left router violations remain, so antenna repair waits for a clean route"
+      set violations [check_antennas -report_file $out/${prefix}antenna.rpt]
+      puts "detail: $left router violations remain, so antenna repair waits for a clean route; $violations nets violate"
       break
     }
     set violations [check_antennas -report_file $out/${prefix}antenna_$round.rpt]
@@ -37,7 +38,7 @@ proc route_detail_rounds {prefix} {
     if {!$violations} {
       break
     }
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas $antenna_diode_cell -iterations 5 -ratio_margin 30
     check_placement -verbose
     set report $out/${prefix}drc_$round.rpt
     detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter $route_detail_iterations -verbose 1

@@ -47,6 +47,7 @@ set useful_skew_passes 3
 # that wait for a clean route.
 set route_detail_iterations 16
 set antenna_rounds 2
+set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set thread_count 12
 set_thread_count $thread_count
 
