@@ -704,6 +704,10 @@ proc antenna_pins {net report} {
   return [dict keys $pins]
 }
 
+proc pin_list {pins} {
+  return [join [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] {, }]
+}
+
 # Protect the routed nets from antennas, a diode beside each violating pin
 # repair_antennas would also work on every violating net of the base, so diodes go on the changed nets by hand.
 # A pin that still violates with its diode gets no second one, because a diode at the same place changes nothing.
@@ -741,7 +745,7 @@ for {set round 1} {1} {incr round} {
   place_and_route $diodes $before antenna_$round
 }
 dict for {net pins} $violators {
-  puts "eco: [$net getName] still breaks the antenna rule at [join [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] {, }]"
+  puts "eco: [$net getName] still breaks the antenna rule at [pin_list $pins]"
 }
 puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
 
@@ -782,6 +786,19 @@ set loads [dout_loads dout_final]
 set over [llength [lmap load [dict values $loads] {expr {$load > $dout_buffer_ff ? $load : [continue]}}]]
 puts [format "eco: dout nets as finally routed: worst %.2f fF, %d over %.1f fF" \
   [tcl::mathfunc::max {*}[dict values $loads]] $over $dout_buffer_ff]
+
+# Check every routed net once more, since the dout and hold rounds route after the diode round
+set late [dict create]
+foreach net $rerouted {
+  set pins [antenna_pins $net $out/antenna_final.rpt]
+  if {[llength $pins]} {
+    dict set late $net $pins
+  }
+}
+puts "eco: antenna check on the final route, [dict size $late] of [llength $rerouted] routed nets violate"
+dict for {net pins} $late {
+  puts "eco: [$net getName] breaks the antenna rule on the final route at [pin_list $pins]"
+}
 
 # List the nets that got new wires
 set handle [open $out/routed_nets.txt w]
