@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/mcs.toml
 
-.PHONY: all test lock-check bench xcheck check-macro-resets ci signoff outline
+.PHONY: all test lock-check bench xcheck check-macro-resets ci signoff outline antenna-test check-gds-antenna eco-gds-antenna
 
 all: ci
 
@@ -32,8 +32,20 @@ check-macro-resets: synth
 		--lib build/mcs/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
 		--lib build/mcs/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
+# Check the GDS antenna check itself on small layouts that it must fail and pass
+antenna-test:
+	$(PYTHON) tests/antenna/run_antenna_test.py
+
+# Check the partial antenna ratios of a final GDS, with the metal and gates inside every cell and macro
+GDS_ANTENNA = $(PYTHON) scripts/gds_antenna.py $(1)/final/$(DESIGN).gds --top $(DESIGN) --jobs 4 --threads 4 \
+	--report $(1)/final/gds_antenna.lyrdb --log $(1)/final/gds_antenna.log
+check-gds-antenna:
+	$(call GDS_ANTENNA,build/mcs)
+eco-gds-antenna:
+	$(call GDS_ANTENNA,build/eco)
+
 # Run everything that CI runs
-test: bench eco-bench model-test xcheck ci-flow check-macro-resets
+test: bench eco-bench model-test xcheck ci-flow check-macro-resets antenna-test
 
 ci: test
 
@@ -55,10 +67,12 @@ signoff: final
 
 signoff-base:
 	$(MAKE) --no-print-directory scan-shift check-reset-bypass
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); base=$$?; \
+	$(MAKE) --no-print-directory check-gds-antenna && test $$base -eq 0
 
 signoff-eco:
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory eco-held-wires eco-scan-shift
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); eco=$$?; \
-	$(MAKE) --no-print-directory eco-dout-load && test $$eco -eq 0
+	$(MAKE) --no-print-directory eco-dout-load; dout=$$?; \
+	$(MAKE) --no-print-directory eco-gds-antenna && test $$eco -eq 0 && test $$dout -eq 0
