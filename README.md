@@ -167,7 +167,7 @@ The skew gained 0.28 ns at sign-off against run13, which shares its placement an
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the hand-off views of both revisions, the abstract included since run8; and the integration guide (`doc/integration.rst`).
+Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interface.rst` with the write-pricing bit of `mcs_eco`, `doc/design_review.rst`), the full RTL with all eight macros at `QUEUE_DEPTH` 24, frozen; the testbench (ten runs, all passing, 100% of lines and branches, mutants in CI, every configuration register's reset value read after `rst_n`); the ECO patch and its bench (review item R9, in CI); both Murphi ordering models (`make model`); the Python reference model; the four-state reset check; the macro-pin reset check; the scan-shift check on the stitched netlist (in CI) and on both final netlists; the constraints for both modes with every exception reasoned, the shift-mode reset exception proven by `scripts/check_reset_bypass.tcl`; the flow from RTL to a routed database and GDS on the frozen outline; parasitics, power and IR drop; hold at every corner in both modes; the ECO stage within its cell budget with every other wire held; the hand-off views of both revisions, the abstract included since run8; and the integration guide (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
@@ -176,24 +176,26 @@ Open, each with its figure in `signoff/pending` and the run records (figures of 
 - Clocks. In run24 clock-pin slew is 302 ps at tt (1,655 pins over 150 ps, as in run22) and the func port registers spread by 0.622 ns (`lookup_band[9]` early); the shift spread is met (0.802 ns). In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8 holds on run24's base (worst 25.94 fF, `make eco-dout-load`), with the ECO now measuring the `dout` nets on the kit's maximum extraction rules: a try on the platform's single rule file left `u_copy1` `dout0[18]` at 27.66 fF by sign-off (`runs/run24.rst`). It held on run23's (24.68 fF) and run22's (25.41 fF). It did not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
-- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the hold stage times the slow and fast corners only (sign-off also times tt, which has stood between them), and its held route can leave router violations on the nets that it routes (one on run24's, which sign-off's router check does not list); the nets that a held route frees and routes again can couple onto their neighbours, and nothing measures that before sign-off (in run24 the widen rounds' `net11425` took the register path 3.4 ps later); the ECO's diodes and `dout` buffers can still stand on a clock tree's wires after six legalizations (the clock nets under them are then routed again); the ECO's sizing can not shorten a select's output that the route detours, and a select at its largest size stays as it is; after `replace_cell`, OpenROAD's worst-slack figure read -13.66 ns in a scratch session in which no path was under -1 ns, so the ECO's sizing reads each output pin's own slack and never that figure; the SPEF of every corner comes from the one nominal extraction rule set.
+- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the hold stage times the slow and fast corners only (sign-off also times tt, which has stood between them), and its held route can leave router violations on the nets that it routes (one on run24's, which sign-off's router check does not list); the nets that a held route frees and routes again can couple onto their neighbours, and nothing measures that before sign-off (in run24 the widen rounds' `net11425` took the register path 3.4 ps later); the ECO's diodes and `dout` buffers can still stand on a clock tree's wires after six legalizations (the clock nets under them are then routed again); the ECO's sizing can not shorten a select's output that the route detours, and a select at its largest size stays as it is; after `replace_cell`, OpenROAD's worst-slack figure read -13.66 ns in a scratch session in which no path was under -1 ns, so the ECO's sizing reads each output pin's own slack and never that figure; the SPEF of every corner comes from the one nominal extraction rule set; the GDS antenna check names no net or instance (the GDS carries no names, so it reports each failing gate's location), checks the partial ratios only (the technology LEF has no cumulative rule), counts shapes that only touch as joined, and can pass a pin that `check_antennas` flags where a cell's layout joins diffusion that its LEF leaves out (9 of 4,030 pin-layer ratios on ORFS's gcd read lower than OpenROAD's).
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
 ## Using the repository
 
-You need the `signoff` command (the project's sign-off tool, installed on the build machine; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11 GNU patch, and the sky130A PDK in `$PDK_ROOT`. The Murphi models also need `rumur` (Debian package).
+You need the `signoff` command (the project's sign-off tool, installed on the build machine; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout 0.30 or later, Python 3.11, GNU patch, and the sky130A PDK in `$PDK_ROOT`. The Murphi models also need `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command: testbench, mutants and coverage through `signoff` for both revisions, the reference-model tests, the four-state reset check, the macro-pin reset check, and the flow through global placement with its constraint, floorplan, early sign-off and scan-shift checks |
+| `make test` | The CI test command: testbench, mutants and coverage through `signoff` for both revisions, the reference-model tests, the four-state reset check, the macro-pin reset check, the GDS antenna check's own test (`make antenna-test`), and the flow through global placement with its constraint, floorplan, early sign-off and scan-shift checks |
 | `make bench` | `signoff run signoff/mcs.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | Both Murphi ordering models (outside CI) |
 | `make model-test` | Unit tests of the Python reference model |
 | `make xcheck` | Four-state Icarus simulation: no control output is unknown after reset |
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make final` | The flow on to the clock tree, global routing with repair on its estimate, detailed routing, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), hold repair by delay cells on the extracted route with the changed nets routed and every other wire held (`route_hold`), fill, the final database, DEF, netlist and GDS |
-| `make signoff` | `make final`, then side by side: the scan-shift check, the reset-bypass proof and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load` (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
+| `make final` | The flow on to the clock tree, global routing with repair on its estimate and antenna repair (jumpers and diodes) on its routes, detailed routing, antenna diodes on the routed wires ahead of the further routing call, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), hold repair by delay cells on the extracted route with the changed nets routed and every other wire held (`route_hold`), fill, the final database, DEF, netlist and GDS |
+| `make signoff` | `make final`, then side by side: the scan-shift check, the reset-bypass proof and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load`, and the GDS antenna check of each revision (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
+| `make check-gds-antenna` | Partial antenna ratios of the base's final GDS against the technology LEF's limits, with the metal and gates inside every cell and macro, each metal on the nets that the layers up to it make (`scripts/gds_antenna.py`; `eco-gds-antenna` checks `mcs_eco`'s GDS). The report gives each failing gate's layer, ratio, limit and location |
+| `make antenna-test` | Runs the GDS antenna check on ten small layouts with known verdicts and on eight broken runs that it must refuse |
 | `make scan-shift` | Shifts a pattern through all eight chains of the final netlist (`scan-shift-placed` does so after global placement, `scan-shift-bad` on two broken chains) |
 | `make outline` | Core and die outline at 46% and 3:1 from the synthesized area (the floorplan uses the frozen figures) |
 | `make views` | Hand-off views of the final database: GDS, netlist, SPEF, Liberty at ss, tt and ff, mode SDCs and, last, the LEF abstract (`make views-check` reads them back) |
