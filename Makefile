@@ -37,8 +37,15 @@ antenna-test:
 	$(PYTHON) tests/antenna/run_antenna_test.py
 
 # Check the partial antenna ratios of a final GDS, with the metal and gates inside every cell and macro
+# The failing gates are then named from the database that the GDS came from.
 GDS_ANTENNA = $(PYTHON) scripts/gds_antenna.py $(1)/final/$(DESIGN).gds --top $(DESIGN) --jobs 4 --threads 4 \
-	--report $(1)/final/gds_antenna.lyrdb --log $(1)/final/gds_antenna.log
+	--report $(1)/final/gds_antenna.lyrdb --log $(1)/final/gds_antenna.log > $(1)/final/gds_antenna.txt; status=$$?; \
+	cat $(1)/final/gds_antenna.txt; \
+	if [ $$status -eq 1 ]; then \
+		env ANTENNA_ODB=$(1)/final/$(DESIGN).odb ANTENNA_LIST=$(1)/final/gds_antenna.txt ANTENNA_OUT=$(1)/final/gds_antenna_names.txt \
+		$(OPENROAD) -log $(1)/final/antenna_names.log scripts/antenna_names.tcl > /dev/null && cat $(1)/final/gds_antenna_names.txt || status=2; \
+	fi; \
+	test $$status -eq 0
 check-gds-antenna:
 	$(call GDS_ANTENNA,build/mcs)
 eco-gds-antenna:
