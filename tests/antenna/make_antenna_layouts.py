@@ -88,14 +88,9 @@ def build(name, folder):
     if name == "a_long_wire":
         victim_wire(top, layout, 100.0)
 
-    elif name == "b_diffusion_on_met1":
-        victim_wire(top, layout, 100.0)
-        place(top, driver_cell(layout, "driver", False), DRIVER_ORIGIN)
-        drain_on_met1(top, layout)
-
-    elif name in PWL_LENGTHS:
-        # The drain's 0.374 um2 puts the met1 limit at 2749.5, between these two wires' ratios
-        victim_wire(top, layout, PWL_LENGTHS[name])
+    elif name == "b_diffusion_on_met1" or name in PWL_LENGTHS:
+        # The drain's 0.374 um2 puts the met1 limit at 2749.5, between the two PWL cases' ratios
+        victim_wire(top, layout, PWL_LENGTHS.get(name, 100.0))
         place(top, driver_cell(layout, "driver", False), DRIVER_ORIGIN)
         drain_on_met1(top, layout)
 
