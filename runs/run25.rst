@@ -76,18 +76,64 @@ Round  run22     run25
 12     297       320
 13     201       274
 14     188       214
+15     186       156
+16     161       152
 ====== ========= =========
 
-Each round stands 3 to 27% above run22's, except the eleventh. The
-fifteenth round ran on one thread for over 40 minutes, where run22's last
-rounds took about 12 minutes each.
+Rounds 1 to 10 and 12 to 14 stand 3 to 27% above run22's, and the
+eleventh and the last two below. The last two rounds ran mostly on one
+thread for over an hour together (run22's last rounds took about 12
+minutes each), and the stage ended with 152 router violations in its
+report (run22: 157), in 216 minutes. With the route
+unclean its antenna repair waited, and check_antennas counted 542 nets over
+the ratio on the detailed route (run22 ended, after all its stages, with
+1,297 by sign-off). The route-box stage then found the same 542 and put
+2,269 diodes on them before its further call, which was running when this
+record was written.
+
+GDS antenna check on the detailed route
+---------------------------------------
+
+The detailed route stage's database was streamed to GDS in a scratch folder
+(``write_def``, then ``scripts/stream_gds.py`` as the final stage calls it,
+without fill) and measured by ``scripts/gds_antenna.py`` (4 jobs, 4
+threads: 253 s, 1.76 GB per job), and ``scripts/antenna_names.tcl`` named
+the gates. It found 1,854 failing gates (292 met1, 148 met2, 1,336 met3,
+56 met4, 2 met5, 20 via4) on 1,826 gate polygons.
+
+=============================================== ==========
+Failing gates                                   Count
+=============================================== ==========
+check_antennas also rates the pin over its      1,792
+limit
+check_antennas rates the pin under its limit    16
+No input pin of the instance rated on that      46
+layer by check_antennas
+=============================================== ==========
+
+The 62 that only the GDS shows fall into two groups, each with one ratio
+and a limit of 11,600, the PWL's last value, which needs 22.5 um2 of
+joined diffusion:
+
+- 17,564.78 on met4 at ``u_band_table.u_bank0.u_macro/addr0[5]``
+  (``net11136``, 4,787 by check_antennas), ``u_bank1.u_macro/addr1[8]``
+  (``net11265``, 856) and six flops at the north edge, among them
+  ``u_crossing.clk_ready_q``: nets far apart that the GDS joins into one.
+- 59,587.38 on met4 and 883.12 on via4 at ten port buffers (buf_2, such
+  as ``_80932_`` and ``_80943_``) at the north and south edges.
+
+Such a shared ratio with a supply-sized diffusion points at shapes that
+join these nets to a large net in the GDS (a short left by the router, or
+a pin shape on datatype 16 that the check counts as metal); which it is
+was not traced. The measurement of ``mcs_eco``'s GDS at
+``pointer_value[21]/SCE`` may be of the same kind, since the ECO leaves
+more shorts than the base, but that has not been shown.
 
 Not measured
 ------------
 
-The build stopped with the session before the stage's report. Nothing of
-run25 after the fourteenth detailed round is measured: the antenna count
-on the detailed route, the route-box stage's diodes, the hold stage,
-sign-off, the GDS antenna check and the ECO. The GDS check has run at full
-size only on the global route stage's database streamed to GDS (cells and
-macros without signal wires): 0 violations, 384 s on one core, 1.05 GB.
+Nothing of run25 after the detailed route stage is measured: the further
+routing call and its diodes, the route repair and hold stages, the final
+database and GDS, sign-off, and the ECO. The GDS check has not run on a
+final GDS of either revision. No layout picture is committed, since there
+is no final database.

@@ -110,3 +110,4 @@ run24,route_hold,-0.451,-1.096,0.036,,,,49674,386249,14,main at e4d3077 on run22
 run24,signoff,-0.430,-1.114,0.036,,,,49674,386249,,SIGNOFF OPEN with 22 checks passed; clock-pin slew 302 ps with 1655 pins over 150 ps (1661 in run23); hold met in func and shift at every corner (+0.187 ss +0.055 tt +0.036 ff); 77 router violations; 6 DRC; 17 LVS shorts; 1297 antenna nets; register paths -0.179 ns; worst the rst_n bypass bound; adopted
 run24-eco,eco,-0.443,-1.789,0.035,,,,49867,,68,mcs_eco on run24's base (ECO stage of 7b27eb6): SIGNOFF OPEN with 22 checks passed (lock not applicable in the second checkout); lane-0 selects sized after the first route (5 to mux2_8; 1 to mux2_4); u_lane0.seek_q[8] -0.133 ns; worst the rst_n bypass bound at -0.443 ns; register paths -0.218 ns; 108 instances added and 0 moved; 166 router violations; 18 DRC; 46 LVS shorts; 1270 antenna nets; 69 slew and 0 capacitance pins; R8 holds (worst dout 25.94 fF on the kit's rules); adopted with its base
 run25,route_global,-0.862,-17.872,-0.042,0,2915096,54,49674,386249,30,main at 42ac29f from synthesis on a new machine: repair_antennas on the global routes (diode_2; 5 iterations; 30% margin) took its count from 3086 to 19 with 3947 jumpers and 4334 diodes; before repair -3.355 ns with 2349 slew and 58 capacitance violations as in run22
+run25,route_detail,,,,,,,49674,386249,216,sixteen rounds on 12 threads: router violations by round 115887 79896 74720 19820 8114 4843 3572 2906 2031 1738 528 320 274 214 156 152 and 152 in the report; 542 nets over the antenna ratio by check_antennas; GDS antenna check on its database streamed in a scratch folder: 1854 failing gates (1792 also over by check_antennas)

@@ -59,7 +59,7 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 
 ## Build in progress: run25
 
-Run run25 (`runs/run25.rst`) is the build of main's flow from synthesis at commit 42ac29f on a new machine, the first with antenna repair in the route stages. It had reached the fifteenth detailed-routing round when its record was written, so it has no final database, GDS or sign-off and is not adopted. Its global-route stage took the repair's own count of antenna violations on the estimate from 3,086 to 19 with 3,947 jumpers and 4,334 diodes, and left setup at -0.862 ns (run22 -0.910 ns) and hold at -0.042 ns (run22 +0.045 ns) on that estimate. Its detailed rounds stood 3 to 27% above run22's in all but one (214 after the fourteenth against 188). A measurement of the GDS of `mcs_eco` from a clean build of 0ddf3c5 read a met1 side ratio of 537 against 400 at `pointer_value[21]/SCE`, which sign-off's LEF-based antenna check does not see; `make check-gds-antenna` and `make eco-gds-antenna` now measure that on each revision's GDS, but not yet on run25's.
+Run run25 (`runs/run25.rst`) is the build of main's flow from synthesis at commit 42ac29f on a new machine, the first with antenna repair in the route stages. It had reached the route-box stage's further routing call when its record was written, so it has no final database, GDS or sign-off and is not adopted. Its global-route stage took the repair's own count of antenna violations on the estimate from 3,086 to 19 with 3,947 jumpers and 4,334 diodes, and left setup at -0.862 ns (run22 -0.910 ns) and hold at -0.042 ns (run22 +0.045 ns) on that estimate. Its detailed routing ended with 152 router violations (run22 157) and 542 nets over the antenna ratio by `check_antennas` (run22 ended with 1,297 after all its stages); the route-box stage put 2,269 diodes on those nets before its further call, which was running when this was written. The GDS check on the detailed route's database, streamed in a scratch folder, found 1,854 failing gates; `check_antennas` rates 1,792 of them over the limit too, and the other 62 (two SRAM address pins, six north-edge flops and ten port buffers) share two ratios with a supply-sized diffusion, which points at shapes that join them to a large net in the GDS, not traced (`runs/run25.rst`). A measurement of the GDS of `mcs_eco` from a clean build of 0ddf3c5 read a met1 side ratio of 537 against 400 at `pointer_value[21]/SCE`, which sign-off's LEF-based antenna check does not see; `make check-gds-antenna` and `make eco-gds-antenna` now measure that on each revision's GDS, but not yet on run25's.
 
 ## Latest build: run24, with its ECO
 
