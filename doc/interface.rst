@@ -28,8 +28,9 @@ other domain and the abort of a crossing request in flight.
 
 ``rst_n`` clears the control state of the ``clk`` domain: the queue, the
 dependency matrix, the pricing pipeline, the offer, the completion queue and
-credits, the head-valid bit, every register of the register bank and the
-intake-enable bit. The contents of the extent map, band table and seek table
+credits, the head-valid bit, every register of the register bank (``CONTROL``
+to ``REJECTED`` then read 0, except the queue-empty bit of ``STATUS``, which
+reads 1) and the intake-enable bit. The contents of the extent map, band table and seek table
 macros survive it. Queued commands are discarded without completion records.
 
 ``axi_rst_n`` clears the AXI4-Lite slave and its side of the crossing. The
@@ -339,9 +340,7 @@ Offset  Name             Type Fields
 0x5000  SEEK_TABLE       RW   256 words: offset 0x5000 + address * 4; writes go to both copies
 ======= ================ ==== =============================================================
 
-Unlisted bits read as 0, and the two low address bits are ignored. The RW
-registers and the counters read 0 after ``rst_n`` until they are written or
-count again. Register
+Unlisted bits read as 0, and the two low address bits are ignored. Register
 writes take effect in the ``clk`` domain before the write response.
 ``ACCEPTED`` counts every command taken on the command port, rejected ones
 included, and ``REJECTED`` those rejected at intake. A ``GEOMETRY`` value with
