@@ -115,27 +115,17 @@ if {$violations_in == 0} {
   exit
 }
 
-# With box repair off, go on routing the routed database in a further call, and repair antennas once it is clean
+# With box repair off, go on routing the routed database in a further call
 # The router's own rounds end at route_detail_iterations. In run run20 they fell from 2,637 to 1,705, 687 and 192 in
 # the last four, spread over the die (57 at the EM0/EM1 mouth). A further call on the routed wires took them to 90,
 # and a second call from there to 178 (run run21), so one call is made, and the stage keeps the best database that it
-# has seen: the input, or a call's result that lowered the count.
+# has seen: the input, or a call's result that lowered the count. No diodes go in ahead of the call, since diodes
+# put on the routed wires can leave a neighbour's pin without an access point (DRT-1231), which stops the router.
 set route_more_calls 1
 if {!$box_repair} {
   set best $violations_in
   file copy -force $out/violations.txt $out/box_violations.txt
   write_db $out/${design}_box.odb
-
-  # Diodes on the routed wires ahead of the call, whose rounds route them in with the rest
-  # The detailed rounds repair antennas only on a clean route, and the call is made because the route is not.
-  set antenna_nets [check_antennas -report_file $out/more_antenna_before.rpt]
-  puts "box: $antenna_nets nets over the antenna ratio before the further call"
-  if {$antenna_nets} {
-    set cells_before [llength [$block getInsts]]
-    repair_antennas $antenna_diode_cell -iterations 1 -ratio_margin 30
-    check_placement -verbose
-    puts "box: [expr {[llength [$block getInsts]] - $cells_before}] diodes inserted on the routed wires"
-  }
   for {set call 1} {$call <= $route_more_calls} {incr call} {
     set count [route_detail_rounds more_${call}_]
     puts "box: further routing, call $call: $best router violations before, $count after"
