@@ -101,11 +101,18 @@ end
 # antenna_check's limit is its ratio plus a factor times each diode layer's area on the net, and a factor of 0 skips
 # every net with that layer. No such line keeps the PWL's flat start and then rises, so it would hold every net with
 # diffusion to the first ratio; evaluate_nets measures the same areas and lets the limit follow the PWL exactly.
-# The LEF gives no ratio past the last point, so the last ratio holds there: lower than carrying the last slope
-# on, it passes nothing that either reading would fail.
+# Past the last point the limit follows the line through the last two points. Each of the kit's PWLs rises on one
+# line from its third point to its last, at 22.5 um2 of diffusion (met1 to met5: 2600 + 400 per um2), and only a
+# supply net joins more: tens of thousands of um2, with the gates that cells and macros tie to it. Held at the last
+# ratio, the supply nets would fail at those gates.
 def pwl_expression(pwl)
   first_d, first_r = pwl[0]
-  text = pwl[-1][1].to_s
+  last_d, last_r = pwl[-1]
+  text = last_r.to_s
+  if pwl.size > 1
+    before_d, before_r = pwl[-2]
+    text = "#{last_r} + (DIFF - #{last_d}) * #{(last_r - before_r) / (last_d - before_d)}"
+  end
   pwl.each_cons(2).reverse_each do |(d1, r1), (d2, r2)|
     slope = (r2 - r1) / (d2 - d1)
     text = "DIFF <= #{d2} ? #{r1} + (DIFF - #{d1}) * #{slope} : (#{text})"
@@ -176,7 +183,7 @@ end
 # Checks in process order
 # Each evaluation after a new connection extracts the whole stack again, so one evaluation covers a metal and its
 # cut. A net is measured only if it has a gate, and its diffusion only if a ratio is above the lowest limit of the
-# PWL, which keeps the power nets out of the measurement.
+# PWL.
 previous = licon
 STAGES.each do |metal, _, _, cut, _, _|
   connect(previous, metals[metal])

@@ -23,6 +23,10 @@ WIRE_TOP = 1.14
 # Wire lengths whose met1 ratios, 2700 and 2800, lie either side of the PWL at the driver's drain
 PWL_LENGTHS = {"i_pwl_below": 372.9, "j_pwl_above": 386.8}
 
+# Wire lengths whose met1 ratios, 13,100 and 16,100, lie either side of the line through the PWL's last two points
+# at 30 um2 of diffusion (14,600), and both above the last point's ratio (11,600)
+LINE_LENGTHS = {"k_line_below": 1821.5, "l_line_above": 2239.3}
+
 # The driver sits west of the victim with its drain contact at the wire's height
 DRIVER_ORIGIN = db.DVector(-3.0, 0.745)
 
@@ -62,6 +66,16 @@ def driver_cell(layout, name, source_contact, tap=False):
     return cell
 
 
+def wide_diffusion_cell(layout):
+    # 30 um2 of diffusion (6 x 5 um) without a gate, contacted where the driver's drain is
+    cell = layout.create_cell("wide_diffusion")
+    draw(cell, layout, DIFF, -4.7, -4.35, 1.3, 0.65)
+    draw(cell, layout, LICON, 0.93, 0.24, 1.1, 0.41)
+    draw(cell, layout, LI1, 0.87, 0.17, 1.16, 0.48)
+    draw(cell, layout, MCON, 0.93, 0.24, 1.1, 0.41)
+    return cell
+
+
 def place(top, cell, origin):
     top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(origin)))
 
@@ -92,6 +106,12 @@ def build(name, folder):
         # The drain's 0.374 um2 puts the met1 limit at 2749.5, between the two PWL cases' ratios
         victim_wire(top, layout, PWL_LENGTHS.get(name, 100.0))
         place(top, driver_cell(layout, "driver", False), DRIVER_ORIGIN)
+        drain_on_met1(top, layout)
+
+    elif name in LINE_LENGTHS:
+        # Past the PWL's last point the limit follows the line through its last two points
+        victim_wire(top, layout, LINE_LENGTHS[name])
+        place(top, wide_diffusion_cell(layout), DRIVER_ORIGIN)
         drain_on_met1(top, layout)
 
     elif name == "c_diffusion_on_met2":
@@ -141,7 +161,7 @@ def build(name, folder):
 
 
 CASES = ["a_long_wire", "b_diffusion_on_met1", "c_diffusion_on_met2", "d_short_wire", "e_source_drain", "f_tap",
-         "g_mcon", "h_pin", "i_pwl_below", "j_pwl_above"]
+         "g_mcon", "h_pin", "i_pwl_below", "j_pwl_above", "k_line_below", "l_line_above"]
 
 
 def main():

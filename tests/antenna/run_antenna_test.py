@@ -27,6 +27,8 @@ EXPECTED = {
     "h_pin": {"met1"},
     "i_pwl_below": set(),
     "j_pwl_above": {"met1"},
+    "k_line_below": set(),
+    "l_line_above": {"met1"},
 }
 
 
