@@ -24,7 +24,7 @@ export ROUTE_SETUP
 export HOLD_SETUP
 export PLACE_SETUP
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair route_hold final ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair route_clean route_hold final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
 	check-sdc check-reset-bypass check-floorplan check-place check-floorplan-bad early
 
@@ -122,15 +122,22 @@ route_box: route_detail
 route_repair: route_box
 	@$(STAMP) $(OUT)/route/repair.stamp --name route_repair $(ECHO) detail: repair: routed: repaired: \
 		--inputs $(OUT)/route/$(DESIGN)_box.odb $(OUT)/route/box_violations.txt flow/lib/route_repair.tcl flow/lib/routed.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
-		--outputs $(OUT)/route/$(DESIGN)_repaired.odb \
+		--outputs $(OUT)/route/$(DESIGN)_repaired.odb $(OUT)/route/repaired_violations.txt $(OUT)/route/repaired_report.txt \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_box.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/repair.log flow/lib/route_repair.tcl
 
+# Route the nets that the remaining violations cite again, with every other net's wires held
+route_clean: route_repair
+	@$(STAMP) $(OUT)/route/clean.stamp --name route_clean $(ECHO) clean: eco_route: \
+		--inputs $(OUT)/route/$(DESIGN)_repaired.odb $(OUT)/route/repaired_violations.txt $(OUT)/route/repaired_report.txt flow/lib/route_clean.tcl flow/lib/held_route.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN)_clean.odb $(OUT)/route/clean_violations.txt $(OUT)/route/clean_entries.txt \
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_repaired.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/clean.log flow/lib/route_clean.tcl
+
 # Hold repair by delay cells on the extracted route, their nets routed with every other net's wires held
-route_hold: route_repair
+route_hold: route_clean
 	@$(STAMP) $(OUT)/route/hold.stamp --name route_hold $(ECHO) hold: held: eco_route: \
-		--inputs $(OUT)/route/$(DESIGN)_repaired.odb flow/lib/route_hold.tcl flow/lib/hold_delay.tcl flow/lib/held_route.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/routed.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(HOLD_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--inputs $(OUT)/route/$(DESIGN)_clean.odb flow/lib/route_hold.tcl flow/lib/hold_delay.tcl flow/lib/held_route.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/routed.tcl flow/lib/reroute.tcl $(ROUTE_SETUP) $(HOLD_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_hold.odb \
-		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_repaired.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/hold.log flow/lib/route_hold.tcl
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_clean.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/hold.log flow/lib/route_hold.tcl
 
 # Fill, final database, DEF and GDS
 KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \

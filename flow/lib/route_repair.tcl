@@ -29,8 +29,39 @@ close $handle
 if {![string is integer -strict $violations]} {
   error "repair: $out/box_violations.txt holds no count"
 }
+# Name the router report of the stage's output and its count, for the clean stage
+# Passed through, the output is the route-box stage's, whose report is its further call's if that lowered the count.
+proc write_report_name {report count} {
+  global out
+  set handle [open $out/repaired_report.txt w]
+  puts $handle [file tail $report]
+  close $handle
+  set handle [open $out/repaired_violations.txt w]
+  puts $handle $count
+  close $handle
+}
+proc box_report {count} {
+  global out
+  set name [string trim [read [set handle [open $out/report.txt]]]]
+  close $handle
+  if {[file exists $out/more_1_violations.txt] && [file exists $out/more_1_report.txt]} {
+    set more [string trim [read [set handle [open $out/more_1_violations.txt]]]]
+    close $handle
+    set detail [string trim [read [set handle [open $out/violations.txt]]]]
+    close $handle
+    if {$more == $count && $count < $detail} {
+      set name [string trim [read [set handle [open $out/more_1_report.txt]]]]
+      close $handle
+    }
+  }
+  if {[count_violations $out/$name] != $count} {
+    error "repair: $out/$name lists [count_violations $out/$name] violations, where the route-box stage kept $count"
+  }
+  return $out/$name
+}
 if {$violations > 0 && !$repair_with_violations} {
   puts "repair: the route has $violations router violations, so repair waits for a clean route"
+  write_report_name [box_report $violations] $violations
   file copy -force $::env(STAGE_IN) $out/${design}_repaired.odb
   exit
 }
@@ -74,7 +105,9 @@ puts "repair: $rerouted nets to route again"
 check_incremental_route [end_incremental_route $out/repair_congestion.rpt] {the routed repair}
 
 # Route the changed nets, and repair antennas again
-route_detail_rounds repair_
+set count [route_detail_rounds repair_]
+write_report_name [string trim [read [set handle [open $out/repair_report.txt]]]] $count
+close $handle
 
 # Save, then measure again
 global_connect

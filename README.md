@@ -196,7 +196,7 @@ You need the `signoff` command (the project's sign-off tool, installed on the bu
 | `make xcheck` | Four-state Icarus simulation: no control output is unknown after reset |
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make final` | The flow on to the clock tree, global routing with repair on its estimate and antenna repair (jumpers and diodes) on its routes, detailed routing and a further routing call, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), hold repair by delay cells on the extracted route with the changed nets routed and every other wire held (`route_hold`), fill, the final database, DEF, netlist and GDS |
+| `make final` | The flow on to the clock tree, global routing with repair on its estimate and antenna repair (jumpers and diodes) on its routes, detailed routing and a further routing call, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), the nets that the router's remaining violations cite routed again with every other net's wires held (`route_clean`, kept only if that lowers the count), hold repair by delay cells on the extracted route with the changed nets routed and every other wire held (`route_hold`), fill, the final database, DEF, netlist and GDS |
 | `make signoff` | `make final`, then side by side: the scan-shift check, the reset-bypass proof and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load`, and the GDS antenna check of each revision (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
 | `make check-gds-antenna` | Partial antenna ratios of the base's final GDS against the technology LEF's limits, with the metal and gates inside every cell and macro, each metal on the nets that the layers up to it make, the limit past the PWL's last point following the line of its last segment (`scripts/gds_antenna.py`; `eco-gds-antenna` checks `mcs_eco`'s GDS). The report gives each failing gate's layer, ratio, limit and location |
 | `make antenna-test` | Runs the GDS antenna check on twelve small layouts with known verdicts and on eight broken runs that it must refuse |
