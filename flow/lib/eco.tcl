@@ -15,6 +15,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
 
+# Twelve legalizations for a new cell that meets a clock tree's wire, against the held route's six
+# A new cell on a clock tree's li1 or met1 wire has that clock net routed again. The ECO's cells stand in the crowded
+# rooms by the seek copies, where after six legalizations run run24's ECO left three dout buffers and five diodes on
+# clock wires; its latest-clocked reference register of the rst_n bound (entry_home[24]) came 13 ps later than the
+# base's. The ECO legalizes with only the clock trees' wires counted, so the rounds end once no cell meets one.
+set place_clear_rounds 12
+
 set mux_cell sky130_fd_sc_hd__mux2_2
 set select_cell sky130_fd_sc_hd__and3b_4
 set flop_cell sky130_fd_sc_hd__sdfrtp_4
@@ -632,11 +639,37 @@ proc dout_loads {name} {
 # read at 23.47 fF against sign-off's 27.66, while the kit's rules read 27.66. The bar leaves 1.56 fF for the
 # routes of the later rounds, which measure again.
 set dout_buffer_ff 26.0
+# Remove the given new cells that still meet a clock tree's li1 or met1 wire, and return the others
+# For diodes: a diode there would have the clock net routed again, and the pin that it was for goes without.
+proc drop_on_clock_wires {cells} {
+  global added
+  set bins [bin_boxes [lmap box [low_wire_boxes] {expr {[lindex $box 5] ? $box : [continue]}}]]
+  set kept {}
+  set dropped [dict create]
+  foreach inst $cells {
+    set nets [nets_on_cell $bins $inst]
+    if {[dict size $nets]} {
+      puts "eco: [$inst getName] still meets the clock wires of [join [dict keys $nets] {, }], so it is removed"
+      dict set dropped [$inst getName] 1
+    } else {
+      lappend kept $inst
+    }
+  }
+  set added [lmap inst $added {expr {[dict exists $dropped [$inst getName]] ? [continue] : $inst}}]
+  foreach name [dict keys $dropped] {
+    odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+  }
+  return $kept
+}
+
 # Legalize new or resized cells where they free the fewest held wires, and route the nets that changed since the
 # signatures before with every other net's wires held
-proc place_and_route {cells before name} {
+proc place_and_route {cells before name {drop_on_clock 0}} {
   global rerouted
   legalize_clear_of_wires $cells eco 1
+  if {$drop_on_clock} {
+    set cells [drop_on_clock_wires $cells]
+  }
   foreach net [route_held [clear_changed $before] $cells $name] {
     if {$net ni $rerouted} {
       lappend rerouted $net
@@ -742,7 +775,7 @@ for {set round 1} {1} {incr round} {
   if {![llength $diodes]} {
     break
   }
-  place_and_route $diodes $before antenna_$round
+  place_and_route $diodes $before antenna_$round 1
 }
 dict for {net pins} $violators {
   puts "eco: [$net getName] still breaks the antenna rule at [pin_list $pins]"
