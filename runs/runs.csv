@@ -111,3 +111,9 @@ run24,signoff,-0.430,-1.114,0.036,,,,49674,386249,,SIGNOFF OPEN with 22 checks p
 run24-eco,eco,-0.443,-1.789,0.035,,,,49867,,68,mcs_eco on run24's base (ECO stage of 7b27eb6): SIGNOFF OPEN with 22 checks passed (lock not applicable in the second checkout); lane-0 selects sized after the first route (5 to mux2_8; 1 to mux2_4); u_lane0.seek_q[8] -0.133 ns; worst the rst_n bypass bound at -0.443 ns; register paths -0.218 ns; 108 instances added and 0 moved; 166 router violations; 18 DRC; 46 LVS shorts; 1270 antenna nets; 69 slew and 0 capacitance pins; R8 holds (worst dout 25.94 fF on the kit's rules); adopted with its base
 run25,route_global,-0.862,-17.872,-0.042,0,2915096,54,49674,386249,30,main at 42ac29f from synthesis on a new machine: repair_antennas on the global routes (diode_2; 5 iterations; 30% margin) took its count from 3086 to 19 with 3947 jumpers and 4334 diodes; before repair -3.355 ns with 2349 slew and 58 capacitance violations as in run22
 run25,route_detail,,,,,,,49674,386249,216,sixteen rounds on 12 threads: router violations by round 115887 79896 74720 19820 8114 4843 3572 2906 2031 1738 528 320 274 214 156 152 and 152 in the report; 542 nets over the antenna ratio by check_antennas; GDS antenna check on its database streamed in a scratch folder: 1854 failing gates (1792 also over by check_antennas)
+run25,route_box,,,,,,,49674,386249,54,further call on the detailed route's wires (a3858f0): router violations by round 152 152 152 150 150 146 146 146 146 146 143 129 98 97 97 97 9; at 42ac29f the same call after 2269 diodes stopped with DRT-1231 in its sixth round at 1794
+run25,route_repair,-0.459,-7.111,-0.235,,,,49674,386249,2,extraction of the route-box database: register paths -0.448 ns (candidate_kind[41] to offer_index[0]); 499 slew and 2 capacitance pins; 9 router violations so the route passes through
+run25,route_clean,,,,,,,49674,386249,15,held routes of the 14 nets that the 9 violations cite then 19 and 27 left 11 each time so the input stands
+run25,route_hold,-0.458,-2.323,0.024,,,,49674,386249,28,23 dlygate4sd1_1 (worst endpoint entry_home[186]/SCD at -0.235 ns); 17 on held wires and none on a clock tree's; held routes of 81 98 and 108 nets left 23 16 and 6 router violations; the last kept; second pass found none under 20 ps
+run25,signoff,-0.449,-2.378,0.023,,,,49666,,,SIGNOFF FAIL (the pending DRC row names the base's drc which now passes) with 22 checks passed; 10 router violations; 0 DRC; 7 LVS shorts; 543 antenna nets; register paths -0.266 ns; removal in shift -0.032 ns; hold met at every corner (+0.023 ff); 510 slew and 2 capacitance pins at ss; clock-pin slew 304 ps with 1744 pins over 150 ps; GDS antenna check 1784 failing gates all also over by check_antennas; not adopted (run24 stays adopted)
+run25-eco,eco,-0.492,-7.446,0.023,,,,49867,,106,mcs_eco on run25's base (ECO stage of caf1cc2): SIGNOFF OPEN with 23 checks passed; worst u_select.transfer_q to u_lane0.prefetch_target_q[7] through base nets that its held routes routed again (net13421 408.8 fF; net1527 297.0 fF); reset bypass -0.446 ns; 119 instances added and 0 moved; 292 router violations; 23 DRC; 80 LVS shorts; 540 antenna nets; 580 slew and 1 capacitance pins; removal -0.029 ns; R8 holds (worst dout 25.70 fF); six diodes removed from clock wires and one dout buffer left on one; not adopted (run24 stays adopted)

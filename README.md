@@ -2,9 +2,9 @@
 
 Miyazaki-MCS is the media cache scheduler of an SMR drive controller SoC, built as one hard block (level `mcs`) on sky130hd (sky130_fd_sc_hd) at 75 MHz. It takes host reads and writes and firmware destage moves on a 96-bit command port, resolves each one against a two-way extent map of the media cache, holds up to `QUEUE_DEPTH` (24) candidates with a dependency matrix, prices them from the latest head position with four lanes that read a seek-profile table, and issues the cheapest eligible one on a 64-bit issue port. Firmware loads the tables and reads status over AXI4-Lite on its own clock. Eight SRAM macros hold the extent map (four 512x32), the band write pointers (two 512x32) and two copies of the seek profile (256x32).
 
-![Routed block](runs/run24.png)
+![Routed block](runs/run25.png)
 
-The picture is the final database of run run24 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. Run20's picture is `runs/run20.png`, and `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Run23's picture is `runs/run23.png`, and run22's, before any hold delay cell, `runs/run22.png`. Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
+The picture is the final database of run run25 (`scripts/layout_png.py`): met2 in blue, met3 in red, met4 in green, the macros hatched grey, with rails, straps, met1 and cell outlines left out so that the routing's density shows. The extent-map row is above (EM0 to EM3 from the west), the band tables at the west and east ends below, the seek copies between them, and the routed logic in the bands and channels. No route crosses a macro. North is up. Run20's picture is `runs/run20.png`, and `runs/run20-mouth.png` draws the mouth of the EM0/EM1 pair channel (x 560 to 960 um, y 450 to 900 um). Run24's picture is `runs/run24.png`, run23's `runs/run23.png`, and run22's, before any hold delay cell, `runs/run22.png`. Earlier pictures, with every layer drawn: run16's `runs/run16.png`, run15's `runs/run15.png`, run8's `runs/run8.png`, release 1.0's (run6) `runs/run6.png`.
 
 ## RTL freeze and outline
 
@@ -57,11 +57,28 @@ Revision `mcs_eco` (the write-pricing ECO, `eco/`) is built on the same routed b
 | Seek copies' `dout` loads (R8) | 27.56 fF | 15 of 128 pins over, worst 37.89 fF (`make eco-dout-load`) |
 | Sign-off (`--release`) | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed: setup -4.682 ns, hold +0.009 ns, power 118.97 mW, IR 0.537%, 909 router violations, 186 DRC results, 114 LVS shorts (33 more than the base, on the ECO's rerouted nets), 921 slew pins; the base's open items stand in this revision too (`runs/release-1.0.rst`) |
 
-## Build in progress: run25
+## Latest build: run25, with its ECO (not adopted)
 
-Run run25 (`runs/run25.rst`) is the build of main's flow from synthesis at commit 42ac29f on a new machine, the first with antenna repair in the route stages. It had reached the route-box stage's further routing call when its record was written, so it has no final database, GDS or sign-off and is not adopted. Its global-route stage took the repair's own count of antenna violations on the estimate from 3,086 to 19 with 3,947 jumpers and 4,334 diodes, and left setup at -0.862 ns (run22 -0.910 ns) and hold at -0.042 ns (run22 +0.045 ns) on that estimate. Its detailed routing ended with 152 router violations (run22 157) and 542 nets over the antenna ratio by `check_antennas` (run22 ended with 1,297 after all its stages); the route-box stage put 2,269 diodes on those nets before its further call, which was running when this was written. The GDS check on the detailed route's database, streamed in a scratch folder, found 1,854 failing gates; `check_antennas` rates 1,792 of them over the limit too, and the other 62 (two SRAM address pins, six north-edge flops and ten port buffers) share two ratios with a supply-sized diffusion, which points at shapes that join them to a large net in the GDS, not traced (`runs/run25.rst`). A measurement of the GDS of `mcs_eco` from a clean build of 0ddf3c5 read a met1 side ratio of 537 against 400 at `pointer_value[21]/SCE`, which sign-off's LEF-based antenna check does not see; `make check-gds-antenna` and `make eco-gds-antenna` now measure that on each revision's GDS, but not yet on run25's.
+Run run25 (`runs/run25.rst`) is the build of main's flow from synthesis on a new machine: the antenna repair on the global routes (commit 42ac29f) up to the detailed route, then the flow of commit 9a4e660 from the route-box stage on (its further routing call without diodes ahead of it, then the new clean stage), made by `FLOW_CPUS=0-12 make final`, `make signoff-base SIGNOFF_FLAGS=--record` and `make signoff-eco SIGNOFF_FLAGS=--record` at commit caf1cc2 (the ECO's twelve legalizations off the clock wires). The route-box stage's further call took the detailed route from 152 router violations to 9; the clean stage's held routes of their nets left 11 each time, so it kept its input; the hold stage put 23 delay cells on. **Neither revision is signed off.** The base's sign-off is SIGNOFF FAIL with 22 checks passed, the failure being the pending DRC row, which then named both revisions while the base's DRC is clean; that row now names `mcs_eco` alone, and the base was not signed off again after the change. `mcs_eco`'s sign-off is SIGNOFF OPEN with 23 checks passed; open: routing, antenna, DRC, LVS, slack, clocks, electrical.
 
-## Latest build: run24, with its ECO
+| Target | Limit | run24 | `mcs_eco` on run24 | run25 | `mcs_eco` on run25 |
+|---|---|---|---|---|---|
+| Router violations (sign-off) | none | 77 | 166 | 10 (8 met1, 2 met2 shorts) | 292 (248 met1 and met2 shorts, 15 met4 shorts, 28 spacing, 1 cut; four with VDD) |
+| DRC results, LVS shorts | none | 6, 17 | 18, 46 | 0, 7 | 23 (6 m1.2, 10 m2.2, 3 m2.7, 1 m3.2, 3 m4.2), 80 |
+| Antenna nets (sign-off); failing gates in the GDS check | none | 1,297; not measured | 1,270; not measured | 543; 1,784, each also over by `check_antennas` | 540; 1,764, each also over by `check_antennas` |
+| Setup at ss, `func` | not negative | -0.430 ns (reset bypass bound); register paths -0.179 ns | -0.443 ns (reset bypass bound); register paths -0.218 ns | -0.449 ns (reset bypass bound, its reference register `entry_home[793]` clocked at 4.897 ns); register paths -0.266 ns (`candidate_kind[15]` to `offer_index[0]`) | -0.492 ns (`u_select.transfer_q` to `u_lane0.prefetch_target_q[7]`, +0.130 ns in the base, through two base nets that the ECO routed again: `net13421` now 408.8 fF, `net1527` 297.0 fF with 1.29 ns of delay; 38 endpoints, 7.446 ns in all); reset bypass -0.446 ns; register paths into `offer_index[0]` -0.347 ns |
+| Hold, every corner and mode | not negative | met (+0.036 ns at ff) | met (+0.035 ns at ff) | met: +0.023 ns at ff, +0.031 ns at tt, +0.044 ns at ss | met: +0.023 ns at ff, +0.023 ns at tt, +0.026 ns at ss |
+| `rst_n` removal in `shift` | not negative | -0.091 ns at ss | -0.089 ns at ss | -0.032 ns at ss (5 endpoints; -0.005 ns at tt) | -0.029 ns at ss (5 endpoints; -0.003 ns at tt) |
+| Clock-pin slew at tt | 150 ps | 302 ps (1,655 pins over) | 302 ps (1,650 pins over) | 304 ps (1,744 pins over) | 304 ps (1,741 pins over) |
+| Port-register spread, func | 0.5 ns | 0.622 ns | 0.626 ns | 0.614 ns | 0.621 ns |
+| Slew / capacitance pins at ss | none | 58 / 1 | 69 / 0 | 510 / 2 (worst `u_copy0` `wmask0[3]` 1.698 ns, then a diode's pin, `ANTENNA_2219/DIODE`, 1.647 ns) | 580 / 1 (worst `wire5715/A` 2.004 ns) |
+| Power | reported | 117.71 mW | 118.04 mW | 117.77 mW | 118.20 mW |
+| ECO instances added, moved | 150, 300 | | 108, 0 | | 119 by sign-off's count (42 diodes besides), 0 |
+| Seek copies' `dout` loads (R8) | 27.56 fF | | worst 25.94 fF | | none over (worst 25.70 fF at `u_copy1` `dout1[14]`) |
+
+The base's route is the cleanest this block has had, with 543 antenna nets against 1,297, and the GDS check finds no failure on it that `check_antennas` does not also rate. Four base figures are worse than run24's, each traced to the global-route stage's antenna repair or to the clock tree's arrival, and none repaired in this build (a repair needs the global-route stage again and the five hours of detailed routing after it): 510 slew pins against 58, since the stage puts its 4,334 diodes on after its electrical repair; 1,744 clock pins over 150 ps against 1,655, with 80 of those diodes on 66 of the nets that feed clock pins; register paths at -0.266 ns against -0.179 ns, the launch register clocked 1.15 ns after the capture register; and the reset bypass bound at -0.449 ns against -0.430 ns, its reference register clocked 18 ps later. Shift-mode removal improved from -0.091 to -0.032 ns. In `mcs_eco` the ECO's own cells end with slack (+0.182 ns at its worst cell by the flow's reading, where run24's ended at -0.129 ns), six diodes that still met clock wires after twelve legalizations were removed, and the shift-mode removal is better than run23's; but one `dout` buffer (`eco_dout_buffer_dout_32`) still stood on a gated clock net after twelve legalizations, so that net was routed again, and the held routes on this denser base left 204, 113, 89, 34 and 226 router violations on the nets of its successive routes (86 on its first route in run24). Sign-off reads 292 router violations, 23 DRC results and 80 LVS shorts, one of them to VDD, and the base nets that the ECO freed and routed again came out long, so a base path through two of them is its worst setup path. Run25 is therefore recorded and not adopted: against the figures that the write-pricing revision must keep (run23's), `mcs_eco`'s setup, router violations, DRC results and LVS shorts are worse, and so are four base figures against run24's. The adopted build stays run24, below. What run25 shows for the next build: the global-route antenna repair takes the nets over the ratio from 1,297 to 543 and the further routing call then reaches 9 router violations, but the diodes must go in before that stage's electrical repair and off the clock nets, and the ECO's held routes are next to try the widen rounds that the hold stage uses (its three routes here left 23, 16 and 6 violations).
+
+## Adopted build: run24, with its ECO
 
 Run run24 (`runs/run24.rst`) is run23's build carried on from the route repair stage by the flow of commit e4d3077 (the base) and 7b27eb6 (the ECO; the commits between them leave the base's stages as they were). The hold stage (`route_hold`) now places its delay cells where they free the fewest held wires and none of a clock tree's, and its widen rounds keep clock nets held (`flow/lib/held_route.tcl`); the ECO keeps its cells off the clock trees' wires, measures the seek copies' `dout` nets with the kit's maximum extraction rules (as sign-off's ss corner does), and after its first route extracts the route and sizes each of its cells whose output misses setup or carries an edge over 0.675 ns to the smallest larger size that clears both (`flow/lib/eco.tcl`). Run23 (`runs/run23.rst`) was run22's build (`runs/run22.rst`, the build of main's flow from synthesis at commit 65c335f) with the first hold stage (commit 3f8c1dd). Run24 was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 8 threads on run23's build folder, then `make signoff-base SIGNOFF_FLAGS=--record`, and `make signoff-eco SIGNOFF_FLAGS=--record` at commit 7b27eb6. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 22 (its lock check was not applicable in the second checkout that built it, and passes in the main one), each with the same seven items open.
 
@@ -175,12 +192,12 @@ Closed: the specification (`doc/plan.rst` with the routing budget, `doc/interfac
 
 Open, each with its figure in `signoff/pending` and the run records (figures of run8 unless a later run's are given):
 
-- Routing. In run22 sixteen detailed rounds leave 157 router violations and the further call 81 (77 by sign-off: 41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face), with 1,297 antenna nets, 6 DRC results and 17 LVS shorts; its global route has no overflow. Run24's hold stage leaves that route as it was by sign-off's count (77 router violations, 6 DRC results, 17 LVS shorts, 1,297 antenna nets). In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. Antenna repair runs on the global routes and ahead of the further routing call since commit 42ac29f (run run25, not yet complete), and the repair after routing still waits for a clean route. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
-- Timing. In run24 the register paths miss setup by 0.179 ns at ss (`candidate_kind[15]` to `offer_index[0]`; 0.173 ns in run23, whose re-routed clock leaf delayed the capture), the reset bypass path misses its 10 ns bound by 0.430 ns (the input delay counts from a register clocked at 4.879 ns), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.091 ns at ss; hold is met at every corner and mode in both revisions. In `mcs_eco` on run24's base setup misses by 0.443 ns at ss on the reset bypass bound (the ECO's own seek path through `eco_seek_mux_0_8`, which missed by 0.920 ns on run23's base, is at -0.133 ns), against -0.437 ns on run22's base; its register paths miss by 0.218 ns. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
-- Clocks. In run24 clock-pin slew is 302 ps at tt (1,655 pins over 150 ps, as in run22) and the func port registers spread by 0.622 ns (`lookup_band[9]` early); the shift spread is met (0.802 ns). In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
+- Routing. In run25 the route-box stage's further call takes the detailed route from 152 router violations to 9 (10 by sign-off: 8 met1 and 2 met2 shorts, 6 at the south end of the EM0/EM1 mouth, 3 at x 1,500 um, y 1,244 um, and one that the hold stage's held route left), with no DRC result and 7 LVS shorts; the clean stage's held routes of the cited nets left 11 each time, so it keeps its input. The antenna repair on the global routes leaves 543 nets over the ratio (1,297 in run22), and the repair after routing still waits for a clean route: diodes on the routed wires ahead of the further call stopped the router (DRT-1231), and diodes with a held route reopened the route in a trial. In run22 sixteen detailed rounds leave 157 router violations and the further call 81 (77 by sign-off: 41 at the south end of the EM0/EM1 mouth, 36 at the east end of EM1's north face), with 1,297 antenna nets, 6 DRC results and 17 LVS shorts; its global route has no overflow. Run24's hold stage leaves that route as it was by sign-off's count (77 router violations, 6 DRC results, 17 LVS shorts, 1,297 antenna nets). In run21 the route-box stage's further routing call leaves 90 router violations (84 by sign-off), with 1,421 antenna nets, 10 DRC results and 12 LVS shorts; run20's own rounds had ended at 192 (180 by sign-off, 57 at the EM0/EM1 mouth), since global placement holds that mouth to 20% of the density. In run16 detailed routing stopped at 1,052 violations (996 by sign-off, 724 of them at the EM0/EM1 pair-channel mouth), with 1,494 antenna nets, 188 DRC results and 95 LVS shorts; run15, on the same placement, stopped at 799 (755). In run8 the global route leaves 129 overflow in 32 gcells, and detailed routing stops at 1,022 violations (970 by sign-off), two thirds of them at the mouth of the EM0/EM1 pair channel among the queue's `entry_lba` comparators. Runs run4, run5, run6 and run8 each ended there (639, 845, 908 and 1,022 violations); neither the box repair after routing (run5) nor spreading the cells there before global routing (run8) helped, and firmer derates, everywhere or only there, multiply the global overflow (closure trials, second set): the bands lack horizontal tracks at their worst cuts, so the next attempt has to shorten the nets that cross them, from the floorplan. Repair with rerouting on the unconverged route (run9) lowered the violations to 632 (589 by sign-off) but cost 3.5 ns of setup. A compact placement (run10) shortened the global route's wire from 10.07 to 8.96 m and took its setup from -1.252 to -0.878 ns, but the detailed router's violations stayed two to three times run8's in every round (26,697 against 8,805 after the sixth), on the same comparators, which it had gathered above the lane channel: wherever the overlap comparators reach about 30% cell area the router fails, and the global router does not see it, at the flow's derates or at firmer ones. Antennas, DRC and LVS follow the route. Run12's tree and slew repair (branch, not merged) ended at 624 violations (595 by sign-off) on run5's placement. Runs run13 and run14 on the same placement ended at 2,061 and 1,477.
+- Timing. In run25 the register paths miss setup by 0.266 ns at ss (`candidate_kind[15]` to `offer_index[0]`, the launch register clocked 1.15 ns after the capture register), the reset bypass path misses its 10 ns bound by 0.449 ns (its reference register `entry_home[793]` clocked at 4.897 ns), and five registers miss the shift-mode removal of `rst_n` by up to 0.032 ns at ss; hold is met at every corner and mode. 510 pins are over the slew limit at ss and 2 over capacitance, since the global-route stage's diodes come after its electrical repair. In run24 the register paths miss setup by 0.179 ns at ss (`candidate_kind[15]` to `offer_index[0]`; 0.173 ns in run23, whose re-routed clock leaf delayed the capture), the reset bypass path misses its 10 ns bound by 0.430 ns (the input delay counts from a register clocked at 4.879 ns), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.091 ns at ss; hold is met at every corner and mode in both revisions. In `mcs_eco` on run24's base setup misses by 0.443 ns at ss on the reset bypass bound (the ECO's own seek path through `eco_seek_mux_0_8`, which missed by 0.920 ns on run23's base, is at -0.133 ns), against -0.437 ns on run22's base; its register paths miss by 0.218 ns. In run20 setup misses by 2.613 ns at ss (79 endpoints, 26.98 ns in all), `rst_n` recovery in `func` is met (the reset nets are kept from the tree stage's repair), and six issue-unit registers miss the shift-mode removal of `rst_n` by up to 0.304 ns at ss, since no shift-mode repair runs after routing. Setup missed by 2.053 ns at ss in run16 (2.282 ns in run15, 3.243 ns in run8, 4.545 ns in release 1.0), with 87 endpoints, and `rst_n` recovery by 0.074 ns, whose cause is a repair buffer on the reset net: run18 (branch `skew-cap`) kept repair off that net and met it (+0.063 ns), but its skew cap cost 0.9 ns of setup. In run8: the queue entry's field, launched late by its gated tree, goes through the lane comparison and the running minimum spread over 1,300 um of the south band. Anchoring the queue next to the select shortened that path by a third but tripled the overflow. `rst_n` misses its 10 ns func bound by 0.075 ns, since the port's 5.3 ns input delay counts from a register clocked near the 4.59 ns mean arrival (4.82 ns), which leaves the input buffer and the wire to the synchronizer 0.35 ns under the bound. Repair after routing waits for a clean route: run9 showed that on this route it lengthens the nets that it reroutes. Run12 met the `rst_n` recovery with a register tree 0.26 ns shorter, but lost 1.7 ns of setup on the select (branch, not merged). Useful skew on the select's registers, built into the global-route stage on branch `useful-skew`, gained 0.28 ns at sign-off on run13's tree in one pass (run14) and 0.68 ns on run8's global route in three passes in a scratch session; the register that stays worst, `u_select.candidate_index[22]`, is in the running minimum's loop, which skew cannot shorten.
+- Clocks. In run25 clock-pin slew is 304 ps at tt (1,744 pins over 150 ps; 80 of the global-route stage's diodes sit on 66 of the nets that feed clock pins) and the func port registers spread by 0.614 ns. In run24 clock-pin slew is 302 ps at tt (1,655 pins over 150 ps, as in run22) and the func port registers spread by 0.622 ns (`lookup_band[9]` early); the shift spread is met (0.802 ns). In run20 clock-pin slew is 1,098 ps at tt (1,802 pins over 150 ps), the port registers spread by 0.622 ns in `func` and 2.688 ns in `shift` (useful skew put `u_select.final_index_q[4]` 2.7 ns after the mean), and the `axi_clk` root's repeater drives a detoured 683 fF net. Clock-pin slew was 742 ps at tt in run16 (724 ps in run15, 716 ps in run8), and the shift-mode port spread 1.922 ns (1.731 ns in run15), since useful skew put a select register 1.9 ns after the mean. In run8 too: each queue entry's gated tree spans 3,000 to 3,350 um. Gate cloning and tighter clock splits did not cure it without doubling the skew, and no option of the tree builder reaches the gated nets, whose leaves it stops at 15 sinks over about 780 x 155 um; leaf buffers of the project's own on the clock nets that span over 200 um took the pins over 150 ps from 1,234 to 20 on the tree's placement parasitics, for 1,612 buffers and 0.46 ns more skew; in the tree stage, copies of each spread leaf's own buffer left 46 pins over at sign-off (311 ps, run12), but neither form is in main's flow, since both put the gated branches later (clock trials); a tree structure of its own (trunk and local taps) is not built, nor the non-default clock rule. The port registers spread by 1.723 ns in shift (func now meets its 0.5 ns).
 - R8 holds on run24's base (worst 25.94 fF, `make eco-dout-load`), with the ECO now measuring the `dout` nets on the kit's maximum extraction rules: a try on the platform's single rule file left `u_copy1` `dout0[18]` at 27.66 fF by sign-off (`runs/run24.rst`). It held on run23's (24.68 fF) and run22's (25.41 fF). It did not hold on run20's or run21's base: the ECO's route there leaves three and one seek-copy `dout` pins over 27.56 fF (33.61 and 30.44 fF at `u_copy1` `dout0[10]`, `make eco-dout-load`), where on run16's base (run17) none was over (26.57 fF). It was closed on run8's base: with the ECO of commit 5272f41, which measures each `dout` net on its own route and buffers those over 24.0 fF at their pins, sign-off's extraction reads no seek-copy `dout` pin over 27.56 fF at any corner (worst 24.90 fF by `make eco-dout-load`; 7 pins over with run8's own ECO) with 146 instances, 116 by sign-off's count (run eco-r8c). With the select chain of commit 340cdb5 (trial ecot3) R8 still holds (worst 25.36 fF) and the ECO adds no capacitance miss of its own, but its incremental route still lengthens some base nets that it routes again (worst slew pin 2.556 ns) and left one met1 short to VDD (run eco-r8). R10 (pin access on the row-end macros) waits for a clean route.
 - The scan stage dropped every scan flop from its floorplan region, so the queue cluster held only the queue's clock gates from scan insertion until commit 4354966, which keeps membership and drops the cluster; the placement is the same either way, since neither the placer nor the legalizer acted on that region.
-- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the hold stage times the slow and fast corners only (sign-off also times tt, which has stood between them), and its held route can leave router violations on the nets that it routes (one on run24's, which sign-off's router check does not list); the nets that a held route frees and routes again can couple onto their neighbours, and nothing measures that before sign-off (in run24 the widen rounds' `net11425` took the register path 3.4 ps later); the ECO's diodes and `dout` buffers can still stand on a clock tree's wires after six legalizations (the clock nets under them are then routed again); the ECO's sizing can not shorten a select's output that the route detours, and a select at its largest size stays as it is; after `replace_cell`, OpenROAD's worst-slack figure read -13.66 ns in a scratch session in which no path was under -1 ns, so the ECO's sizing reads each output pin's own slack and never that figure; the SPEF of every corner comes from the one nominal extraction rule set; the GDS antenna check names no net or instance (the GDS carries no names, so it reports each failing gate's location), checks the partial ratios only (the technology LEF has no cumulative rule), counts shapes that only touch as joined, and can pass a pin that `check_antennas` flags where a cell's layout joins diffusion that its LEF leaves out (9 of 4,030 pin-layer ratios on ORFS's gcd read lower than OpenROAD's).
+- Known weaknesses: two of the band table's forwarding slots are not exercised by any test; the bench's settle window for an arrival into a busy queue covers depths up to 36 only; the ordering models leave out the items that `doc/plan.rst` lists; a reset between a move's two beats is specified but not sent by any bench run; two mutants survive in the base: the AXI read preference after `axi_rst_n`, and, since run22's netlist, bit 20 of the seek table's write data stuck at 1 at the second seek copy's `din0`, which no base test can observe, since the base reads the second copy only through the lanes, which take the read half (bits 15:0), and firmware reads the first copy (`rtl/mcs_seek_table.sv`, `rtl/mcs_lane.sv`) and a band-table mutant survives in the ECO bench; the scan-shift check assumes that a lockup latch adds no cycle; the write-pricing run checks no offer within 23 cycles of a CONTROL write; the hold stage times the slow and fast corners only (sign-off also times tt, which has stood between them), and its held route can leave router violations on the nets that it routes (six by the router's count on run25's; sign-off lists one short that the route-box stage's report did not have, `net6143` with `net7871`); the nets that a held route frees and routes again can couple onto their neighbours, and nothing measures that before sign-off (in run24 the widen rounds' `net11425` took the register path 3.4 ps later); a `dout` buffer of the ECO can still stand on a clock tree's wires after twelve legalizations (one in run25's ECO, whose clock net was then routed again; a diode that does is removed); the ECO's held routes on run25's base left 292 router violations by sign-off, and the base nets that they free can come out long (run25's worst ECO path); the ECO's sizing can not shorten a select's output that the route detours, and a select at its largest size stays as it is; after `replace_cell`, OpenROAD's worst-slack figure read -13.66 ns in a scratch session in which no path was under -1 ns, so the ECO's sizing reads each output pin's own slack and never that figure; the SPEF of every corner comes from the one nominal extraction rule set; the GDS antenna check reports each failing gate's location (the GDS carries no names; `scripts/antenna_names.tcl` names the instance, pin and net there from the final database), checks the partial ratios only (the technology LEF has no cumulative rule), counts shapes that only touch as joined, and can pass a pin that `check_antennas` flags where a cell's layout joins diffusion that its LEF leaves out (9 of 4,030 pin-layer ratios on ORFS's gcd read lower than OpenROAD's).
 - Figures through the SRAMs rest on their typical-only Liberty views with a 10% derate and are estimates, as is the macros' power.
 
 ## Using the repository
