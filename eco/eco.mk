@@ -39,7 +39,8 @@ ECO_BASE ?= $(OUT)/route/$(DESIGN)_hold.odb
 # One diode round, as each took 6 to 8 minutes on the run3 base (run eco-held)
 ECO_ROUTE_ITERATIONS ?= 16
 ECO_ANTENNA_ROUNDS ?= 1
-ECO_THREADS ?= 4
+# Eight threads: the ECO's held routes took 106 minutes on four in run25, and its clean-up route adds up to three more
+ECO_THREADS ?= 8
 eco-final: eco-synth
 	@$(STAMP) $(ECO_OUT)/final/stamp --name eco_final --echo eco: detail: \
 		--inputs $(ECO_BASE) flow/lib/eco.tcl flow/lib/names.tcl flow/lib/eco_route.tcl flow/lib/eco_wires.tcl flow/lib/held_route.tcl flow/lib/hold_delay.tcl flow/lib/routed.tcl flow/lib/reroute.tcl $(HOLD_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \

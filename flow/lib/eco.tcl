@@ -31,6 +31,117 @@ set high_buffer sky130_fd_sc_hd__buf_2
 set flop_name u_lane0.write_pricing
 set diode_cell sky130_fd_sc_hd__diode_2
 
+# The router violations that the ECO's held routes leave, each as the list of net names that it cites
+# Each held route reports the violations on the nets that it routed, against held wires or among themselves; a later
+# route of a net replaces what the earlier reports said of it. On run25's base the ECO's routes left 204, 113, 89, 34,
+# 226, 9 and 0 on their nets, none routed again for them, and sign-off counted 292 router violations against the
+# base's 10 (80 LVS shorts against 7). The clean-up route below works from this list.
+set eco_entries {}
+proc report_entries {report} {
+  set entries {}
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      lappend entries [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+    }
+  }
+  close $handle
+  if {[llength $entries] != $count} {
+    error "eco: $report has $count violations but [llength $entries] source lines"
+  }
+  return $entries
+}
+# The violations that stand after a held route: the earlier ones that cite none of its nets, and its report's
+proc after_route {entries routed report} {
+  set names [dict create]
+  foreach net $routed {
+    dict set names [$net getName] 1
+  }
+  set kept {}
+  foreach entry $entries {
+    set cited 0
+    foreach name $entry {
+      if {[dict exists $names $name]} {
+        set cited 1
+        break
+      }
+    }
+    if {!$cited} {
+      lappend kept $entry
+    }
+  }
+  return [concat $kept [report_entries $report]]
+}
+rename route_held route_held_once
+proc route_held {nets cells name {tag eco} {widen_rounds 0}} {
+  global eco_entries out
+  set routed [route_held_once $nets $cells $name $tag $widen_rounds]
+  set eco_entries [after_route $eco_entries $routed $out/held_$name/drc.rpt]
+  puts "eco: [llength $eco_entries] router violations stand on the ECO's routes after $name"
+  return $routed
+}
+
+# Route again, with every other net held, the nets that the violations on the ECO's routes cite, freeing the held
+# nets that the new route's violations cite for up to eco_clean_widen more routes; keep the result only if it leaves
+# fewer violations, and otherwise put the earlier wires back. A clock tree's net stays held, as in the clean stage.
+# The base's hold stage took its violations from 23 to 16 and 6 so on run25's route.
+set eco_clean_widen 2
+proc clean_eco_route {} {
+  global eco_entries eco_clean_widen out rerouted
+  set block [ord::get_db_block]
+  set clocks [dict create]
+  foreach net [clock_nets] {
+    dict set clocks $net 1
+  }
+  set nets {}
+  set seen [dict create]
+  foreach entry $eco_entries {
+    foreach name $entry {
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: a held route's report cites net $name, which the database does not have"
+      }
+      if {![$net isSpecial] && ![dict exists $clocks $net]} {
+        lappend nets $net
+      }
+    }
+  }
+  set count [llength $eco_entries]
+  puts "eco: clean-up, $count router violations on the ECO's routes cite [llength $nets] nets to route again"
+  if {![llength $nets]} {
+    return
+  }
+  set entries $eco_entries
+  set routed [route_held $nets {} clean eco $eco_clean_widen]
+  if {[llength $eco_entries] < $count} {
+    foreach net $routed {
+      if {$net ni $rerouted} {
+        lappend rerouted $net
+      }
+    }
+    puts "eco: clean-up kept, [llength $routed] nets routed, $count router violations before and [llength $eco_entries] after"
+    return
+  }
+  set names [lmap net $routed {$net getName}]
+  set wiring [read_def_wiring $out/held_clean/patched.def $names]
+  foreach net $routed {
+    if {[dict exists $wiring [$net getName]] && [llength [dict get $wiring [$net getName]]]} {
+      put_wiring $net [dict get $wiring [$net getName]]
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set eco_entries $entries
+  puts "eco: clean-up left [llength $eco_entries] router violations against $count, so the earlier wires stand"
+}
+
 # Find an instance by its netlist name, whose brackets the database keeps escaped
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
@@ -479,6 +590,9 @@ foreach {lane port} $lane_ports {
   }
 }
 puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
+
+# Clean up the ECO's routes before the last dout rounds, which measure the nets as they then stand
+clean_eco_route
 
 # Size up each cell of the ECO whose output path misses setup, or whose output net carries a slow edge
 # Lane 0's selects stand by the seek copy's high dout pins, far from where the lane's path leaves the macro net, so
