@@ -591,9 +591,6 @@ foreach {lane port} $lane_ports {
 }
 puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
 
-# Clean up the ECO's routes before the last dout rounds, which measure the nets as they then stand
-clean_eco_route
-
 # Size up each cell of the ECO whose output path misses setup, or whose output net carries a slow edge
 # Lane 0's selects stand by the seek copy's high dout pins, far from where the lane's path leaves the macro net, so
 # their outputs are long: on run23's base eco_seek_mux_0_8, a mux2_2, drove 167.7 fF with 1.35 ns of slew at ss, on
@@ -895,6 +892,9 @@ dict for {net pins} $violators {
   puts "eco: [$net getName] still breaks the antenna rule at [pin_list $pins]"
 }
 puts "eco: added [llength $added] cells, [counted_added] of them other than diodes"
+
+# Clean up the ECO's routes before the last dout rounds, which measure the nets as they then stand
+clean_eco_route
 
 # Measure the dout nets again once the diodes are in, and buffer those that later reroutes lengthened
 # In the trial on run8's base, rerouting round the diodes raised eight dout nets that had stood under the bar to 24.0
