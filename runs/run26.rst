@@ -1,5 +1,5 @@
 Run run26: repair on run25's routed database (trial, not adopted), and the ECO's clean-up route on run25's base
-===========================================================================================================
+===============================================================================================================
 
 Run run26 is a trial of the route-repair stage on run25's route: the
 stages up to and including the route-box stage are run25's (the build
@@ -106,3 +106,25 @@ leaves hundreds of violations on the nets that it changes. The four base
 figures need the global-route stage again, with its diodes before its
 electrical repair and none on clock nets, and the detailed route after
 it. The bypass sizing belongs there too, before routing.
+
+Global-route trial: the antenna repair first
+--------------------------------------------
+
+The change that run25's record names for the next build was tried on
+run25's clock-tree database in a second checkout, as the global-route
+stage (``flow/trials/route_global_antenna_first.tcl``, 7 CPUs):
+``repair_antennas`` right after the first global route, the diodes on the
+clock trees' nets taken off, the electrical and timing repairs after it,
+the ``rst_n`` path sized (``flow/trials/port_path.tcl``), and a second
+antenna repair at the end. The first repair's ten iterations went from
+3,246 violations on the global routes to 39, with 3,004, 1,067, 586 and
+363 diodes in its passes; 100 of the diodes stood on the clock trees'
+nets and were taken off. The next resizer command, ``repair_design``,
+then stopped with ``EST-0104`` (inconsistent parasitics state), with the
+diodes destroyed through the database, through the timer's
+``delete_instance``, and with the block routed again from scratch after
+the repair (before repair: -3.713 ns, 3,775 slew pins on the estimate).
+So in one OpenROAD session the resizer can not follow
+``repair_antennas``; the diodes have to come from a session of their own
+(written to the database and the block routed again in the next), which
+was not tried.

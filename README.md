@@ -78,6 +78,12 @@ Run run25 (`runs/run25.rst`) is the build of main's flow from synthesis on a new
 
 The base's route is the cleanest this block has had, with 543 antenna nets against 1,297, and the GDS check finds no failure on it that `check_antennas` does not also rate. Four base figures are worse than run24's, each traced to the global-route stage's antenna repair or to the clock tree's arrival, and none repaired in this build (a repair needs the global-route stage again and the five hours of detailed routing after it): 510 slew pins against 58, since the stage puts its 4,334 diodes on after its electrical repair; 1,744 clock pins over 150 ps against 1,655, with 80 of those diodes on 66 of the nets that feed clock pins; register paths at -0.266 ns against -0.179 ns, the launch register clocked 1.15 ns after the capture register; and the reset bypass bound at -0.449 ns against -0.430 ns, its reference register clocked 18 ps later. Shift-mode removal improved from -0.091 to -0.032 ns. In `mcs_eco` the ECO's own cells end with slack (+0.182 ns at its worst cell by the flow's reading, where run24's ended at -0.129 ns), six diodes that still met clock wires after twelve legalizations were removed, and the shift-mode removal is better than run23's; but one `dout` buffer (`eco_dout_buffer_dout_32`) still stood on a gated clock net after twelve legalizations, so that net was routed again, and the held routes on this denser base left 204, 113, 89, 34 and 226 router violations on the nets of its successive routes (86 on its first route in run24). Sign-off reads 292 router violations, 23 DRC results and 80 LVS shorts, one of them to VDD, and the base nets that the ECO freed and routed again came out long, so a base path through two of them is its worst setup path. Run25 is therefore recorded and not adopted: against the figures that the write-pricing revision must keep (run23's), `mcs_eco`'s setup, router violations, DRC results and LVS shorts are worse, and so are four base figures against run24's. The adopted build stays run24, below. What run25 shows for the next build: the global-route antenna repair takes the nets over the ratio from 1,297 to 543 and the further routing call then reaches 9 router violations, but the diodes must go in before that stage's electrical repair and off the clock nets, and the ECO's held routes are next to try the widen rounds that the hold stage uses (its three routes here left 23, 16 and 6 violations).
 
+### After run25: the ECO's clean-up route, and two repair trials (`runs/run26.rst`)
+
+The ECO now ends its held routes with a clean-up route (commits 4f137d8 and 33983ae): the nets that the violations standing on its routes cite are routed again with every other net held, with two widen rounds, and the result is kept only if it leaves fewer. `make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit 33983ae (`ECO_THREADS` 8) was started on run25's base and did not finish: its machine was replaced mid-run and the build folder went with it, so no figure of the clean-up route on the full ECO is on record. A scratch run of the clean-up alone on run25's ECO database (3 threads) took the 447 violations standing on 409 nets to 255, 178 and 70 in its three routes and kept the last.
+
+Two repairs of run25's base were tried and left out of the flow (`runs/run26.rst`). Repair on the routed database, with 9 router violations standing (`flow/trials/route_repair_held.tcl`): routed by the full router it stood at 2,819 violations after nine rounds, 1,329 of them in one tile at the EM0/EM1 mouth; with the spread boxes held from the repair and the changed nets routed held, it left 259, and its extraction read setup -0.540 ns and 510 slew pins (register paths from -0.448 to -0.150 ns). The antenna repair ahead of the global-route stage's electrical repair (`flow/trials/route_global_antenna_first.tcl`): the resizer stopped with `EST-0104` after `repair_antennas` in the same session, in all three forms tried. So the four base figures of run25 that are worse than run24's stand, and the base's targets above remain open.
+
 ## Adopted build: run24, with its ECO
 
 Run run24 (`runs/run24.rst`) is run23's build carried on from the route repair stage by the flow of commit e4d3077 (the base) and 7b27eb6 (the ECO; the commits between them leave the base's stages as they were). The hold stage (`route_hold`) now places its delay cells where they free the fewest held wires and none of a clock tree's, and its widen rounds keep clock nets held (`flow/lib/held_route.tcl`); the ECO keeps its cells off the clock trees' wires, measures the seek copies' `dout` nets with the kit's maximum extraction rules (as sign-off's ss corner does), and after its first route extracts the route and sizes each of its cells whose output misses setup or carries an edge over 0.675 ns to the smallest larger size that clears both (`flow/lib/eco.tcl`). Run23 (`runs/run23.rst`) was run22's build (`runs/run22.rst`, the build of main's flow from synthesis at commit 65c335f) with the first hold stage (commit 3f8c1dd). Run24 was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 8 threads on run23's build folder, then `make signoff-base SIGNOFF_FLAGS=--record`, and `make signoff-eco SIGNOFF_FLAGS=--record` at commit 7b27eb6. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 22 (its lock check was not applicable in the second checkout that built it, and passes in the main one), each with the same seven items open.
