@@ -24,7 +24,7 @@ export ROUTE_SETUP
 export HOLD_SETUP
 export PLACE_SETUP
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_global route_detail route_box route_repair route_clean route_hold final ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_diodes route_global route_detail route_box route_repair route_clean route_hold final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
 	check-sdc check-reset-bypass check-floorplan check-place check-floorplan-bad early
 
@@ -97,12 +97,20 @@ cts: place_detail
 			$(OPENROAD) -log $(OUT)/cts/clock_$$corner.rpt scripts/clock_report.tcl || exit 1; \
 	done
 
-# Global routing on met1 to met5
-route_global: cts
-	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: \
-		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_global.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl flow/lib/useful_skew.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+# The first global route, and diodes on it ahead of any repair
+GLOBAL_TCL := flow/lib/global_common.tcl flow/lib/route_rounds.tcl flow/lib/reroute.tcl flow/lib/held_route.tcl flow/lib/eco_wires.tcl
+route_diodes: cts
+	@$(STAMP) $(OUT)/route/diodes.stamp --name route_diodes $(ECHO) route: \
+		--inputs $(OUT)/cts/$(DESIGN).odb flow/lib/route_diodes.tcl $(GLOBAL_TCL) $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN)_diodes.odb \
+		-- env STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/diodes.log flow/lib/route_diodes.tcl
+
+# Global routing on met1 to met5, with the repairs
+route_global: route_diodes
+	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: port_path: \
+		--inputs $(OUT)/route/$(DESIGN)_diodes.odb flow/lib/route_global.tcl $(GLOBAL_TCL) flow/lib/useful_skew.tcl flow/lib/port_path.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN)_global.odb \
-		-- env STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_diodes.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
 
 # Detailed routing with antenna repair
 route_detail: route_global

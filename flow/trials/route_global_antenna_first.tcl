@@ -1,7 +1,7 @@
 # Trial, outside the flow: the global-route stage with its antenna repair ahead of the electrical repair, the
 # diodes taken off the clock trees' nets, and the rst_n path sized for the bypass bound
 # Not part of make final. It ran as the route_global stage (flow/lib/route_global.tcl's place, with
-# flow/lib/held_route.tcl and flow/lib/eco_wires.tcl among its inputs, and this folder's port_path.tcl then in flow/lib) on run
+# flow/lib/held_route.tcl and flow/lib/eco_wires.tcl and flow/lib/port_path.tcl among its inputs) on run
 # run25's clock-tree database, on 7 CPUs (runs/run26.rst, "Global-route trial"). The first antenna repair's ten
 # iterations went from 3,246 violations to 39 with 3,004, 1,067, 586 and 363 diodes in its passes, and 100 diodes were
 # taken off the clock trees' nets; the next resizer command, repair_design, then stopped with EST-0104 (inconsistent
@@ -14,7 +14,7 @@ source $::env(FLOW_DIR)/lib/route_rounds.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
 source $::env(FLOW_DIR)/lib/useful_skew.tcl
 source $::env(FLOW_DIR)/lib/held_route.tcl
-source $::env(FLOW_DIR)/trials/port_path.tcl
+source $::env(FLOW_DIR)/lib/port_path.tcl
 set out $::env(STAGE_OUT)
 
 # Scale the kit's layer capacitances for the global-route estimate

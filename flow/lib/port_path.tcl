@@ -1,4 +1,5 @@
-# Trial, outside the flow: sizing of the cells on the worst path from an input port (used by flow/trials/route_global_antenna_first.tcl)
+# Sizing of the cells on the worst path from an input port (the global-route stage, and the trial
+# flow/trials/route_global_antenna_first.tcl)
 
 # The worst path's slack from a port at the slow corner, in ns
 proc port_path_slack {port} {
