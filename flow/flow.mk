@@ -24,7 +24,7 @@ export ROUTE_SETUP
 export HOLD_SETUP
 export PLACE_SETUP
 
-.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_diodes route_global route_detail route_box route_repair route_clean route_hold final ci-flow \
+.PHONY: kit synth floorplan scan place_global place_repair place_detail place cts route_diodes route_global route_antennas route_detail route_box route_repair route_clean route_hold final ci-flow \
 	scan-shift scan-shift-placed scan-shift-bad \
 	check-sdc check-reset-bypass check-floorplan check-place check-floorplan-bad early
 
@@ -109,11 +109,18 @@ route_diodes: cts
 route_global: route_diodes
 	@$(STAMP) $(OUT)/route/global.stamp --name route_global $(ECHO) route: port_path: \
 		--inputs $(OUT)/route/$(DESIGN)_diodes.odb flow/lib/route_global.tcl $(GLOBAL_TCL) flow/lib/useful_skew.tcl flow/lib/port_path.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
-		--outputs $(OUT)/route/$(DESIGN)_global.odb \
+		--outputs $(OUT)/route/$(DESIGN)_timed.odb \
 		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_diodes.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/global.log flow/lib/route_global.tcl
 
+# The global route again, and diodes on the nets that the repairs changed
+route_antennas: route_global
+	@$(STAMP) $(OUT)/route/antennas.stamp --name route_antennas $(ECHO) route: \
+		--inputs $(OUT)/route/$(DESIGN)_timed.odb flow/lib/route_antennas.tcl $(GLOBAL_TCL) $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
+		--outputs $(OUT)/route/$(DESIGN)_global.odb \
+		-- env STAGE_IN=$(OUT)/route/$(DESIGN)_timed.odb STAGE_OUT=$(OUT)/route $(OPENROAD) -log $(OUT)/route/antennas.log flow/lib/route_antennas.tcl
+
 # Detailed routing with antenna repair
-route_detail: route_global
+route_detail: route_antennas
 	@$(STAMP) $(OUT)/route/detail.stamp --name route_detail $(ECHO) detail: \
 		--inputs $(OUT)/route/$(DESIGN)_global.odb flow/lib/route_detail.tcl flow/lib/route_rounds.tcl $(ROUTE_SETUP) $(LIB_TCL) $(FLOW_SDC) $(FUNC_SDC) $(KIT_VIEWS) \
 		--outputs $(OUT)/route/$(DESIGN).odb $(OUT)/route/violations.txt \

@@ -51,23 +51,9 @@ global_route -start_incremental
 pad_cells
 detailed_placement
 check_incremental_route [end_incremental_route $out/congestion_timing.rpt] repair_timing
-estimate_parasitics -global_routing
 
-# Repair antennas on the nets that the repairs changed, the clock trees' nets left bare (global_common.tcl)
-repair_global_antennas second
-estimate_parasitics -global_routing
-write_guides $out/$design.guide
-
-# Save
+# Save for the antenna stage (route_antennas.tcl), which repairs the antennas of the nets that the repairs changed in a
+# session of its own: run run27's first form of this stage ran repair_antennas here, after the resizer, and OpenROAD
+# stopped with a segmentation fault after the incremental route of the timing repair.
 global_connect
-write_db $out/${design}_global.odb
-
-# Report timing on the routed estimate
-set report $out/global.rpt
-estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -corner fast -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts "route: wns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, tns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
-puts "route: hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
-report_design_area
+write_db $out/${design}_timed.odb
