@@ -11,6 +11,21 @@ source $::env(FLOW_DIR)/lib/global_common.tcl
 set out $::env(STAGE_OUT)
 
 open_global_stage
+
+# repair_antennas names its diodes ANTENNA_1, ANTENNA_2 and on from 1 in each session, and on a name that the block
+# already holds it gets no instance and stops with a segmentation fault (run run27: in setDiodeLoc, at the first diode
+# of this stage, with the diode stage's 5,259 diodes named so). Those take the prefix diode_first_ here.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match "ANTENNA_*" $name]} {
+    if {![$inst rename "diode_first_$name"]} {
+      error "route: could not rename $name"
+    }
+    incr renamed
+  }
+}
+puts "route: $renamed diodes of the diode stage renamed"
 route_and_check $out/congestion_repaired.rpt
 repair_global_antennas second
 write_guides $out/$design.guide
