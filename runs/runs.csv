@@ -117,3 +117,6 @@ run25,route_clean,,,,,,,49674,386249,15,held routes of the 14 nets that the 9 vi
 run25,route_hold,-0.458,-2.323,0.024,,,,49674,386249,28,23 dlygate4sd1_1 (worst endpoint entry_home[186]/SCD at -0.235 ns); 17 on held wires and none on a clock tree's; held routes of 81 98 and 108 nets left 23 16 and 6 router violations; the last kept; second pass found none under 20 ps
 run25,signoff,-0.449,-2.378,0.023,,,,49666,,,SIGNOFF FAIL (the pending DRC row names the base's drc which now passes) with 22 checks passed; 10 router violations; 0 DRC; 7 LVS shorts; 543 antenna nets; register paths -0.266 ns; removal in shift -0.032 ns; hold met at every corner (+0.023 ff); 510 slew and 2 capacitance pins at ss; clock-pin slew 304 ps with 1744 pins over 150 ps; GDS antenna check 1784 failing gates all also over by check_antennas; not adopted (run24 stays adopted)
 run25-eco,eco,-0.492,-7.446,0.023,,,,49867,,106,mcs_eco on run25's base (ECO stage of caf1cc2): SIGNOFF OPEN with 23 checks passed; worst u_select.transfer_q to u_lane0.prefetch_target_q[7] through base nets that its held routes routed again (net13421 408.8 fF; net1527 297.0 fF); reset bypass -0.446 ns; 119 instances added and 0 moved; 292 router violations; 23 DRC; 80 LVS shorts; 540 antenna nets; 580 slew and 1 capacitance pins; removal -0.029 ns; R8 holds (worst dout 25.70 fF); six diodes removed from clock wires and one dout buffer left on one; not adopted (run24 stays adopted)
+run27,route_diodes,,,,0,,,49674,386249,8,main at 5f74038 from synthesis on a new machine: the first global route (9.27 m; no layer overflow; 3 gcells over on the 2D grid) and repair_antennas ahead of any repair: 3246 to 37 violations in ten iterations with 5358 diodes; 99 diodes on the clock trees' nets taken off
+run27,route_global,,,,0,,,49674,386249,44,main at 56df8d6: before repair -3.680 ns with 3824 slew and 64 capacitance violations (run25 -3.355 ns; 2349; 58); setup repair ended at -2.183 ns (u_copy0 addr0[5]); rst_n path sized -0.876 to -0.839 ns (buf_6; mux2_2); 135 hold buffers; the first form (repair_antennas after the resizer) stopped with a segmentation fault
+run27,route_antennas,-2.489,-352.518,0.017,0,,,49674,386249,3,main at 1330c45: the diode stage's diodes renamed first (the first form crashed in repair_antennas on their names); 2731 to 8 violations with 2568 diodes and 92 taken off the clock trees' nets; 212 slew and 4 capacitance violations; 7735 diodes in all (run25 4334); worst u_select.transfer_q to u_copy0 addr0[5]; detailed route not finished in the session

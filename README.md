@@ -84,6 +84,10 @@ The ECO now ends its held routes with a clean-up route (commits 4f137d8 and 3398
 
 Two repairs of run25's base were tried and left out of the flow (`runs/run26.rst`). Repair on the routed database, with 9 router violations standing (`flow/trials/route_repair_held.tcl`): routed by the full router it stood at 2,819 violations after nine rounds, 1,329 of them in one tile at the EM0/EM1 mouth; with the spread boxes held from the repair and the changed nets routed held, it left 259, and its extraction read setup -0.540 ns and 510 slew pins (register paths from -0.448 to -0.150 ns). The antenna repair ahead of the global-route stage's electrical repair (`flow/trials/route_global_antenna_first.tcl`): the resizer stopped with `EST-0104` after `repair_antennas` in the same session, in all three forms tried. So the four base figures of run25 that are worse than run24's stand, and the base's targets above remain open.
 
+### Run27: the global route in three sessions, diodes ahead of the repairs (`runs/run27.rst`, up to the global route)
+
+Main's flow now lays the global route in three sessions (commits 5f74038, 56df8d6 and 1330c45): a diode stage (`route_diodes`) repairs antennas on the first global route ahead of any repair and takes the diodes on the clock trees' nets off; the global-route stage (`route_global`) routes again and repairs with the diodes in place, and sizes the `rst_n` port buffer and bypass mux; an antenna stage (`route_antennas`) repairs the antennas of the nets that the repairs changed. That is the change run25's record named for its four base figures that are worse than run24's. Run27 built it from synthesis on a new machine and reached the global route in this session; the detailed route did not finish, so none of the figures above is measured on it, and neither revision was signed off. Its estimate at the end of the global route reads setup -2.489 ns (total -352.5 ns), 212 slew pins and hold +0.017 ns, with 7,735 diodes, against run25's -0.862 ns (total -17.9 ns) with 4,334: the diode stage's jumpers do not survive the next session's global route, so its diodes stay while the repaired netlist needs 2,568 more. Until that cost is read net by net, run25's order stays the better start for timing, and main's flow at commit 1330c45 is not the flow of any adopted figure.
+
 ## Adopted build: run24, with its ECO
 
 Run run24 (`runs/run24.rst`) is run23's build carried on from the route repair stage by the flow of commit e4d3077 (the base) and 7b27eb6 (the ECO; the commits between them leave the base's stages as they were). The hold stage (`route_hold`) now places its delay cells where they free the fewest held wires and none of a clock tree's, and its widen rounds keep clock nets held (`flow/lib/held_route.tcl`); the ECO keeps its cells off the clock trees' wires, measures the seek copies' `dout` nets with the kit's maximum extraction rules (as sign-off's ss corner does), and after its first route extracts the route and sizes each of its cells whose output misses setup or carries an edge over 0.675 ns to the smallest larger size that clears both (`flow/lib/eco.tcl`). Run23 (`runs/run23.rst`) was run22's build (`runs/run22.rst`, the build of main's flow from synthesis at commit 65c335f) with the first hold stage (commit 3f8c1dd). Run24 was made by `ROUTE_ALLOW_OVERFLOW=1 make final` on 8 threads on run23's build folder, then `make signoff-base SIGNOFF_FLAGS=--record`, and `make signoff-eco SIGNOFF_FLAGS=--record` at commit 7b27eb6. **Neither revision is signed off**: the base is SIGNOFF OPEN with 22 checks passed, `mcs_eco` SIGNOFF OPEN with 22 (its lock check was not applicable in the second checkout that built it, and passes in the main one), each with the same seven items open.
@@ -219,7 +223,7 @@ You need the `signoff` command (the project's sign-off tool, installed on the bu
 | `make xcheck` | Four-state Icarus simulation: no control output is unknown after reset |
 | `make place` | Synthesis, floorplan, scan replacement, global placement, placement repair and detailed placement |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make final` | The flow on to the clock tree, global routing with repair on its estimate and antenna repair (jumpers and diodes) on its routes, detailed routing and a further routing call, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), the nets that the router's remaining violations cite routed again with every other net's wires held (`route_clean`, kept only if that lowers the count), hold repair by delay cells on the extracted route with the changed nets routed and every other wire held (`route_hold`), fill, the final database, DEF, netlist and GDS |
+| `make final` | The flow on to the clock tree, a first global route with antenna repair (jumpers and diodes, none left on the clock trees' nets; `route_diodes`), global routing again with repair on its estimate and the diodes in place (`route_global`), the antenna repair of the nets that the repair changed, in a session of its own (`route_antennas`), detailed routing and a further routing call, the box repair (off by default, `box_repair` in `flow/mcs/route.tcl`), repair on the routed database (only once the route is clean), the nets that the router's remaining violations cite routed again with every other net's wires held (`route_clean`, kept only if that lowers the count), hold repair by delay cells on the extracted route with the changed nets routed and every other wire held (`route_hold`), fill, the final database, DEF, netlist and GDS |
 | `make signoff` | `make final`, then side by side: the scan-shift check, the reset-bypass proof and the full `signoff run signoff/mcs.toml` of the base, and `make eco-final`, its held-wire and scan-shift checks, the full `signoff run signoff/mcs_eco.toml` and `make eco-dout-load`, and the GDS antenna check of each revision (`SIGNOFF_FLAGS` adds `--release` or `--record`, `SIGNOFF_JOBS` sets each run's cores); it stops at any global-route overflow unless `ROUTE_ALLOW_OVERFLOW=1` is set |
 | `make check-gds-antenna` | Partial antenna ratios of the base's final GDS against the technology LEF's limits, with the metal and gates inside every cell and macro, each metal on the nets that the layers up to it make, the limit past the PWL's last point following the line of its last segment (`scripts/gds_antenna.py`; `eco-gds-antenna` checks `mcs_eco`'s GDS). The report gives each failing gate's layer, ratio, limit and location |
 | `make antenna-test` | Runs the GDS antenna check on twelve small layouts with known verdicts and on eight broken runs that it must refuse |
